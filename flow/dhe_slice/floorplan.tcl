@@ -10,9 +10,12 @@ set macro_area [block_area]
 set core_area [expr {$cell_area / 0.46 + $macro_area}]
 puts [format "Standard cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Shape the core near 1.5:1
-# It must also hold the macro row, eight 16.72 um macros and four 10 um pin channels.
-set core_width [expr {max(sqrt(1.5 * $core_area), 8 * 16.72 + 4 * 10.0)}]
+# Shape the core at 1.6:1
+# At 1.5:1 the pin channels were 24 um wide and the feature-buffer channel
+# overflowed at its mouth in global route. The wider core gives the channels
+# room, and the strip below the row stays under 60%. The core must also hold
+# the macro row, eight 16.72 um macros and four 10 um pin channels.
+set core_width [expr {max(sqrt(1.6 * $core_area), 8 * 16.72 + 4 * 10.0)}]
 set core_height [expr {$core_area / $core_width}]
 
 # Snap the width to sites and M5 tracks, and the height to row pairs

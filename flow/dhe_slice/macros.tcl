@@ -44,20 +44,25 @@ dict for {slot pattern} $slot_patterns {
 # Place the row along the north edge
 # Each pair faces its pins (west edge at R0) into the channel between its two
 # macros, so the west macro is mirrored. Pairs stand back to back and all
-# spare width goes to the four channels.
+# spare width goes to the four channels. The feature-buffer channel carries
+# both macros' read data down to the array and overflowed at 24 um, so it is
+# 8 um wider than the others.
 set macro_width 16.72
 set macro_height 84.0
-set channel [expr {($core_right - $core_left - 8 * $macro_width) / 4}]
-set pair_pitch [expr {2 * $macro_width + $channel}]
+set feature_extra 8.0
+set channel [expr {floor(($core_right - $core_left - 8 * $macro_width - $feature_extra) / 4 / 0.054) * 0.054}]
 set row_y [expr {$core_bottom + floor(($core_top - $core_bottom - $macro_height) / 0.27) * 0.27}]
-set pair 0
+set x $core_left
+set channels {}
 foreach {west east} {WT0 WT1 FB0 FB1 K0 K1 V0 V1} {
-  set x [expr {$core_left + $pair * $pair_pitch}]
+  set width [expr {$west eq "FB0" ? $channel + $feature_extra : $channel}]
   place_macro -macro_name [dict get $slot_insts $west] -location [list $x $row_y] -orientation MY
-  place_macro -macro_name [dict get $slot_insts $east] -location [list [expr {$x + $macro_width + $channel}] $row_y] -orientation R0
-  incr pair
+  place_macro -macro_name [dict get $slot_insts $east] -location [list [expr {$x + $macro_width + $width}] $row_y] -orientation R0
+  dict set channels $west [list [expr {$x + $macro_width}] [expr {$x + $macro_width + $width}]]
+  set x [expr {$x + 2 * $macro_width + $width}]
 }
-puts [format "Macro row at y %.2f um, pin channels %.2f um wide" $row_y $channel]
+puts [format "Macro row at y %.2f um, pin channels %.2f um wide, %.2f um beside the feature buffer" \
+  $row_y $channel [expr {$channel + $feature_extra}]]
 foreach slot {WT0 WT1 FB0 FB1 K0 K1 V0 V1} {
   set inst [$block findInst [dict get $slot_insts $slot]]
   set box [$inst getBBox]
@@ -79,6 +84,18 @@ foreach third {0 1 2} {
   odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
   puts [format "M6 band %.2f to %.2f um" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
+
+# Thin the logic in the feature-buffer channel
+# Placed at the core's density, the channel's own cells left too few tracks for
+# the read data that runs down through it. A partial blockage holds the
+# placer to 30% there, which leaves room for the pair's address, data and
+# hold logic.
+lassign [dict get $channels FB0] channel_left channel_right
+set blockage [odb::dbBlockage_create $block \
+  [expr {round($channel_left * $dbu)}] [expr {round($row_y * $dbu)}] \
+  [expr {round($channel_right * $dbu)}] [$core yMax]]
+$blockage setMaxDensity 30
+puts [format "Feature-buffer channel %.2f to %.2f um held to 30%%" $channel_left $channel_right]
 
 # Cut the rows under the macros and insert taps
 tapcell -distance 25 \

@@ -10,9 +10,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the standard-cell grid
-# M6 carries the slice's supply pins for the top. Its straps repeat with the
-# bands over the macro row, so each gap between two bands gets as many sets
-# at 5.4 um as fit, and none enters a band.
+# M6 carries the slice's supply pins for the top. Over the macro row its
+# straps repeat with the bands, so each gap between two bands gets as many
+# sets at 5.4 um as fit, and none enters a band. Below the row they run at
+# 5.4 um all the way to the south edge, where the strip's logic draws most of
+# the current: with the band pattern there too, the south edge dropped 2.1%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -33,9 +35,14 @@ set period [expr {[lindex $bands 1 0] - [lindex $bands 0 0]}]
 set gap_bottom [lindex $bands 0 1]
 set gap_top [lindex $bands 1 0]
 for {set y [expr {$gap_bottom + 1.0}]} {$y + 0.672 <= $gap_top - 1.0} {set y [expr {$y + 5.4}]} {
-  set offset [expr {fmod($y - $core_bottom, $period)}]
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset $offset
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $period -offset [expr {$y - $core_bottom}]
 }
+
+# Fill the strip below the row
+set strip_top [expr {[lindex $bands 0 0] - 1.0}]
+set strip_sets [expr {int(floor(($strip_top - $core_bottom - 0.3 - 0.672) / 5.4)) + 1}]
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3 \
+  -number_of_straps $strip_sets
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

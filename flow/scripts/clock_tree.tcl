@@ -57,9 +57,12 @@ puts "Took [llength $macro_clocks] macro clock pins off the tree"
 
 # Build the tree
 # The builder's dummy loads stop it with CTS-0118 when both corners are
-# loaded, so it balances without them.
+# loaded, so it balances without them. Leaves hold at most 16 sinks within
+# 30 um: larger ones left 38 feature-buffer registers on one leaf at an
+# 84 ps clock slew at the typical corner, over the 60 ps limit.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 

@@ -68,9 +68,13 @@ if {[llength [[[ord::get_db_block] findNet scan_en] getITerms]] > 1} {
 set_max_fanout 24 [current_design]
 
 # Repair slew, capacitance and fanout
-# Long unbuffered wires otherwise dominate the slack at this stage.
+# Long unbuffered wires otherwise dominate the slack at this stage. Repair
+# leaves a net that case analysis holds constant alone, which kept scan_en on
+# one wire to 12,451 pins, so the hold is lifted while repair runs.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_sdc constraints/$level.func.sdc
 move_off_blocks
 detailed_placement
 

@@ -9,4 +9,13 @@ read_db $build/6_power.odb
 # 110,000-cell slice, past the time that CI gives the whole flow.
 global_placement -density 0.58 -routability_driven
 
+# Release the partial blockages
+# They guide the global placer only. The legalizer reads them as hard
+# blockages and could not place the cells that the placer left in them.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 write_db $build/7_global_place.odb

@@ -2,6 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/timing.tcl
+source flow/scripts/vt_swap.tcl
 read_db $build/9_clock_tree.odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
@@ -63,6 +64,12 @@ report_checks -path_delay max -fields {cap slew fanout} -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -verbose
+
+# Trade setup slack for fewer SLVT cells
+# Repair picks SLVT for speed and left the slice at 28.2% against 28%. The
+# swap goes ahead of hold repair, since LVT inputs load their drivers less
+# and made some hold paths 13 ps faster.
+swap_slvt_by_slack 40 26
 repair_timing -hold -hold_margin 5 -verbose
 detailed_placement
 file delete $build/reports/congestion_repaired.rpt
