@@ -5,8 +5,10 @@ source checks/verdict.sh
 
 top_netlist=${TOP_NETLIST:-build/dhe/final/final.v}
 slice_netlist=${SLICE_NETLIST:-build/dhe_slice/final/final.v}
-top_parasitics=${TOP_PARASITICS:-build/dhe/final/final_CORNER.spef}
-slice_parasitics=${SLICE_PARASITICS:-build/dhe_slice/final/final_CORNER.spef}
+# The kit has one set of extraction rules, so one SPEF a level serves both
+# corners. A CORNER in a given path is replaced by each corner's name.
+top_parasitics=${TOP_PARASITICS:-build/dhe/final/final.spef}
+slice_parasitics=${SLICE_PARASITICS:-build/dhe_slice/final/final.spef}
 logs=${LOGS:-build/flat_timing}
 mkdir -p "$logs"
 

@@ -153,10 +153,8 @@ else
 fi
 
 # Flat timing of the final netlists
-needed=(build/dhe/final/final.v build/dhe_slice/final/final.v)
-for corner in SS FF; do
-  needed+=(build/dhe/final/final_$corner.spef build/dhe_slice/final/final_$corner.spef)
-done
+needed=(build/dhe/final/final.v build/dhe_slice/final/final.v build/dhe/final/final.spef
+  build/dhe_slice/final/final.spef)
 missing=$(for file in "${needed[@]}"; do [ -f "$file" ] || echo "$file"; done)
 if [ -z "$missing" ]; then
   step "flat_timing" checks/flat_timing.sh

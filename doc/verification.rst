@@ -353,8 +353,8 @@ Check              Input                                        Passes when
 ``ir_sum``         ``report.json`` of a whole sign-off run of   the slice's and the top's static drop
                    each level                                   add up to at most 2.5% on each rail
 ``flat_timing``    both levels' ``final/final.v`` and           no negative setup or hold slack in
-                   ``final/final_SS.spef`` and                  ``func`` and ``shift`` at SS and FF,
-                   ``final/final_FF.spef``                      one corner in each OpenSTA session
+                   ``final/final.spef``, which serves both      ``func`` and ``shift`` at SS and FF,
+                   corners (one set of extraction rules)        one corner in each OpenSTA session
 =================  ===========================================  ======================================
 
 The four-state check watches ``noc_tready``, ``ing_ready``, ``egr_valid``, ``egr_first``,
