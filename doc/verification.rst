@@ -214,13 +214,13 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90%.
+Both levels are above the specification's 90% on commit ``534235b`` (record B5).
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
 =============  ===========================  ===========================
-``dhe``        99.342% (2,566 of 2,583)     98.184% (1,027 of 1,046)
-``dhe_slice``  99.682% (1,252 of 1,256)     99.327% (443 of 446)
+``dhe``        99.378% (2,716 of 2,733)     98.237% (1,059 of 1,078)
+``dhe_slice``  99.71% (1,377 of 1,381)      99.362% (467 of 470)
 =============  ===========================  ===========================
 
 The points that no run reaches are listed below, each with the reason why, as read from the RTL,
@@ -229,7 +229,7 @@ no input that follows the interface document reaches it. The reasons are not pro
 =================================  ==========================================================
 Place                              Reason
 =================================  ==========================================================
-``output_scaler.sv`` line 98,      o never exceeds 127. The key that raises the maximum adds
+``output_scaler.sv`` line 107,     o never exceeds 127. The key that raises the maximum adds
 saturation at 127                  at least 2^15 to L, and the floors of all rescales leave the
                                    weighted sum less than that above 127 L. Saturation at -128
                                    is reached in the ``resets`` run
@@ -240,8 +240,8 @@ saturation at 127                  at least 2^15 to L, and the floors of all res
 ``feature_broadcast.sv`` lines     the x0 lanes never wait for the bus. The MASK commands go
 182 and 216                        before the stream, and the first unicast result comes after
                                    the last x0 row
-``lane_split.sv`` lines 128, 144   a header or pad entry while a packet is open. Every packet
-and 165                            ends with ``noc_tlast``, and either reset returns the parser
+``lane_split.sv`` lines 125, 141   a header or pad entry while a packet is open. Every packet
+and 162                            ends with ``noc_tlast``, and either reset returns the parser
                                    to the header state, so each header finds it there
 ``scale_unit.sv`` lines 206, 208   the sum of squares of x0 arriving during the header
 and 222                            program, or the last a element during the x0 program. The
