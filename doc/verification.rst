@@ -263,41 +263,60 @@ The sign-off's mutant check is run with::
 
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
-On commit ``a1cfea0`` (record B4) the runs catch 26 of the 30 mutants of the top drawn over all
-modules (86.7%, at least 85) and 18 of the 20 drawn in control logic (90%, at least 70). For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 and 18 of 20. With the NoC register slice
-of commit ``53a773f`` the top reads 26 of 30 and 19 of 20.
+On commit ``534235b`` (record B5) the runs catch 26 of the 30 mutants of the top drawn over all
+modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). For the
+slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 18 of 20.
 
-Three survivors of the top's draw over all modules change no port of the engine, for the reasons
-below, which are read from the RTL and not proved. The fourth, ``value_accumulate.sv`` line 107
-in slice 2 (``window[2*j+1] && window[2*j]`` stuck at 0), came with the RTL of commit ``13a509d``
-and has no test that kills it yet. In control logic, ``score_first`` inverted in slice 0 survives
-although a copy of the RTL with that register inverted fails the ``stalls`` run, which is not yet
-understood.
+The check changes the RTL as Yosys reads it. There a register with a load condition is a
+flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
+at its output, so its own hold path reads the inverse as well as its readers do. A copy of the
+RTL that inverts only what the readers see is therefore a different mutant. Such a copy with
+``score_first`` inverted in slice 0 fails the ``stalls`` run at the header of its draft packet.
 
-==========================================  ==================================================
+The five survivors of the top's draw change no port of the engine, for the reasons below, which
+are read from the RTL and not proved. The sign-off does not try to prove them, because the top is
+too large for its analysis.
+
+==========================================  ========================================================
 Survivor                                    Why no port sees it
-==========================================  ==================================================
-``lane_split.sv`` line 318,                 ``credit_ok`` takes ``count_plural`` only in the
-``count_plural[6]`` inverted                cycle that sends the first row of a tile, and the
-                                            next cycle writes it again from
-                                            ``count_nonzero``. It is read only for the first row
-                                            of a tile, which needs a header in between, so the
-                                            inverted value is never read
-``noc_port.sv`` line 283,                   ``odd_load`` then also rises while ``rst_n`` is low
-``rst_n && !drain`` stuck at 1 in           or the FIFO drains. In a core reset the read
-``odd_load``                                pointers hold and nothing pops, so the extra load
-                                            only fills an empty slot with the entry that the
-                                            first load after the reset writes again. A drain
-                                            moves the pointers to the write pointer and leaves
-                                            the slot empty. The slot is read only while it holds
-                                            an entry
-``step_control.sv`` line 252, ``state[3]``  the SEND_MASK arm of the command multiplexer then
-stuck at 0 in ``SEND_MASK``                 also matches WAIT_END (code 12). ``cmd_valid`` is
-                                            low in WAIT_END, and the bus multiplexer takes
-                                            ``cmd_kind`` and ``cmd_data`` only with
-                                            ``cmd_valid``, so the bus never carries them
-==========================================  ==================================================
+==========================================  ========================================================
+``lane_split.sv`` line 315,                 ``credit_ok`` takes ``count_plural`` only in the cycle
+``count_plural[6]`` inverted                that sends the first row of a tile, and the next cycle
+                                            writes it again from ``count_nonzero``. It is read only
+                                            for the first row of a tile, which needs a header in
+                                            between, so the inverted value is never read
+``noc_port.sv`` line 283,                   ``odd_load`` then also rises while ``rst_n`` is low or
+``rst_n && !drain`` stuck at 1 in           the FIFO drains. In a core reset the read pointers hold
+``odd_load``                                and nothing pops, so the extra load only fills an empty
+                                            slot with the entry that the first load after the reset
+                                            writes again. A drain moves the pointers to the write
+                                            pointer and leaves the slot empty. The slot is read only
+                                            while it holds an entry
+``step_control.sv`` line 252, ``state[3]``  the SEND_MASK arm of the command multiplexer then also
+stuck at 0 in ``SEND_MASK``                 matches WAIT_END (code 12). ``cmd_valid`` is low in
+                                            WAIT_END, and the bus multiplexer takes ``cmd_kind`` and
+                                            ``cmd_data`` only with ``cmd_valid``, so the bus never
+                                            carries them
+``value_accumulate.sv`` line 107 in         ``window`` is the nine-bit window of the radix-4
+slice 2, ``window[2*j+1] && window[2*j]``   recoding of a V byte or an output byte, not the window
+stuck at 0                                  field of the configuration. The mutant changes a digit
+                                            only where its three window bits are all ones, which is
+                                            the digit 0, and then marks that digit negative.
+                                            ``lane_product`` inverts a negative digit's row and adds
+                                            its increment below the next row. The inverted zero row
+                                            is 2^18 - 1 at the digit's weight and the increment adds
+                                            1, which gives the 2^18 of a zero row, so no lane
+                                            product changes
+``key_sequencer.sv`` line 184,              the stored value toggles in each of the three hold
+``score_first`` inverted in slice 0         cycles between loads, so the readers see the loaded
+                                            value in phase 3 of the key slot, the only cycle in
+                                            which ``softmax_weight`` reads it. A launch restarts
+                                            both phase counters, and the first compare after it can
+                                            then see the inverse. That compare never has a valid
+                                            key, because ``busy`` falls long after the last key,
+                                            and the flag then changes only ``distance_whole``,
+                                            which ``weight_zero`` masks
+==========================================  ========================================================
 
 What is not covered
 -------------------
