@@ -199,22 +199,43 @@ dict for {root flops} $domains {
     }
   }
 
-  # Order the rest by location
-  # Units are walked in vertical strips, north up one strip and down the next.
-  # The strip width follows the flop density so that a step across the strip
-  # costs about as much as a step along it.
+  # Order the rest by clock gate, then by location
+  # Each gate's branch of the tree has its own insertion delay, so a chain
+  # that steps between branches at every few flops needed hold buffers on
+  # 3,700 SI pins of the slice (10,747 buffers). Flops behind one gate stay
+  # together, gates follow each other from west to east by their flops' mean
+  # position, and within a gate the flops are walked in vertical strips,
+  # north up one strip and down the next. The strip width follows the flop
+  # density so that a step across a strip costs about as much as a step along.
   set xs [lmap unit $units {lindex [unit_location $unit] 0}]
   set ys [lmap unit $units {lindex [unit_location $unit] 1}]
   set x_low [tcl::mathfunc::min {*}$xs]
   set area [expr {double([tcl::mathfunc::max {*}$xs] - $x_low + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
   set strip [expr {max(int(sqrt(3.0 * $area / [llength $units])), $dbu)}]
+  set gate_sums [dict create]
+  foreach unit $units x $xs {
+    set gate [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+    dict lappend gate_sums $gate $x
+  }
+  set gate_rank [dict create]
+  set rank 0
+  foreach entry [lsort -real -index 1 [lmap {gate positions} $gate_sums {
+    list $gate [expr {double([tcl::mathop::+ {*}$positions]) / [llength $positions]}]
+  }]] {
+    dict set gate_rank [lindex $entry 0] $rank
+    incr rank
+  }
   set keyed {}
   foreach unit $units x $xs y $ys {
+    set gate [[[[lindex $unit 0] findITerm CLK] getNet] getName]
     set column [expr {($x - $x_low) / $strip}]
-    lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $unit]
+    lappend keyed [list [dict get $gate_rank $gate] $column [expr {$column % 2 ? -$y : $y}] $unit]
   }
-  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
-  puts [format "Clock %s: %d units in strips of %.2f um" $root [llength $ordered] [expr {double($strip) / $dbu}]]
+  set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -integer -index 2 $keyed]]] {
+    lindex $entry 3
+  }]
+  puts [format "Clock %s: %d units behind %d gates, in strips of %.2f um" $root [llength $ordered] \
+    [dict size $gate_rank] [expr {double($strip) / $dbu}]]
 
   # Give each chain its share of flops
   # Chains take the strips from west to east in the order of their inputs.
