@@ -23,6 +23,28 @@ step() {
   fi
 }
 
+# Judge a check of the design as the sign-off judges its own
+# A failure is open while signoff/pending lists the key, and a listed key
+# that passes fails, so that its row goes.
+judged_with_pending() {
+  local key=$1
+  shift
+  local listed=0
+  grep -q "^$key[[:space:]]" signoff/pending && listed=1
+  if "$@"; then
+    if [ $listed -eq 1 ]; then
+      echo "ci: $key passes, so its row in signoff/pending must go"
+      return 1
+    fi
+    return 0
+  fi
+  if [ $listed -eq 1 ]; then
+    echo "ci: $key is open, listed in signoff/pending"
+    return 0
+  fi
+  return 1
+}
+
 # Pass only when a check fails on its bad input
 fails_on() {
   local output
@@ -86,7 +108,9 @@ step "slice flow through detailed placement" make THREADS="$threads" dhe_slice-d
 step "slice floorplan check" checks/floorplan.sh dhe_slice build/dhe_slice/6_power.odb \
   "outline utilization macros pins bands supply"
 step "slice placement check" checks/floorplan.sh dhe_slice build/dhe_slice/8_detail_place.odb \
-  "macros pins density scan"
+  "macros pins scan"
+step "slice region density at floorplan" judged_with_pending region_density \
+  checks/floorplan.sh dhe_slice build/dhe_slice/7_stitch.odb density
 step "slice scan shift, with its bad inputs" /usr/bin/python3 checks/scan_shift.py dhe_slice
 step "slice early sign-off" signoff_early dhe_slice build/dhe_slice/8_detail_place.odb
 

@@ -120,11 +120,17 @@ for level in dhe_slice dhe; do
   fi
 done
 
-# Slice utilization and top channels at floorplan
+# Slice utilization and region density, and top channels, at floorplan
+# Region density counts the cells at floorplan where the global placer puts them.
 if [ -f build/dhe_slice/6_power.odb ]; then
   step "utilization of dhe_slice" checks/floorplan.sh dhe_slice build/dhe_slice/6_power.odb utilization
 else
   skip "utilization of dhe_slice" "build/dhe_slice/6_power.odb"
+fi
+if [ -f build/dhe_slice/7_stitch.odb ]; then
+  step "region_density of dhe_slice" checks/floorplan.sh dhe_slice build/dhe_slice/7_stitch.odb density
+else
+  skip "region_density of dhe_slice" "build/dhe_slice/7_stitch.odb"
 fi
 if [ -f build/dhe/6_power.odb ]; then
   step "channel_width of dhe" checks/floorplan.sh dhe build/dhe/6_power.odb macros

@@ -85,17 +85,23 @@ foreach third {0 1 2} {
   puts [format "M6 band %.2f to %.2f um" [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
 }
 
-# Thin the logic in the feature-buffer channel
-# Placed at the core's density, the channel's own cells left too few tracks for
-# the read data that runs down through it. A partial blockage holds the
-# placer to 30% there, which leaves room for the pair's address, data and
-# hold logic.
-lassign [dict get $channels FB0] channel_left channel_right
-set blockage [odb::dbBlockage_create $block \
-  [expr {round($channel_left * $dbu)}] [expr {round($row_y * $dbu)}] \
-  [expr {round($channel_right * $dbu)}] [$core yMax]]
-$blockage setMaxDensity 30
-puts [format "Feature-buffer channel %.2f to %.2f um held to 30%%" $channel_left $channel_right]
+# Thin the logic in the pin channels
+# Placed at the core's density, the channels filled with q store and KV bank
+# logic whose nets crossed the back-to-back macros on M5 and M6 alone, and a
+# first global route overflowed 34,352 times over those macros. Partial
+# blockages hold the placer to 30% in the weight and feature channels and
+# 20% in the K and V channels, whose shared addresses still crossed K1 and V0
+# at 30%. That leaves room for each pair's address, data and hold logic and
+# moves the rest to the strip.
+foreach slot {WT0 FB0 K0 V0} {
+  lassign [dict get $channels $slot] channel_left channel_right
+  set blockage [odb::dbBlockage_create $block \
+    [expr {round($channel_left * $dbu)}] [expr {round($row_y * $dbu)}] \
+    [expr {round($channel_right * $dbu)}] [$core yMax]]
+  set density [expr {$slot in {K0 V0} ? 20 : 30}]
+  $blockage setMaxDensity $density
+  puts [format "Channel %.2f to %.2f um held to %d%%" $channel_left $channel_right $density]
+}
 
 # Cut the rows under the macros and insert taps
 tapcell -distance 25 \
