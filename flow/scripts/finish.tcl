@@ -2,7 +2,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/timing.tcl
-read_db $build/11_detail_route.odb
+read_db $build/12_eco.odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
