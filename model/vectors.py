@@ -651,14 +651,21 @@ def stalls(layer, seed):
     run.op("wait_noc")
     run.op("wait_cycles", 200)
 
-    # Send the step packet, then a fill ahead of tile 0 once the step has started
+    # Send tile 0 360 cycles ahead of the step packet, and hold ingress back more often during the
+    # packet. The array then starts while x0 rows still stream in, reads in cycles that also write
+    # them, and catches up with the stream before its end.
     plain = copy.deepcopy(run.engine)
     index = run.add_fill(0, k_rows, v_rows)
+    run.op("wait_ingress")
+    run.tiles(11, first=0, last=0)
+    run.op("wait_cycles", 360)
+    run.op("ingress_pause", 8 << 8 | 70)
     run.step(step)
-    assert plain.step(step) != run.egress[-(256 // 8 + 1):], "the fill ahead of tile 0 changes no draft"
+    assert plain.step(step) != run.egress[-(256 // 8 + 1):], "the fill during the step changes no draft"
+
+    # Send a fill once the step has started, ahead of a tile of the wrong step number
     run.op("hold", PASS_QKV)
     run.noc_fill(index)
-    run.tiles(11, first=0, last=0)
     run.tiles(12, first=1, last=1)
     run.tiles(11, first=1)
     run.end()
