@@ -50,7 +50,7 @@ verification* document), checks of the sign-off command, or the project's own sc
 14   One source point per bump reads 2.1% of     note      Each bump is source points on the M9   the top's ``ir`` check with the
      drop at the top                                       straps under its 16 um pad             committed bump map
 15   A KV fill sent ahead of a step's weights    high      A fill waits only while attention      bench ``stalls`` (fill ahead
-     waits at the FIFO head for a step that                runs, which never waits for the NoC    of tile 0, step packet first)
+     waits at the FIFO head for a step that                runs, which never waits for the NoC    of tile 1, step packet first)
      waits for the weights behind it
 16   ``rst_n`` alone drops a whole packet B      high      The write side marks each packet's     bench ``resets``
      queued behind packet A's tail, and                    first beat and the read side resumes

@@ -92,7 +92,8 @@ Run             What it checks                                                  
                 figures below
 ``stalls``      one three-node step at I = 1024 with random egress stalls of up    1, 3, 4, 9,
                 to 64 cycles, and pauses of up to 4 cycles before 5% of the NoC    15
-                beats and of up to 6 cycles before 40% of the ingress beats.
+                beats and of up to 6 cycles before 40% of the ingress beats
+                (8 cycles before 70% of the step packet's beats).
                 Its layer has blocks with zero scales, exponents beyond the
                 shift clamp at both ends and wrapping 48-bit accumulators. The
                 step has a negative pass exponent, a node with a zero h scale,
@@ -114,11 +115,15 @@ Run             What it checks                                                  
                 whose header disagrees with ``noc_tlast`` (one position
                 announced and two sent, two announced and one sent, one
                 announced and 9 of its 16 data beats sent), all while no step
-                runs. The context is first filled with random rows. The
-                boundary context is a second fill of all 96 positions, which
-                the NoC master sends once ``stat_pass`` shows that the step
-                packet has started the step, ahead of tile 0 and of a tile of
-                the wrong step number. The step must apply the fill before its
+                runs. The context is first filled with random rows. Tile 0
+                goes out 360 cycles ahead of the step packet, so that the
+                array starts while x0 rows still arrive, reads the feature
+                buffer in cycles that write an x0 row, and then catches up
+                with the rows that the pauses hold back. The boundary context
+                is a second fill of all 96 positions, which the NoC master
+                sends once ``stat_pass`` shows that the step packet has
+                started the step, ahead of tile 1 and of a tile of the wrong
+                step number. The step must apply the fill before its
                 attention, which the model confirms changes the draft
 ``resets``      ``noc_rst_n`` alone at 0 to 5 ``noc_clk`` cycles after a NoC beat  6, 7, 16
                 transfer in six running steps (each answered by status code 1),
