@@ -323,6 +323,55 @@ stuck at 0                                  field of the configuration. The muta
                                             which ``weight_zero`` masks
 ==========================================  ========================================================
 
+The slice's draw is judged by the same testbench, with the mutant in all eight slices. Its
+survivor at ``feature_buffer.sv`` line 135 (``!array_read`` stuck at 1 in ``write_issue`` of FB1)
+counts an x0 row twice when an array read meets the row's FB1 write, so the array can read a row
+before the row is written. The ``stalls`` run catches it since its tile 0 goes out ahead of the
+step packet (record B6). The three other survivors change no port of the engine, for the reasons
+below. Two of them are proved, and the third is read from the RTL and not proved.
+
+==========================================  ========================================================
+Survivor                                    Why no port sees it
+==========================================  ========================================================
+``attention_unit.sv`` line 254, bit 1 of    ``combine_node`` then reads ``stage_node[1]``, two
+the index 3 of ``stage_node`` inverted      cycles younger than ``stage_node[3]``. The node number
+                                            changes only when an output walk starts. The key
+                                            sequencer leaves 11 key slots (44 cycles) after the end
+                                            of each node, so walks start at least 44 cycles apart,
+                                            and the last combine of a walk comes 35 cycles after its
+                                            start. Both stages therefore hold the same node in every
+                                            cycle with ``stage_valid[3]`` high, the only cycles in
+                                            which the scaler takes the node. Proved
+``softmax_weight.sv`` line 82, the next     the check inverts the register's input on its hold path
+value of ``have_maximum`` inverted          too, so the stored value toggles in the three cycles
+                                            between compare cycles and is right again in each
+                                            compare cycle. Only a reset or a launch, which restarts
+                                            the phase, leaves it inverted there. It is then read
+                                            with no key, where it changes only ``distance_whole``,
+                                            which ``weight_zero`` masks, or with a node's first key,
+                                            where ``key_first`` alone sets ``fresh``. That key
+                                            writes the right value again. Proved
+``q_store.sv`` line 101 in node 3, bank 7,  the bank then also loads while the result count stands
+the accept and node term of ``result_hit``  at 124 to 127, 380 to 383 or 636 to 639, with or
+stuck at 1                                  without a result. The loads at the 128th, 384th and
+                                            640th result write the right word before anything reads
+                                            the bank. The K write-out reads it within 16 write
+                                            cycles after the 256th result, which only fill rows can
+                                            delay, and the count needs 124 more results, seven
+                                            column groups of at least 128 cycles, to reach 380. The
+                                            V write-out is alike, and attention reads after the
+                                            768th result. This rests on the fill rate that the NoC
+                                            port allows, a row for each slice every 1.6 cycles on
+                                            average, so a slice fed a fill row in every cycle would
+                                            show the mutant
+==========================================  ========================================================
+
+Both proofs are properties of ``attention_unit`` with every input free after one cycle of reset,
+proved by SymbiYosys with ``abc pdr`` (record B6). The first asserts that ``stage_node[1]`` equals
+``stage_node[3]`` whenever ``stage_valid[3]`` is high, and fails after 46 cycles when the gap is
+one key slot. The second asserts that a register following the mutated next-state function equals
+``have_maximum`` in every compare cycle with a key that is not the node's first.
+
 What is not covered
 -------------------
 
