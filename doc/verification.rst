@@ -91,9 +91,10 @@ Run             What it checks                                                  
                 last three steps then wraps from slot 0 to slot 95. Prints the
                 figures below
 ``stalls``      one three-node step at I = 1024 with random egress stalls of up    1, 3, 4, 9,
-                to 64 cycles, and pauses of up to 4 cycles before 5% of the NoC    15
-                beats and of up to 6 cycles before 40% of the ingress beats
-                (8 cycles before 70% of the step packet's beats).
+                to 64 cycles (twice as often once the down pass runs), and         15
+                pauses of up to 4 cycles before 5% of the NoC beats and of up
+                to 6 cycles before 40% of the ingress beats (8 cycles before
+                70% of the step packet's beats).
                 Its layer has blocks with zero scales, exponents beyond the
                 shift clamp at both ends and wrapping 48-bit accumulators. The
                 step has a negative pass exponent, a node with a zero h scale,

@@ -33,6 +33,7 @@ OP = dict(ingress=0x01, tiles=0x02, fill=0x04, hold=0x05, expect=0x06, wait_egre
 PASS_QKV = 1
 PASS_ATTENTION = 2
 PASS_O = 3
+PASS_DOWN = 5
 
 
 def bf(x):
@@ -668,6 +669,11 @@ def stalls(layer, seed):
     run.noc_fill(index)
     run.tiles(12, first=1, last=1)
     run.tiles(11, first=1)
+
+    # Stall egress in 80% of the draws once the down pass runs, so that the stall path stops the
+    # slices many times while they scale block partials
+    run.op("wait_pass", PASS_DOWN)
+    run.op("egress_stall", 64 << 8 | 80)
     run.end()
     run.notes.append("rejected configurations, three nodes, I = 1024")
     return run
