@@ -155,8 +155,8 @@ configuration follows it. The cut two-node step and the one-node step are the on
 ``resets`` run whose draft packets are checked, up to their cuts, so their first 11 beats check
 the state that the resets before them leave.
 
-The runs take about 109,700, 27,200 and 44,300 ``clk`` cycles. In the sign-off's build they take
-29 to 37 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
+The runs take about 109,800, 30,200 and 44,400 ``clk`` cycles. In the sign-off's build they take
+30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
 
 Figures
 -------
@@ -220,7 +220,7 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90% on commit ``534235b`` (record B5).
+Both levels are above the specification's 90% on commit ``84f7a04`` (record B6).
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
@@ -269,15 +269,16 @@ The sign-off's mutant check is run with::
 
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
-On commit ``534235b`` (record B5) the runs catch 26 of the 30 mutants of the top drawn over all
+On commit ``84f7a04`` (record B6) the runs catch 26 of the 30 mutants of the top drawn over all
 modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 18 of 20.
+slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
 at its output, so its own hold path reads the inverse as well as its readers do. A copy of the
 RTL that inverts only what the readers see is therefore a different mutant. Such a copy with
-``score_first`` inverted in slice 0 fails the ``stalls`` run at the header of its draft packet.
+``score_first`` inverted in slice 0 failed the ``stalls`` run of record B5 at the header of its
+draft packet.
 
 The five survivors of the top's draw change no port of the engine, for the reasons below, which
 are read from the RTL and not proved. The sign-off does not try to prove them, because the top is

@@ -25,4 +25,5 @@ R9   detailed placement  dhe        -623.1    -20.2     -10.5        not run   n
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
-``b3-coverage.rst``, ``b4-merged-function.rst`` and ``b5-survivors.rst``.
+``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst`` and
+``b6-slice-survivors.rst``.
