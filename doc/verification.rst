@@ -91,8 +91,10 @@ Run             What it checks                                                  
                 last three steps then wraps from slot 0 to slot 95. Prints the
                 figures below
 ``stalls``      one three-node step at I = 1024 with random egress stalls of up    1, 3, 4, 9,
-                to 64 cycles, and pauses of up to 4 cycles before 5% of the NoC    15
-                beats and of up to 6 cycles before 40% of the ingress beats.
+                to 64 cycles (twice as often once the down pass runs), and         15
+                pauses of up to 4 cycles before 5% of the NoC beats and of up
+                to 6 cycles before 40% of the ingress beats (8 cycles before
+                70% of the step packet's beats).
                 Its layer has blocks with zero scales, exponents beyond the
                 shift clamp at both ends and wrapping 48-bit accumulators. The
                 step has a negative pass exponent, a node with a zero h scale,
@@ -114,11 +116,15 @@ Run             What it checks                                                  
                 whose header disagrees with ``noc_tlast`` (one position
                 announced and two sent, two announced and one sent, one
                 announced and 9 of its 16 data beats sent), all while no step
-                runs. The context is first filled with random rows. The
-                boundary context is a second fill of all 96 positions, which
-                the NoC master sends once ``stat_pass`` shows that the step
-                packet has started the step, ahead of tile 0 and of a tile of
-                the wrong step number. The step must apply the fill before its
+                runs. The context is first filled with random rows. Tile 0
+                goes out 360 cycles ahead of the step packet, so that the
+                array starts while x0 rows still arrive, reads the feature
+                buffer in cycles that write an x0 row, and then catches up
+                with the rows that the pauses hold back. The boundary context
+                is a second fill of all 96 positions, which the NoC master
+                sends once ``stat_pass`` shows that the step packet has
+                started the step, ahead of tile 1 and of a tile of the wrong
+                step number. The step must apply the fill before its
                 attention, which the model confirms changes the draft
 ``resets``      ``noc_rst_n`` alone at 0 to 5 ``noc_clk`` cycles after a NoC beat  6, 7, 16
                 transfer in six running steps (each answered by status code 1),
@@ -149,8 +155,8 @@ configuration follows it. The cut two-node step and the one-node step are the on
 ``resets`` run whose draft packets are checked, up to their cuts, so their first 11 beats check
 the state that the resets before them leave.
 
-The runs take about 109,700, 27,200 and 44,300 ``clk`` cycles. In the sign-off's build they take
-29 to 37 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
+The runs take about 109,800, 30,200 and 44,400 ``clk`` cycles. In the sign-off's build they take
+30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
 
 Figures
 -------
@@ -214,7 +220,7 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90% on commit ``534235b`` (record B5).
+Both levels are above the specification's 90% on commit ``84f7a04`` (record B6).
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
@@ -263,15 +269,16 @@ The sign-off's mutant check is run with::
 
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
-On commit ``534235b`` (record B5) the runs catch 26 of the 30 mutants of the top drawn over all
+On commit ``84f7a04`` (record B6) the runs catch 26 of the 30 mutants of the top drawn over all
 modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 18 of 20.
+slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
 at its output, so its own hold path reads the inverse as well as its readers do. A copy of the
 RTL that inverts only what the readers see is therefore a different mutant. Such a copy with
-``score_first`` inverted in slice 0 fails the ``stalls`` run at the header of its draft packet.
+``score_first`` inverted in slice 0 failed the ``stalls`` run of record B5 at the header of its
+draft packet.
 
 The five survivors of the top's draw change no port of the engine, for the reasons below, which
 are read from the RTL and not proved. The sign-off does not try to prove them, because the top is
@@ -317,6 +324,55 @@ stuck at 0                                  field of the configuration. The muta
                                             and the flag then changes only ``distance_whole``,
                                             which ``weight_zero`` masks
 ==========================================  ========================================================
+
+The slice's draw is judged by the same testbench, with the mutant in all eight slices. Its
+survivor at ``feature_buffer.sv`` line 135 (``!array_read`` stuck at 1 in ``write_issue`` of FB1)
+counts an x0 row twice when an array read meets the row's FB1 write, so the array can read a row
+before the row is written. The ``stalls`` run catches it since its tile 0 goes out ahead of the
+step packet (record B6). The three other survivors change no port of the engine, for the reasons
+below. Two of them are proved, and the third is read from the RTL and not proved.
+
+==========================================  ========================================================
+Survivor                                    Why no port sees it
+==========================================  ========================================================
+``attention_unit.sv`` line 254, bit 1 of    ``combine_node`` then reads ``stage_node[1]``, two
+the index 3 of ``stage_node`` inverted      cycles younger than ``stage_node[3]``. The node number
+                                            changes only when an output walk starts. The key
+                                            sequencer leaves 11 key slots (44 cycles) after the end
+                                            of each node, so walks start at least 44 cycles apart,
+                                            and the last combine of a walk comes 35 cycles after its
+                                            start. Both stages therefore hold the same node in every
+                                            cycle with ``stage_valid[3]`` high, the only cycles in
+                                            which the scaler takes the node. Proved
+``softmax_weight.sv`` line 82, the next     the check inverts the register's input on its hold path
+value of ``have_maximum`` inverted          too, so the stored value toggles in the three cycles
+                                            between compare cycles and is right again in each
+                                            compare cycle. Only a reset or a launch, which restarts
+                                            the phase, leaves it inverted there. It is then read
+                                            with no key, where it changes only ``distance_whole``,
+                                            which ``weight_zero`` masks, or with a node's first key,
+                                            where ``key_first`` alone sets ``fresh``. That key
+                                            writes the right value again. Proved
+``q_store.sv`` line 101 in node 3, bank 7,  the bank then also loads while the result count stands
+the accept and node term of ``result_hit``  at 124 to 127, 380 to 383 or 636 to 639, with or
+stuck at 1                                  without a result. The loads at the 128th, 384th and
+                                            640th result write the right word before anything reads
+                                            the bank. The K write-out reads it within 16 write
+                                            cycles after the 256th result, which only fill rows can
+                                            delay, and the count needs 124 more results, seven
+                                            column groups of at least 128 cycles, to reach 380. The
+                                            V write-out is alike, and attention reads after the
+                                            768th result. This rests on the fill rate that the NoC
+                                            port allows, a row for each slice every 1.6 cycles on
+                                            average, so a slice fed a fill row in every cycle would
+                                            show the mutant
+==========================================  ========================================================
+
+Both proofs are properties of ``attention_unit`` with every input free after one cycle of reset,
+proved by SymbiYosys with ``abc pdr`` (record B6). The first asserts that ``stage_node[1]`` equals
+``stage_node[3]`` whenever ``stage_valid[3]`` is high, and fails after 46 cycles when the gap is
+one key slot. The second asserts that a register following the mutated next-state function equals
+``have_maximum`` in every compare cycle with a key that is not the node's first.
 
 What is not covered
 -------------------
