@@ -53,7 +53,7 @@ $(eval $(call openroad_stage,$(1),macros,floorplan,flow/$(1)/macros.tcl))
 $(eval $(call openroad_stage,$(1),pins,macros,flow/$(1)/pins.tcl))
 $(eval $(call openroad_stage,$(1),power,pins,flow/$(1)/power.tcl))
 $(eval $(call openroad_stage,$(1),global_place,power,$(call stage_script,$(1),global_place),$(STAGE_INPUTS_$(1)_global_place)))
-$(eval $(call openroad_stage,$(1),stitch,global_place,flow/scripts/stitch.tcl,$(LEVEL_INPUTS_$(1))))
+$(eval $(call openroad_stage,$(1),stitch,global_place,$(call stage_script,$(1),stitch),$(LEVEL_INPUTS_$(1)) $(STAGE_INPUTS_$(1)_stitch)))
 $(eval $(call openroad_stage,$(1),detail_place,stitch,$(call stage_script,$(1),detail_place),flow/scripts/timing.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_detail_place)))
 $(eval $(call openroad_stage,$(1),report,detail_place,$(call stage_script,$(1),report),constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_report)))
 $(eval $(call openroad_stage,$(1),clock_tree,detail_place,$(call stage_script,$(1),clock_tree),flow/scripts/timing.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_clock_tree)))
@@ -81,6 +81,7 @@ LEVEL_INPUTS_dhe = build/dhe_slice/dhe_slice.lef build/dhe_slice/dhe_slice.lib
 
 # The top's placement and report build on the shared scripts.
 STAGE_INPUTS_dhe_global_place = constraints/dhe.func.sdc
+STAGE_INPUTS_dhe_stitch = flow/scripts/stitch.tcl
 STAGE_INPUTS_dhe_detail_place = flow/scripts/detail_place.tcl flow/dhe/common.tcl
 STAGE_INPUTS_dhe_report = flow/scripts/report.tcl
 

@@ -9,15 +9,34 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Plan the chains of each clock
 # Top chains 0 to 3 run through the top's own flops and then through the same
-# chain of slices 0 to 7, so the top's share of each is chosen to even out the
-# totals. Chain 4 is the NoC port's noc_clk domain.
+# chain of all eight slices, so the top's share of each is chosen to even out
+# the totals. Chain 4 is the NoC port's noc_clk domain.
 if {$level eq "dhe_slice"} {
   set plan {clk {0 1 2 3}}
-  set slices {}
 } else {
   set plan {clk {0 1 2 3} noc_clk {4}}
-  set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}
 }
+
+# Order the slices into one loop
+# The chains enter the north row at its east end, run west along it, cross
+# the spine at the west end and come back east along the south row, so that
+# every link joins neighbours and each chain leaves its last slice beside the
+# scan outputs on the east edge.
+set north {}
+set south {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dhe_slice"} {
+    continue
+  }
+  set entry [list [$inst getName] [[$inst getBBox] xMin]]
+  if {[$inst getOrient] eq "R0"} {
+    lappend north $entry
+  } else {
+    lappend south $entry
+  }
+}
+set slices [concat [lmap entry [lsort -integer -decreasing -index 1 $north] {lindex $entry 0}] \
+  [lmap entry [lsort -integer -index 1 $south] {lindex $entry 0}]]
 
 # Read the slice chain lengths
 set slice_lengths [dict create]
