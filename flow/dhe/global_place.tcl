@@ -14,10 +14,125 @@ set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -buffer_name scan_en_buffer -net_name scan_en_buffered
 
+# Find the NoC register slice and its pin buffers
+# Left free, the placer put the slice's control flops 300 um from the NoC
+# pins, and each side of the pins has only part of the noc_clk period.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_left [[$block getDieArea] xMax]
+set pin_right 0
+set members {}
+set target {}
+foreach bterm [$block getBTerms] {
+  if {![string match noc_t* [$bterm getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_left [expr {min($pin_left, [$box xMin])}]
+  set pin_right [expr {max($pin_right, [$box xMax])}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend members $inst
+      dict set target $inst [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match u_noc_port/u_pin_slice/* [$inst getName]]} {
+    lappend members $inst
+  }
+}
+set members [lsort -unique $members]
+
+# Give each cell the mean x of its placed neighbours
+# Three rounds carry each data bit's pin position through its pin buffer,
+# skid register and select to its output register. Wide nets such as the
+# clock, enables and selects carry no position.
+for {set round 0} {$round < 3} {incr round} {
+  set found {}
+  foreach inst $members {
+    if {[dict exists $target $inst]} {
+      continue
+    }
+    set sum 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 8} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour ne $inst && [dict exists $target $neighbour]} {
+          incr sum [dict get $target $neighbour]
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      dict set found $inst [expr {$sum / $count}]
+    }
+  }
+  set target [dict merge $target $found]
+}
+
+# Fill the space under the pins at half density
+# The cells take the rows along the top of the spine in order of their x,
+# each beside the row end nearest its position with a cell width left free.
+# They are held while the rest is placed, because the placer's own fences
+# diverged here: the rest of the core spread out to 40 times its wirelength
+# once the fenced cells had converged.
+set area 0
+foreach inst $members {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set spine_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dhe_slice" && [$inst getOrient] eq "R0"} {
+    set spine_top [expr {min($spine_top, [[$inst getBBox] yMin])}]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set rows [expr {int(ceil($area / 0.5 / ($pin_right - $pin_left) / $row_height))}]
+set middle [expr {($pin_left + $pin_right) / 2}]
+set ordered {}
+foreach inst $members {
+  set x [expr {[dict exists $target $inst] ? [dict get $target $inst] : $middle}]
+  lappend ordered [list $x $inst]
+}
+set ends [lrepeat $rows $pin_left]
+foreach entry [lsort -integer -index 0 $ordered] {
+  lassign $entry x inst
+  set width [[$inst getMaster] getWidth]
+  set row 0
+  for {set index 1} {$index < $rows} {incr index} {
+    if {[lindex $ends $index] < [lindex $ends $row]} {
+      set row $index
+    }
+  }
+  set x [expr {max([lindex $ends $row], $x - $width / 2)}]
+  set x [expr {min($x, $pin_right - $width)}]
+  set x [expr {$x / $site_width * $site_width}]
+  lset ends $row [expr {$x + 2 * $width}]
+  $inst setLocation $x [expr {$spine_top - ($row + 1) * $row_height}]
+  $inst setPlacementStatus FIRM
+}
+puts [format "Held %d NoC register slice cells in %.2f x %.2f um under the pins" [llength $members] \
+  [expr {double($pin_right - $pin_left) / $dbu}] [expr {double($rows * $row_height) / $dbu}]]
+
 # Place for timing and routability
 # Without timing, the port registers and the spine's long broadcasts landed
 # hundreds of um from where their paths need them. A target of 0.58 keeps
 # every region under the 60% ceiling at floorplan.
 global_placement -density 0.58 -routability_driven -timing_driven
+
+# Release the NoC register slice
+foreach inst $members {
+  $inst setPlacementStatus PLACED
+}
 
 write_db $build/7_global_place.odb
