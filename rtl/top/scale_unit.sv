@@ -269,12 +269,17 @@ module scale_unit (
   logic       swap;
   logic [7:0] distance_ab;
   logic [7:0] distance_ba;
-  logic [7:0] distance;
+  logic [4:0] align_ab;
+  logic [4:0] align_ba;
 
   assign swap = op == OP_ADD && operand_b[14:0] > operand_a[14:0];
   assign distance_ab = operand_a[14:7] - operand_b[14:7];
   assign distance_ba = operand_b[14:7] - operand_a[14:7];
-  assign distance = swap ? distance_ba : distance_ab;
+
+  // Clamp both distances before the swap selects one
+  // The clamp after the select was the last step of a path 69 ps over the clock.
+  assign align_ab = distance_ab > 8'd26 ? 5'd26 : distance_ab[4:0];
+  assign align_ba = distance_ba > 8'd26 ? 5'd26 : distance_ba[4:0];
 
   // Stage 0: issue register
   logic        s0_valid;
@@ -298,7 +303,7 @@ module scale_unit (
       s0_op <= op;
       s0_a <= swap ? {16'd0, operand_b} : operand_a;
       s0_b <= swap ? operand_a[15:0] : operand_b;
-      s0_align <= distance > 8'd26 ? 5'd26 : distance[4:0];
+      s0_align <= swap ? align_ba : align_ab;
       s0_dst <= dst;
       s0_node <= node;
       s0_event <= node == 2'd3 ? event_code : EV_NONE;
