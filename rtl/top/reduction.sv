@@ -145,7 +145,20 @@ module reduction (
     endcase
   end
 
-  assign pop_lane = pass == PASS_QKV ? 8'd1 << lane : 8'hff;
+  // Keep the lane selection in its own register
+  // Decoded from pass and lane, it reached the 448 lane gates through 450 ps of buffers. The
+  // register selects every lane outside the Q, K, V pass and the counted lane within it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      pop_lane <= 8'hff;
+    else if (step_start)
+      pop_lane <= 8'h01;
+    else if (pop && pass_end)
+      pop_lane <= 8'hff;
+    else if (pop && pass == PASS_QKV && index == 4'd15)
+      pop_lane <= {pop_lane[6:0], pop_lane[7]};
+  end
+
   assign pop = scales_ready && (pass == PASS_QKV ? nonempty[lane] : &nonempty);
 
   // Hold the engine while results wait for their scales
