@@ -34,17 +34,24 @@ puts [format "Spine %.2f to %.2f um, S1 and S2 channel at x %.2f um" $spine_bott
 global_placement -skip_io -density 0.6
 
 # Put the NoC port on the north edge over the S1 and S2 channel
-# Its wires come down to the spine on M7, over the north row. Scan chain 4
-# runs on noc_clk through the NoC port's flops, so its ports go there too.
-set noc_ports [lmap port [get_ports {noc_* scan_in[4] scan_out[4]}] {get_full_name $port}]
+# Its wires come down to the spine on M7, over the north row.
+set noc_ports [lmap port [get_ports noc_*] {get_full_name $port}]
 set_io_pin_constraint -pin_names $noc_ports \
   -region [format "top:%.2f-%.2f" [expr {$channel_middle - 45}] [expr {$channel_middle + 45}]]
+
+# Put the ports of scan chain 4 right over the channel
+# The chain runs on noc_clk through the NoC port's flops. Over a slice, a wire
+# to them would have to jog sideways in an M6 band, and over the channel its
+# buffers can stand under the pin.
+set chain_ports {scan_in[4] scan_out[4]}
+set_io_pin_constraint -pin_names $chain_ports \
+  -region [format "top:%.2f-%.2f" [expr {$channel_middle - 3}] [expr {$channel_middle + 3}]]
 
 # Put every other port on the east edge beside the spine
 set east_ports {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name ni $noc_ports} {
+  if {$name ni $noc_ports && $name ni $chain_ports} {
     lappend east_ports $name
   }
 }

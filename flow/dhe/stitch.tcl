@@ -36,4 +36,21 @@ foreach chain [lsort -integer [dict keys $slice_lengths]] {
 }
 puts "Buffered $buffers links between slices"
 
+# Move the buffer of a scan output that a top flop drives under its pin
+# The stitch puts it beside the last flop, and repair leaves the wire from
+# there to the pin alone. Under the pin, the long wire is the flop's, which
+# repair buffers.
+set core [$block getCoreArea]
+dict for {chain flops} $chains {
+  if {[dict exists $slice_lengths $chain]} {
+    continue
+  }
+  set buffer [$block findInst scan_out_buffer$chain]
+  set master [$buffer getMaster]
+  lassign [port_location scan_out\[$chain\]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+}
+
 write_db $build/7_stitch.odb
