@@ -44,8 +44,11 @@ set_io_pin_constraint -pin_names $noc_ports \
 # to them would have to jog sideways in an M6 band, and over the channel its
 # buffers can stand under the pin.
 set chain_ports {scan_in[4] scan_out[4]}
-set_io_pin_constraint -pin_names $chain_ports \
-  -region [format "top:%.2f-%.2f" [expr {$channel_middle - 3}] [expr {$channel_middle + 3}]]
+set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
+foreach port $chain_ports offset {-0.64 0.64} {
+  place_pin -pin_name $port -layer M7 -location [list [expr {$channel_middle + $offset}] $die_top] \
+    -pin_size {0.032 0.2} -force_to_die_boundary
+}
 
 # Put every other port on the east edge beside the spine
 set east_ports {}
