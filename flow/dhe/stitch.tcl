@@ -2,39 +2,53 @@
 
 source flow/scripts/stitch.tcl
 
-# Buffer each link between slices
+# Buffer the slices' scan pins
 # A slice's scan output is a weak pin of its timing model, and repair leaves a
 # net that it drives alone, so one link 900 um long reached a 3.4 ns slew.
-# Each link gets a buffer just outside the driving slice's pin edge, and
-# repair then buffers the wire from there.
-set buffers 0
-foreach chain [lsort -integer [dict keys $slice_lengths]] {
-  foreach slice [lrange $slices 0 end-1] {
-    set net [$block findNet scan_chain${chain}_$slice]
-    if {$net eq "NULL"} {
-      error "no scan link net scan_chain${chain}_$slice"
-    }
-    set inst [$block findInst $slice]
-    set pin [$inst findITerm scan_out\[$chain\]]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_link_buffer${chain}_$slice]
-    set pin_net [odb::dbNet_create $block scan_chain${chain}_${slice}_pin]
-    $pin disconnect
-    $pin connect $pin_net
+# The model's scan input has no slew limit either, so repair left 491 ps at
+# the inputs that a long wire reached. Each scan input gets a buffer just
+# outside its pin, and so does each scan output that feeds another slice.
+# Repair then buffers the wires between them.
+proc buffer_pin {chain slice pin name} {
+  global block db
+  set iterm [[$block findInst $slice] findITerm $pin\[$chain\]]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_${name}_buffer${chain}_$slice]
+  set pin_net [odb::dbNet_create $block scan_chain${chain}_${slice}_$name]
+  $iterm disconnect
+  $iterm connect $pin_net
+  if {$pin eq "scan_out"} {
     [$buffer findITerm A] connect $pin_net
     [$buffer findITerm Y] connect $net
-    lassign [pin_location $slice scan_out\[$chain\]] x y
-    set box [$inst getBBox]
-    if {$y - [$box yMin] < [$box yMax] - $y} {
-      set y [expr {[$box yMin] - [[$buffer getMaster] getHeight]}]
-    } else {
-      set y [$box yMax]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pin_net
+  }
+
+  # Put the buffer outside the pin edge
+  lassign [pin_location $slice $pin\[$chain\]] x y
+  set box [[$block findInst $slice] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - [[$buffer getMaster] getHeight]}]
+  } else {
+    set y [$box yMax]
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set buffers 0
+foreach chain [lsort -integer [dict keys $slice_lengths]] {
+  foreach slice $slices {
+    buffer_pin $chain $slice scan_in in
+    incr buffers
+  }
+  foreach slice [lrange $slices 0 end-1] {
+    buffer_pin $chain $slice scan_out out
     incr buffers
   }
 }
-puts "Buffered $buffers links between slices"
+puts "Placed $buffers buffers at the slices' scan pins"
 
 # Move the buffer of a scan output that a top flop drives under its pin
 # The stitch puts it beside the last flop, and repair leaves the wire from
