@@ -99,12 +99,6 @@ report_arrivals $report "tree built"
 report_corners $report "tree built"
 report_clock_skew
 
-# Leave the NoC port's paths out of setup repair
-# They need registers at the pins, and repair spends its iterations on them
-# without a gain. Hold is still repaired on them.
-set_false_path -setup -from [get_ports {noc_tvalid noc_tdata* noc_tlast}]
-set_false_path -setup -to [get_ports noc_tready]
-
 # Repair setup, then hold at both corners
 # A 10 ps hold margin covers the routed parasitics and the error of the
 # slices' estimated insertion delay.
@@ -116,10 +110,6 @@ set cells_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -verbose
 report_corners $report "hold repaired"
 set cells_hold [llength [$block getInsts]]
-
-# Time the NoC port's paths again
-unset_path_exceptions -setup -from [get_ports {noc_tvalid noc_tdata* noc_tlast}]
-unset_path_exceptions -setup -to [get_ports noc_tready]
 
 # Legalize and check
 move_off_slices
