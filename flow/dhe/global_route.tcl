@@ -68,7 +68,13 @@ puts "Blocked M6 over the slices outside [llength $bands] bands in $blocked piec
 # M8 and M9 carry only power. Over a slice, the top crosses on the free M6
 # bands and on M7, which the slices leave empty. Clocks stay on M4 and above.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M5 0.25
+
+# Derate M6 and M7 less
+# Over a slice they are the top's only layers. With 0.25 on them, the NoC
+# wires and the spine's overflow met in 14,402 overflowing gcells, and 0.05
+# left 11,374.
+set_global_routing_layer_adjustment M6-M7 0.05
 
 # Route for congestion alone
 # Timing-driven routing recomputes each long scan enable branch in every maze

@@ -33,12 +33,6 @@ puts [format "Spine %.2f to %.2f um, S1 and S2 channel at x %.2f um" $spine_bott
 # 232 um slice left 44% of the space beside the slices to the top's cells.
 global_placement -skip_io -density 0.6
 
-# Put the NoC port on the north edge over the S1 and S2 channel
-# Its wires come down to the spine on M7, over the north row.
-set noc_ports [lmap port [get_ports noc_*] {get_full_name $port}]
-set_io_pin_constraint -pin_names $noc_ports \
-  -region [format "top:%.2f-%.2f" [expr {$channel_middle - 45}] [expr {$channel_middle + 45}]]
-
 # Put the ports of scan chain 4 right over the channel
 # The chain runs on noc_clk through the NoC port's flops. Over a slice, a wire
 # to them would have to jog sideways in an M6 band, and over the channel its
@@ -48,6 +42,26 @@ set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 foreach port $chain_ports offset {-0.64 0.64} {
   place_pin -pin_name $port -layer M7 -location [list [expr {$channel_middle + $offset}] $die_top] \
     -pin_size {0.032 0.2} -force_to_die_boundary
+}
+
+# Spread the NoC port on the north edge around the S1 and S2 channel
+# Its wires come down to the spine on M7, over the north row. Packed one track
+# apart, the pins took nearly every M7 track over 44 um, more than M7 over the
+# slice takes down after derating and the supply straps, and the spine's own
+# overflow could not reach the M6 bands there. Every third track leaves the
+# rest to the spine. The controls come first, west of the data bits.
+set noc_ports [lmap port [get_ports {noc_clk noc_rst_n noc_tvalid noc_tready noc_tlast}] {get_full_name $port}]
+for {set bit 511} {$bit >= 0} {incr bit -1} {
+  lappend noc_ports noc_tdata\[$bit\]
+}
+set pitch [expr {3 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+set x [expr {$channel_middle - $pitch * ([llength $noc_ports] + 6) / 2.0}]
+foreach port $noc_ports {
+  if {abs($x - $channel_middle) < 1.0} {
+    set x [expr {$x + 2.0}]
+  }
+  place_pin -pin_name $port -layer M7 -location [list $x $die_top] -pin_size {0.032 0.2} -force_to_die_boundary
+  set x [expr {$x + $pitch}]
 }
 
 # Put every other port on the east edge beside the spine
@@ -61,15 +75,10 @@ foreach port [get_ports *] {
 set_io_pin_constraint -pin_names $east_ports \
   -region [format "right:%.2f-%.2f" $spine_bottom $spine_top]
 
-# Keep the NoC data bits together over the channel
-# The east ports go ungrouped, because two 256-bit groups do not fit beside
-# the spine on one layer each.
-set noc_data [lmap port [get_ports noc_tdata*] {get_full_name $port}]
-
-# Pack the pins one track apart
-# The 30 um spine edge must hold both 256-bit streams and their controls.
+# Pack the east pins one track apart
+# The 30 um spine edge must hold both 256-bit streams and their controls, so
+# they go ungrouped.
 place_pins -hor_layers {M4 M6} -ver_layers M7 \
-  -min_distance 1 -min_distance_in_tracks \
-  -group_pins $noc_data
+  -min_distance 1 -min_distance_in_tracks
 
 write_db $build/5_pins.odb
