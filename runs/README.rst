@@ -22,7 +22,11 @@ R6   GDS, sign-off       dhe_slice  -96.2     -3.0      -4.8 (FF)    0         2
 R7   global route        dhe        -640.2    -484.0    -38.2 (FF)   2,343     not run  1,037.7 x 367.2 core, 107,382 cells
 R8   global route        dhe_slice  -914.2    -188.7    -323.9 (FF)  270       not run  230.3 x 153.4 core
 R9   detailed placement  dhe        -623.1    -20.2     -10.5        not run   not run  959.9 x 341.3 core, 89,991 cells
+R10  detailed placement  dhe        -91.8     -9.6      1.2          4,703 *   not run  989.3 x 331.6 core, 90,220 cells
+R10  global route (B)    dhe        -436.4    -102.4    -240.5 (FF)  14,402    not run  989.3 x 331.6 core, 114,127 cells
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
+
+The overflow marked * comes from a global route of the placement without a clock tree.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst`` and ``b4-merged-function.rst``.
