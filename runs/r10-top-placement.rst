@@ -78,7 +78,9 @@ R9 (ps)     run A        run D        group
 
 In run B the links between slices met timing but reached the next slice at up to 491 ps of
 slew, and the first slice's scan inputs at 406 ps, because the slice model's scan inputs carry
-no slew limit for repair to work to. Run C and D add the buffers at those pins.
+no slew limit for repair to work to. Run C and D add the buffers at those pins. In run D every
+slice scan input sees at most 20.8 ps of slew, the links meet timing with 222 ps to spare, and
+``scan_out[4]`` and ``scan_in[4]`` meet with 2.2 and 57.6 ps.
 
 Two groups remain. In ingress, ``ing_valid`` arrives at 445 ps and passes five gates of header
 decode (about 280 ps with wires) before the step start clears some 130 broadcast registers
