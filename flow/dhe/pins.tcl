@@ -33,6 +33,25 @@ puts [format "Spine %.2f to %.2f um, S1 and S2 channel at x %.2f um" $spine_bott
 # 232 um slice left 44% of the space beside the slices to the top's cells.
 global_placement -skip_io -density 0.6
 
+# Keep pins clear of the M7 supply straps
+# The straps are pairs 0.768 um wide at a 5.4 um pitch from 1.0 um past the
+# core's west edge. A pin under a strap left its gcell no M7 track, which made
+# 4,240 of the 4,703 overflowing gcells of a first route.
+proc clear_of_straps {x} {
+  global block dbu
+  set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+  while {1} {
+    set phase [expr {fmod($x - $core_left - 1.0, 5.4)}]
+    if {$phase < 0} {
+      set phase [expr {$phase + 5.4}]
+    }
+    if {$phase > 0.768 + 0.15 && $phase < 5.4 - 0.15} {
+      return $x
+    }
+    set x [expr {$x + 0.096}]
+  }
+}
+
 # Put the ports of scan chain 4 right over the channel
 # The chain runs on noc_clk through the NoC port's flops. Over a slice, a wire
 # to them would have to jog sideways in an M6 band, and over the channel its
@@ -40,7 +59,7 @@ global_placement -skip_io -density 0.6
 set chain_ports {scan_in[4] scan_out[4]}
 set die_top [expr {[[$block getDieArea] yMax] / double($dbu)}]
 foreach port $chain_ports offset {-0.64 0.64} {
-  place_pin -pin_name $port -layer M7 -location [list [expr {$channel_middle + $offset}] $die_top] \
+  place_pin -pin_name $port -layer M7 -location [list [clear_of_straps [expr {$channel_middle + $offset}]] $die_top] \
     -pin_size {0.032 0.2} -force_to_die_boundary
 }
 
@@ -55,11 +74,12 @@ for {set bit 511} {$bit >= 0} {incr bit -1} {
   lappend noc_ports noc_tdata\[$bit\]
 }
 set pitch [expr {3 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
-set x [expr {$channel_middle - $pitch * ([llength $noc_ports] + 6) / 2.0}]
+set x [expr {$channel_middle - 1.2 * $pitch * ([llength $noc_ports] + 6) / 2.0}]
 foreach port $noc_ports {
   if {abs($x - $channel_middle) < 1.0} {
     set x [expr {$x + 2.0}]
   }
+  set x [clear_of_straps $x]
   place_pin -pin_name $port -layer M7 -location [list $x $die_top] -pin_size {0.032 0.2} -force_to_die_boundary
   set x [expr {$x + $pitch}]
 }
