@@ -89,16 +89,16 @@ foreach third {0 1 2} {
 # Placed at the core's density, the channels filled with q store and KV bank
 # logic whose nets crossed the back-to-back macros on M5 and M6 alone, and a
 # first global route overflowed 34,352 times over those macros. Partial
-# blockages hold the placer to 30% in the weight and feature channels and
-# 20% in the K and V channels, whose shared addresses still crossed K1 and V0
-# at 30%. That leaves room for each pair's address, data and hold logic and
-# moves the rest to the strip.
+# blockages hold the placer to half the weight and feature channels and a
+# quarter of the K and V channels, whose shared addresses still crossed K1
+# and V0 at 30%. Held to 30% and 20%, the channels pushed the strip to 90%
+# in places after the tree, and detailed routing stalled there.
 foreach slot {WT0 FB0 K0 V0} {
   lassign [dict get $channels $slot] channel_left channel_right
   set blockage [odb::dbBlockage_create $block \
     [expr {round($channel_left * $dbu)}] [expr {round($row_y * $dbu)}] \
     [expr {round($channel_right * $dbu)}] [$core yMax]]
-  set density [expr {$slot in {K0 V0} ? 20 : 30}]
+  set density [expr {$slot in {K0 V0} ? 25 : 50}]
   $blockage setMaxDensity $density
   puts [format "Channel %.2f to %.2f um held to %d%%" $channel_left $channel_right $density]
 }
