@@ -24,6 +24,8 @@ R8   global route        dhe_slice  -914.2    -188.7    -323.9 (FF)  270       n
 R9   detailed placement  dhe        -623.1    -20.2     -10.5        not run   not run  959.9 x 341.3 core, 89,991 cells
 R10  detailed placement  dhe        -91.8     -9.6      1.2          4,703 *   not run  989.3 x 331.6 core, 90,220 cells
 R10  global route (B)    dhe        -436.4    -102.4    -240.5 (FF)  14,402    not run  989.3 x 331.6 core, 114,127 cells
+R11  global route        dhe_slice  -2.9      -0.008    +2.3 (FF)    0         not run  237.6 x 148.5 core, 82,061 cells
+R12  global route        dhe        -475.4    -262.7    -107.6 (FF)  8,894     not run  989.3 x 331.6 core, 113,012 cells
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree.
