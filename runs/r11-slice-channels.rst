@@ -1,9 +1,10 @@
 R11: the slice with thinned pin channels, through global and detailed route
 ===========================================================================
 
-The slice RTL of R5 was taken through every back-end stage with 6 threads. Synthesis to global
+The slice RTL of R5 was taken through the back-end stages with 6 threads. Synthesis to global
 route ran on commit ``acf8246``, which changes the floorplan, the power grid, the scan stitch and
-the scan enable's tree against R8. Detailed route, the ECO and finish ran on the same stages.
+the scan enable's tree against R8, and detailed route followed on the same stages. The ECO,
+finish and sign-off stages were not reached.
 
 What changed against R8
 -----------------------
