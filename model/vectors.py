@@ -621,13 +621,18 @@ def stalls(layer, seed):
     run.op("noc_pause", 4 << 8 | 5)
     run.op("ingress_pause", 6 << 8 | 40)
 
-    # Reject out-of-range fields
+    # Reject out-of-range fields while egress is stopped
+    # Seven status packets are more than egress holds, so ingress must hold the later
+    # configurations until the port drains, and every one of them must still be answered.
+    run.op("egress_stall", 64 << 8 | 100)
     for change in (dict(mlp=128), dict(mlp=384), dict(mlp=1280), dict(hidden=2304), dict(hidden=0),
                    dict(ctx_head=96), dict(ctx_count=97)):
         bad = copy.deepcopy(config)
         bad.__dict__.update(change)
         bad.constants = {name: bf(3) for name in CONSTANT_NAMES}
         run.configure(bad)
+    run.op("wait_cycles", 300)
+    run.op("egress_stall", 64 << 8 | 40)
 
     # Drop a packet of unknown kind
     run.ingress += other_packet(3)
