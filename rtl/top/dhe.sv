@@ -77,6 +77,7 @@ module dhe (
   logic          step_busy;
   logic          config_accept;
   logic          config_reject;
+  logic          status_room;
   logic [2:0]    node_count;
   logic [7:0]    step_number;
   logic [2:0]    depth;
@@ -224,6 +225,7 @@ module dhe (
     .step_start    (step_start),
     .config_accept (config_accept),
     .config_reject (config_reject),
+    .status_room   (status_room),
     .node_count    (node_count),
     .step_number   (step_number),
     .depth         (depth),
@@ -436,6 +438,7 @@ module dhe (
     .ssx           (ssx),
     .abort_status  (abort_status),
     .config_reject (config_reject),
+    .status_room   (status_room),
     .qkv_done      (qkv_done),
     .o_done        (o_done),
     .gu_done       (gu_done),

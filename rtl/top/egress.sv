@@ -18,6 +18,7 @@ module egress (
   input  logic         hold_request,
   output logic         stall,
   output logic         step_done,
+  output logic         status_room,
 
   // tensor-cluster port
   output logic         egr_valid,
@@ -41,6 +42,9 @@ module egress (
   // The buffer holds the beat being assembled and the port register, 64 results.
   localparam logic [6:0] CAPACITY = 7'd64;
 
+  // Status packets wait in a queue of four in the order of their events.
+  localparam int STATUS_DEPTH = 4;
+
   logic [5:0]   fill;
   logic         assembly_clk;
   logic         y_present;
@@ -48,9 +52,13 @@ module egress (
   logic         header_pending;
   logic         draft_open;
   logic         truncate_pending;
-  logic         abort_pending;
-  logic         reject_pending;
-  logic [7:0]   aborted_step;
+  logic         status_event;
+  logic         status_pending;
+  logic [2:0]   status_count;
+  logic [1:0]   status_write;
+  logic [1:0]   status_read;
+  logic         status_abort [STATUS_DEPTH];
+  logic [7:0]   status_step [STATUS_DEPTH];
 
   logic         head_valid;
   logic         head_done;
@@ -114,9 +122,9 @@ module egress (
   always_comb begin
     status_beat = '0;
     status_beat[3:0] = KIND_STATUS;
-    if (abort_pending) begin
+    if (status_abort[status_read]) begin
       status_beat[11:8] = CODE_ABORT;
-      status_beat[23:16] = aborted_step;
+      status_beat[23:16] = status_step[status_read];
     end
     else
       status_beat[11:8] = CODE_REJECT;
@@ -128,8 +136,9 @@ module egress (
   assign room = !head_valid;
   assign data_last = {1'b0, beat_count} == 9'(hidden >> 3) - 9'd1;
   assign push_truncate = room && truncate_pending;
-  assign push_status = room && !truncate_pending && !draft_open && (abort_pending || reject_pending);
-  assign push_header = room && !truncate_pending && !draft_open && !abort_pending && !reject_pending &&
+  assign status_pending = status_count != 3'd0;
+  assign push_status = room && !truncate_pending && !draft_open && status_pending;
+  assign push_header = room && !truncate_pending && !draft_open && !status_pending &&
                        header_pending && fill != 6'd0;
   assign push_data = room && !truncate_pending && draft_open && fill == 6'd32;
   assign push = push_truncate || push_status || push_header || push_data;
@@ -166,8 +175,6 @@ module egress (
       header_pending <= 1'b0;
       draft_open <= 1'b0;
       truncate_pending <= 1'b0;
-      abort_pending <= 1'b0;
-      reject_pending <= 1'b0;
       beat_count <= '0;
     end
     else begin
@@ -175,7 +182,6 @@ module egress (
       if (step_abort) begin
         header_pending <= 1'b0;
         truncate_pending <= draft_open_next;
-        abort_pending <= 1'b1;
       end
       else begin
         if (header_valid)
@@ -184,13 +190,7 @@ module egress (
           header_pending <= 1'b0;
         if (push_truncate)
           truncate_pending <= 1'b0;
-        if (push_status)
-          abort_pending <= 1'b0;
       end
-      if (reject)
-        reject_pending <= 1'b1;
-      else if (push_status && !abort_pending)
-        reject_pending <= 1'b0;
       if (push_header)
         beat_count <= '0;
       else if (push_data)
@@ -198,9 +198,33 @@ module egress (
     end
   end
 
+  // Queue the status packets
+  // An abort comes only from a running step and a rejection only while no step runs, so the two
+  // never arrive in one cycle. Ingress takes no packet header while fewer than two places are
+  // free, because a rejection still on its way from ingress does not show in the count yet.
+  assign status_event = step_abort || reject;
+  assign status_room = status_count <= 3'(STATUS_DEPTH - 2);
+
   always_ff @(posedge clk) begin
-    if (step_abort)
-      aborted_step <= step_number;
+    if (!rst_n) begin
+      status_count <= '0;
+      status_write <= '0;
+      status_read <= '0;
+    end
+    else begin
+      status_count <= status_count + 3'(status_event) - 3'(push_status);
+      if (status_event)
+        status_write <= status_write + 2'd1;
+      if (push_status)
+        status_read <= status_read + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_event) begin
+      status_abort[status_write] <= step_abort;
+      status_step[status_write] <= step_number;
+    end
   end
 
   // Load the port register

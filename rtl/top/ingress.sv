@@ -18,6 +18,7 @@ module ingress (
   output logic         step_start,
   output logic         config_accept,
   output logic         config_reject,
+  input  logic         status_room,
 
   // step header
   output logic [2:0]   node_count,
@@ -190,13 +191,14 @@ module ingress (
   // ing_ready leaves a flop and one gate, because the cluster samples it late in the cycle. A
   // header waits while a step runs, so configuration never changes mid-step. The port stays
   // closed for a cycle after each beat taken in front of a header and after a step ends,
-  // because the step controller's next state is not known a cycle ahead.
+  // because the step controller's next state is not known a cycle ahead. A header also waits
+  // for room in egress's status queue, so that no status packet is lost.
   assign port_open_next = open_count[3] || open_count == 4'd7;
 
   always_comb begin
     case (state_next)
       HEAD:
-        ready_next = !step_busy && !take;
+        ready_next = !step_busy && !take && status_room;
       DATA:
         ready_next = data_full_next || !parity_next || beat_open;
       default:
