@@ -101,6 +101,7 @@ module dhe (
 
   // feature stream and commands
   logic          beat_valid;
+  logic [255:0]  beat_data;
   logic          beat_open;
   logic          x0_valid;
   logic          x0_ready;
@@ -234,6 +235,7 @@ module dhe (
     .scale_h       (scale_h),
     .scale_e       (scale_e),
     .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
     .beat_open     (beat_open),
     .hidden        (hidden),
     .mlp           (mlp),
@@ -264,7 +266,7 @@ module dhe (
     .rst_n         (broadcast_reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
-    .beat_data     (ing_data),
+    .beat_data     (beat_data),
     .beat_open     (beat_open),
     .step_start    (step_start),
     .step_abort    (abort_status),

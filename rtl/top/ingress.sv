@@ -31,6 +31,7 @@ module ingress (
 
   // data beats to the feature broadcast, open meaning an e beat is taken in the next cycle
   output logic         beat_valid,
+  output logic [255:0] beat_data,
   input  logic         beat_open,
 
   // configuration registers
@@ -72,6 +73,15 @@ module ingress (
   state_t       state_next;
   logic [3:0]   open_count;
   logic         port_open_next;
+  logic         port_ready;
+  logic         push;
+  logic         held_clk;
+  logic         held_valid;
+  logic         held_valid_next;
+  logic         held_last_next;
+  logic [255:0] held_data;
+  logic         held_first;
+  logic         held_last;
   logic         ready_next;
   logic         ready;
   logic         take;
@@ -112,11 +122,40 @@ module ingress (
       open_count <= open_count + 4'd1;
   end
 
+  // Hold the beat from the port
+  // Every beat is registered before it is decoded, because the port's inputs arrive late in the
+  // cycle. The register is loaded whenever the port is open, and its beat is valid if taken.
+  assign push = ing_valid && ing_ready;
+  assign held_valid_next = push || (held_valid && !take);
+  assign held_last_next = push ? ing_last : held_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else
+      held_valid <= held_valid_next;
+  end
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (port_ready),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_data <= ing_data;
+    held_first <= ing_first;
+    held_last <= ing_last;
+  end
+
+  assign beat_data = held_data;
+
   // Decode the beat
-  assign take = ing_valid && ing_ready;
-  assign kind = ing_data[3:0];
-  assign header_take = take && state == HEAD && ing_first;
-  assign step_take = header_take && kind == KIND_STEP && !ing_last;
+  assign take = held_valid && ready;
+  assign kind = held_data[3:0];
+  assign header_take = take && state == HEAD && held_first;
+  assign step_take = header_take && kind == KIND_STEP && !held_last;
   assign config_take = header_take && kind == KIND_CONFIG;
   assign config_end = take && state == CONFIG;
   assign step_start = step_take;
@@ -128,7 +167,7 @@ module ingress (
     state_next = state;
     case (state)
       HEAD:
-        if (header_take && !ing_last) begin
+        if (header_take && !held_last) begin
           if (kind == KIND_STEP)
             state_next = DATA;
           else if (kind == KIND_CONFIG)
@@ -138,14 +177,14 @@ module ingress (
         end
       CONFIG:
         if (take)
-          state_next = ing_last ? HEAD : DROP;
+          state_next = held_last ? HEAD : DROP;
       DATA:
-        if (take && ing_last)
+        if (take && held_last)
           state_next = HEAD;
         else if (step_abort)
           state_next = DROP;
       default:
-        if (take && ing_last)
+        if (take && held_last)
           state_next = HEAD;
     endcase
   end
@@ -187,12 +226,12 @@ module ingress (
   // Even data beats carry h and odd ones e.
   assign parity_next = !step_take && (data_count[0] ^ beat_valid);
 
-  // Open the port for the next cycle
-  // ing_ready leaves a flop and one gate, because the cluster samples it late in the cycle. A
-  // header waits while a step runs, so configuration never changes mid-step. The port stays
-  // closed for a cycle after each beat taken in front of a header and after a step ends,
-  // because the step controller's next state is not known a cycle ahead. A header also waits
-  // for room in egress's status queue, so that no status packet is lost.
+  // Take the held beat in the next cycle
+  // The decision is registered, so that the step start and its clear leave flops. A header
+  // waits while a step runs, so configuration never changes mid-step. The held beat waits for a
+  // cycle after each beat taken in front of a header and after a step ends, because the step
+  // controller's next state is not known a cycle ahead. A header also waits for room in
+  // egress's status queue, so that no status packet is lost.
   assign port_open_next = open_count[3] || open_count == 4'd7;
 
   always_comb begin
@@ -213,7 +252,19 @@ module ingress (
       ready <= port_open_next && ready_next;
   end
 
-  assign ing_ready = rst_n && ready;
+  // Open the port for the next cycle
+  // ing_ready leaves a flop and one gate, because the cluster samples it late in the cycle. The
+  // port opens only when a held beat will be taken, so one register is deep enough. It stays
+  // closed while the held beat ends a packet, so that the next header waits at the port until
+  // the engine can start it, as without the register.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      port_ready <= 1'b0;
+    else
+      port_ready <= port_open_next && ready_next && !(held_valid_next && held_last_next);
+  end
+
+  assign ing_ready = rst_n && port_ready;
 
   // Latch the step header
   clock_gate u_header_gate (
@@ -224,13 +275,13 @@ module ingress (
   );
 
   always_ff @(posedge header_clk) begin
-    node_count <= ing_data[6:4];
-    step_number <= ing_data[15:8];
-    depth <= ing_data[18:16];
-    node_info <= ing_data[63:32];
-    parent_info <= ing_data[95:64];
-    scale_h <= ing_data[191:128];
-    scale_e <= ing_data[255:192];
+    node_count <= held_data[6:4];
+    step_number <= held_data[15:8];
+    depth <= held_data[18:16];
+    node_info <= held_data[63:32];
+    parent_info <= held_data[95:64];
+    scale_h <= held_data[191:128];
+    scale_e <= held_data[255:192];
   end
 
   // Stage configuration beat 0
@@ -242,15 +293,15 @@ module ingress (
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_hidden <= ing_data[27:16];
-    stage_mlp <= ing_data[45:32];
-    stage_ctx_head <= ing_data[54:48];
-    stage_ctx_count <= ing_data[62:56];
-    stage_window <= ing_data[70:64];
-    stage_shift_qkv <= ing_data[79:72];
-    stage_shift_o <= ing_data[87:80];
-    stage_shift_gu <= ing_data[95:88];
-    stage_shift_down <= ing_data[103:96];
+    stage_hidden <= held_data[27:16];
+    stage_mlp <= held_data[45:32];
+    stage_ctx_head <= held_data[54:48];
+    stage_ctx_count <= held_data[62:56];
+    stage_window <= held_data[70:64];
+    stage_shift_qkv <= held_data[79:72];
+    stage_shift_o <= held_data[87:80];
+    stage_shift_gu <= held_data[95:88];
+    stage_shift_down <= held_data[103:96];
   end
 
   // Check the ranges
@@ -266,7 +317,7 @@ module ingress (
     if (!rst_n)
       config_reject <= 1'b0;
     else
-      config_reject <= (config_take && ing_last) || (config_end && !config_ok);
+      config_reject <= (config_take && held_last) || (config_end && !config_ok);
   end
 
   // Load the configuration registers
@@ -320,18 +371,18 @@ module ingress (
       shift_o <= stage_shift_o;
       shift_gu <= stage_shift_gu;
       shift_down <= stage_shift_down;
-      c_q <= ing_data[15:0];
-      c_k <= ing_data[31:16];
-      c_v <= ing_data[47:32];
-      c_att <= ing_data[63:48];
-      k_a <= ing_data[79:64];
-      c_o <= ing_data[95:80];
-      r_a <= ing_data[111:96];
-      c_gu <= ing_data[127:112];
-      r_m <= ing_data[143:128];
-      c_d <= ing_data[159:144];
-      k_y <= ing_data[175:160];
-      r_y <= ing_data[191:176];
+      c_q <= held_data[15:0];
+      c_k <= held_data[31:16];
+      c_v <= held_data[47:32];
+      c_att <= held_data[63:48];
+      k_a <= held_data[79:64];
+      c_o <= held_data[95:80];
+      r_a <= held_data[111:96];
+      c_gu <= held_data[127:112];
+      r_m <= held_data[143:128];
+      c_d <= held_data[159:144];
+      k_y <= held_data[175:160];
+      r_y <= held_data[191:176];
     end
   end
 
