@@ -149,6 +149,15 @@ packet is one header beat and ``H/4`` data beats.
 Header bits 3:0 give the kind: 1 configuration, 2 step. Any other kind is dropped up to its last
 beat.
 
+Ingress registers every beat before it decodes it. ``ing_ready`` is high only in cycles in which
+the engine also takes the beat held from the cycle before, if there is one, so no beat waits behind
+another, and data beats still pass at one a cycle. The port stays closed while the held beat ends a
+packet and in the cycle after the engine takes it, so a beat that ends a packet closes the port
+for at least two cycles and the next header waits at the port until the engine can start it. A
+header waits while a step runs, and while fewer than two places of the egress status queue are
+free (section *Egress*). A step starts at the earliest in the cycle after the port takes its
+header.
+
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -190,8 +199,9 @@ Field  Name          Use
 
 The specification (section *Scales*) gives how each constant enters the arithmetic. A
 configuration with a value out of range is rejected whole: the registers keep their values and
-egress sends a status packet with code 2. A configuration packet that arrives during a step waits
-until the step ends (``ing_ready`` stays low), so configuration never changes mid-step.
+egress sends a status packet with code 2, one for every rejected configuration. A configuration
+packet that arrives during a step waits until the step ends (``ing_ready`` stays low), so
+configuration never changes mid-step.
 
 Step packet
 ~~~~~~~~~~~
@@ -255,6 +265,13 @@ Bits        Field
 The draft header goes out with the step's first y value. If a step is aborted while its draft
 packet is open, egress closes the packet with one zero beat marked last and then sends the status
 packet.
+
+Status packets wait in a queue of four places behind the egress port register and go out in the
+order of their events, ahead of any later draft header. An abort comes only from a running step
+and a rejection only while no step runs, so the two never arrive together. Ingress takes no packet
+header while fewer than two places are free, which bounds the queue, so that no status packet is
+lost. With ``egr_ready`` held low, egress therefore holds at most five status packets, one in the
+port register and four in the queue, and further configurations wait at ingress.
 
 When ``egr_ready`` is low, egress holds its beat and, once its buffer is nearly full, stalls the
 whole engine.
@@ -359,6 +376,9 @@ Unicast result and array read in the        As for x0 rows: the read keeps its c
 feature buffer                              written in another.
 Residual read and array read                The array read keeps its cycle.
 Configuration during a step                 Held at ingress until the step ends.
+Rejected configurations or aborts while     Each gets its own status packet, in the order of the
+egress holds a status packet                events. A header waits at ingress while fewer than two
+                                            places of the status queue are free.
 Step packet during a step                   Held at ingress until the step ends.
 Stall and every lane                        Stall stops weight issue, result sends and the top's
                                             reduction together. The NoC port and the fill lanes go on

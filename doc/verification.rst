@@ -109,8 +109,11 @@ Run             What it checks                                                  
                 (o equals the value below zero and the value less 1 above it,
                 since the reciprocal is truncated). Before the step come seven
                 configurations with a field out of range (I = 128, 384 and
-                1280, H = 2304 and 0, ``ctx_head`` 96, ``ctx_count`` 97), each
-                answered by status code 2 with the registers kept, an ingress
+                1280, H = 2304 and 0, ``ctx_head`` 96, ``ctx_count`` 97), sent
+                while ``egr_ready`` is held low for 300 cycles, so that
+                ingress must hold the later ones until the status queue
+                drains. Each is answered by its own status packet with code
+                2, checked in turn, with the registers kept. Then come an ingress
                 packet of unknown kind, tiles of the wrong index, NoC packets
                 of unknown kind of four and five beats, and three KV fills
                 whose header disagrees with ``noc_tlast`` (one position
@@ -155,7 +158,7 @@ configuration follows it. The cut two-node step and the one-node step are the on
 ``resets`` run whose draft packets are checked, up to their cuts, so their first 11 beats check
 the state that the resets before them leave.
 
-The runs take about 109,800, 30,200 and 44,400 ``clk`` cycles. In the sign-off's build they take
+The runs take about 109,800, 30,000 and 44,400 ``clk`` cycles. In the sign-off's build they take
 30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
 
 Figures
@@ -220,12 +223,13 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90% on commit ``84f7a04`` (record B6).
+Both levels are above the specification's 90%, the top on commit ``58f7007`` (record B7) and the
+slice on commit ``84f7a04`` (record B6).
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
 =============  ===========================  ===========================
-``dhe``        99.378% (2,716 of 2,733)     98.237% (1,059 of 1,078)
+``dhe``        99.384% (2,741 of 2,758)     98.165% (1,070 of 1,090)
 ``dhe_slice``  99.71% (1,377 of 1,381)      99.362% (467 of 470)
 =============  ===========================  ===========================
 
@@ -260,6 +264,8 @@ and 222                            program, or the last a element during the x0 
                                    between steps or when a pass has ended
 ``step_control.sv`` line 141       a step packet with no nodes, which the interface does not
                                    allow
+``ingress.sv`` line 180            a configuration packet longer than two beats, which the
+                                   interface does not allow
 =================================  ==========================================================
 
 Mutants
@@ -269,9 +275,10 @@ The sign-off's mutant check is run with::
 
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
-On commit ``84f7a04`` (record B6) the runs catch 26 of the 30 mutants of the top drawn over all
+On commit ``58f7007`` (record B7) the runs catch 26 of the 30 mutants of the top drawn over all
 modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
+slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20 on
+commit ``84f7a04`` (record B6).
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
@@ -390,6 +397,8 @@ What is not covered
   undefined. The ``stalls`` run sends such packets only between steps, where only the next packet
   boundary is defined.
 - A context of no positions (``ctx_count`` 0).
+- A step aborted while a status packet waits in egress, so the order of an abort's and a
+  rejection's status packets in the queue is not checked.
 - ``noc_rst_n`` asserted ahead of ``rst_n``. The specification does not say whether a status
   packet follows, so both resets start together or ``rst_n`` leads.
 - Scan shift, which has its own check (section *Scan shift check*), and the four-state check

@@ -29,5 +29,5 @@ R10  global route (B)    dhe        -436.4    -102.4    -240.5 (FF)  14,402    n
 The overflow marked * comes from a global route of the placement without a clock tree.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
-``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst`` and
-``b6-slice-survivors.rst``.
+``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
+``b6-slice-survivors.rst`` and ``b7-status-queue.rst``.
