@@ -223,8 +223,7 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90%, the top on commit ``58f7007`` (record B7) and the
-slice on commit ``84f7a04`` (record B6).
+Both levels are above the specification's 90% on commit ``58f7007`` (record B7).
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
@@ -277,8 +276,7 @@ The sign-off's mutant check is run with::
 
 On commit ``58f7007`` (record B7) the runs catch 26 of the 30 mutants of the top drawn over all
 modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20 on
-commit ``84f7a04`` (record B6).
+slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted

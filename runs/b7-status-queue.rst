@@ -65,9 +65,13 @@ a cycle later after its header. The interface document (section *Ingress*) and t
 Function checks
 ---------------
 
-Both changes together, on commit ``58f7007``::
+Both changes together, on commit ``58f7007``, the top first. The slice's RTL did not change, but
+its draw is judged by the same testbench, so it was run as well::
 
     signoff run signoff/dhe.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/b7-dhe-function
+    signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/b7-slice-function
+
+Both end in SIGNOFF PARTIAL with every run check passed.
 
 The top's lines::
 
@@ -81,20 +85,29 @@ The top's lines::
             note: survivor 99 (control): rtl/slice/key_sequencer.sv:184: u_slice0.u_attention.u_key_sequencer.score_first inverted
     figures: bench_macs_per_cycle=256 bench_step_cycles=13569 bench_step_weights=7.209e+05
 
-The survivors are those of B6, renumbered. The draw put one mutant into the new queue
-(``status_event`` stuck at 1), which the ``stalls`` run catches.
+The slice's lines::
 
-=========================  ================  ================
-Item                       ``dhe`` B6        ``dhe`` B7
-=========================  ================  ================
-mutants, all modules       26 of 30          26 of 30
-mutants, control logic     19 of 20          19 of 20
-lines                      99.378%           99.384%
-branches                   98.237%           98.165%
-``stalls`` cycles          30,242            30,034
-step overhead cycles       2,305             2,305
-``rtl_simulation_s``       35.3              38.0
-=========================  ================  ================
+    PASS  bench        6 of 6 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 144 s
+    PASS  mutants      2 of 2 items passed, 548 s
+            note: survivor 3 (all): rtl/slice/attention_unit.sv:254: bit 1 of a constant inverted in 'stage_node[3]', ...
+            note: survivor 13 (all): rtl/slice/softmax_weight.sv:82: the value after 'end else if (compare_phase) begin' inverted in ...
+            note: survivor 104 (control): rtl/slice/q_store.sv:101: 'result_accept && result_count[1:0] == 2'(n)' stuck at 1, ...
+
+The survivors at both levels are those of B6, renumbered at the top. The top's draw put one mutant
+into the new queue (``status_event`` stuck at 1), which the ``stalls`` run catches.
+
+=========================  ================  ================  ================  ================
+Item                       ``dhe`` B6        ``dhe`` B7        ``dhe_slice`` B6  ``dhe_slice`` B7
+=========================  ================  ================  ================  ================
+mutants, all modules       26 of 30          26 of 30          28 of 30          28 of 30
+mutants, control logic     19 of 20          19 of 20          19 of 20          19 of 20
+lines                      99.378%           99.384%           99.71%            99.71%
+branches                   98.237%           98.165%           99.362%           99.362%
+``stalls`` cycles          30,242            30,034            30,242            30,034
+step overhead cycles       2,305             2,305             2,305             2,305
+``rtl_simulation_s``       35.3              38.0              44.9              34.7
+=========================  ================  ================  ================  ================
 
 The step overhead is ``step_cycles`` less ``step_weights / 64``, against the budget of 2,500.
 
