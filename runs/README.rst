@@ -31,5 +31,5 @@ R12  global route        dhe        -475.4    -262.7    -107.6 (FF)  8,894     n
 The overflow marked * comes from a global route of the placement without a clock tree.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
-``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst`` and
-``b6-slice-survivors.rst``.
+``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
+``b6-slice-survivors.rst`` and ``b7-status-queue.rst``.

@@ -77,6 +77,7 @@ module dhe (
   logic          step_busy;
   logic          config_accept;
   logic          config_reject;
+  logic          status_room;
   logic [2:0]    node_count;
   logic [7:0]    step_number;
   logic [2:0]    depth;
@@ -100,6 +101,7 @@ module dhe (
 
   // feature stream and commands
   logic          beat_valid;
+  logic [255:0]  beat_data;
   logic          beat_open;
   logic          x0_valid;
   logic          x0_ready;
@@ -224,6 +226,7 @@ module dhe (
     .step_start    (step_start),
     .config_accept (config_accept),
     .config_reject (config_reject),
+    .status_room   (status_room),
     .node_count    (node_count),
     .step_number   (step_number),
     .depth         (depth),
@@ -232,6 +235,7 @@ module dhe (
     .scale_h       (scale_h),
     .scale_e       (scale_e),
     .beat_valid    (beat_valid),
+    .beat_data     (beat_data),
     .beat_open     (beat_open),
     .hidden        (hidden),
     .mlp           (mlp),
@@ -262,7 +266,7 @@ module dhe (
     .rst_n         (broadcast_reset_n),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
-    .beat_data     (ing_data),
+    .beat_data     (beat_data),
     .beat_open     (beat_open),
     .step_start    (step_start),
     .step_abort    (abort_status),
@@ -436,6 +440,7 @@ module dhe (
     .ssx           (ssx),
     .abort_status  (abort_status),
     .config_reject (config_reject),
+    .status_room   (status_room),
     .qkv_done      (qkv_done),
     .o_done        (o_done),
     .gu_done       (gu_done),
