@@ -159,7 +159,10 @@ configuration follows it. The cut two-node step and the one-node step are the on
 the state that the resets before them leave.
 
 The runs take about 109,800, 30,000 and 44,400 ``clk`` cycles. In the sign-off's build they take
-30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine.
+30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine. The
+requirement asks for under 40 s: the top's runs took 38.0 s and the slice's 34.7 s in record B7,
+but the slice's took 44.9 s in record B6 on a machine with a load average of 7 to 12, so the bound
+is not met under load. No run was timed on an idle machine.
 
 Figures
 -------
