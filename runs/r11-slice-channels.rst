@@ -60,6 +60,17 @@ dense: after the tree and the route's repair, 10 um squares of the strip hold up
 area in cells, and 46 squares hold over 70%, most along the south edge where the port registers
 meet the pins.
 
+The timing ECO stage
+--------------------
+
+The ECO stage (``flow/scripts/eco.tcl``, between detailed route and finish) was first tried by
+hand on R6's routed slice, whose database had been saved from its session under gdb. On the
+extracted parasitics it resized 244 cells (setup from -96.2 to -28.7 ps at SS) and added 35 hold
+buffers, then its incremental detailed route stopped with ``checkConnectivity break`` on 67 nets,
+most of which the ECO had not touched, and wrote no database. A first version that let setup
+repair buffer crashed in ``makeBufferedNet`` (RSZ-0075, then signal 11), so setup repair in the
+stage only resizes. The stage has not run on a clean routed database yet.
+
 A second placement
 ------------------
 
