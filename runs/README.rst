@@ -26,7 +26,7 @@ R10  detailed placement  dhe        -91.8     -9.6      1.2          4,703 *   n
 R10  global route (B)    dhe        -436.4    -102.4    -240.5 (FF)  14,402    not run  989.3 x 331.6 core, 114,127 cells
 R11  global route        dhe_slice  -2.9      -0.008    +2.3 (FF)    0         not run  237.6 x 148.5 core, 82,061 cells
 R12  global route        dhe        -475.4    -262.7    -107.6 (FF)  8,894     not run  989.3 x 331.6 core, 113,012 cells
-R13  detailed placement  dhe        -24.1     -0.346    7.6          not run   not run  989.3 x 331.6 core, 92,628 cells
+R13  detailed placement  dhe        -24.1     -0.346    7.6          not run   not run  989.3 x 331.6 core, 92,628 cells (tree stage stopped)
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree.

@@ -36,9 +36,23 @@ through the broadcast's clear misses. The top meets the placed target of -45 ps 
 with -24.1 ps, and shift meets 10 ns. What misses is the scale unit's first stage and the
 reduction's pop, each by under 35 ps.
 
+Clock tree
+----------
+
+The tree stage then ran on this placement and stopped in its final legalization, which found no
+room for two of the register tree's buffers in the spine (DPL-0036 on ``clkbuf_3_5_1_clk_regs``
+and ``clkbuf_3_5_2_clk_regs``). Its log lines before that::
+
+    tree built           slow setup WNS   -577.2 ps  TNS   -536106.5 ps  hold WNS  -259.4 ps
+    setup repaired       slow setup WNS   -390.8 ps  TNS   -265040.6 ps  hold WNS  -289.7 ps
+    [INFO RSZ-0032] Inserted 18835 hold buffers.
+    hold repaired        slow setup WNS   -390.8 ps  TNS   -280878.0 ps  hold WNS  -205.7 ps
+    hold repaired        fast setup WNS    -86.2 ps  TNS      -433.1 ps  hold WNS  -177.3 ps
+
 What followed
 -------------
 
-Not done yet: a clock tree and global route of this placement. R12's tree (1 ns insertion,
-17,835 hold buffers) and its overflow in the spine are expected to repeat, since this RTL adds
-295 flops to the spine.
+As in R12, the tree's skew between gated and free branches and the spine's lack of room for the
+top's cells, now with 18,835 hold buffers, stop the top after placement. Not done yet: fewer top
+flops or a wider spine, and a tree that balances the gated branches. No global route of this
+placement was run.
