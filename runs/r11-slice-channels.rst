@@ -53,8 +53,9 @@ The strips under the macro pairs hold 61.8% to 65.8% of their area at floorplan 
 Detailed route
 --------------
 
-The router's violations fell from 35,006 after its first pass to 113 after its nineteenth, at
-about seven minutes a pass, and stayed in the strip between x = 60 and 140 um and y = 20 and
+The router's violations fell from 35,006 after its first pass to 95 after its twentieth, at
+about seven minutes a pass, and its next pass had not ended after more than an hour when this
+record was written, so the stage wrote no database. The violations stayed in the strip between x = 60 and 140 um and y = 20 and
 60 um (M3 spacing, end-of-line keep-outs on M2 to M4, shorts on M2 and M3). There the cells stand
 dense: after the tree and the route's repair, 10 um squares of the strip hold up to 90% of their
 area in cells, and 46 squares hold over 70%, most along the south edge where the port registers
