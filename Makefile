@@ -60,7 +60,7 @@ $(eval $(call openroad_stage,$(1),clock_tree,detail_place,$(call stage_script,$(
 $(eval $(call openroad_stage,$(1),global_route,clock_tree,$(call stage_script,$(1),global_route),flow/scripts/timing.tcl flow/scripts/vt_swap.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_global_route)))
 $(eval $(call openroad_stage,$(1),detail_route,global_route,$(call stage_script,$(1),detail_route)))
 $(eval $(call openroad_stage,$(1),eco,detail_route,$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
-$(eval $(call openroad_stage,$(1),finish,eco,$(call stage_script,$(1),finish),flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(1).func.sdc))
+$(eval $(call openroad_stage,$(1),finish,eco,$(call stage_script,$(1),finish),flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_finish)))
 
 .PHONY: $(1)-image
 $(1)-image: $(1)-detail_place
@@ -89,6 +89,9 @@ STAGE_INPUTS_dhe_report = flow/scripts/report.tcl
 # The top's clock tree and route read the slice's fast model and its bands.
 STAGE_INPUTS_dhe_clock_tree = flow/dhe/common.tcl build/dhe_slice/dhe_slice_fast.lib
 STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl constraints/dhe.func.sdc build/dhe_slice/dhe_slice_fast.lib build/dhe_slice/dhe_slice_bands.txt
+
+# The top's GDS places the routed slice's abstract and merges its layout.
+STAGE_INPUTS_dhe_finish = build/dhe_slice/views/dhe_slice.lef build/dhe_slice/final/final.gds
 
 $(eval $(call synth_stage,dhe_slice,$(SLICE_RTL)))
 $(eval $(call level_stages,dhe_slice))

@@ -62,7 +62,9 @@ foreach slice $slices {
     fail "read_spef could not read $slice_parasitics for $name"
   }
 }
-# Find drivers without parasitics, leaving out input ports that drive nothing
+# Find drivers without parasitics, leaving out input ports and cell outputs that drive nothing
+# Synthesis leaves some inverters on register outputs that nothing reads, and
+# their nets have no wire to extract.
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
@@ -70,6 +72,7 @@ if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+
   fail "report_parasitic_annotation cannot be read: $annotation"
 }
 set unannotated {}
+set unloaded 0
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> driver]} {
     continue
@@ -77,11 +80,20 @@ foreach line [split $annotation \n] {
   if {[get_ports -quiet $driver] ne ""} {
     set net [get_nets -quiet $driver]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      incr unloaded
+      continue
+    }
+  } elseif {[set pin [get_pins -quiet $driver]] ne ""} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                       && [llength [get_ports -quiet -of_objects $net]] == 0)} {
+      incr unloaded
       continue
     }
   }
   lappend unannotated $driver
 }
+puts "flat_timing: $session: $unloaded drivers without parasitics drive nothing and are left out"
 puts "flat_timing: $session: [llength $unannotated] loaded drivers without full parasitics"
 if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] drivers lack parasitics, such as [lrange $unannotated 0 4]"

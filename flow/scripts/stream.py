@@ -2,23 +2,44 @@
 # Run by klayout -zz -r with design, def_file, tech_file, lef_files,
 # gds_files, allow_empty and out_file given by -rd.
 
+import os
 import re
 import sys
 
 import pya
 
 # Read the DEF with the platform's layer map
-# The LEF paths are given whole, since the technology file's count from
-# the DEF's folder and the vias are otherwise lost with only a warning.
+# The LEF paths are made absolute here, since the reader counts a relative
+# one from the DEF's folder: a block's LEF given as build/... was then not
+# found, and its mirrored copies were placed from a dummy macro without a
+# size (one macro height off), with only a warning.
+lefs = [os.path.abspath(name) for name in lef_files.split(",")]
+missing = [name for name in lefs if not os.path.isfile(name)]
+if missing:
+    print(f"stream: ERROR LEF files not found: {' '.join(missing)}")
+    sys.exit(1)
 technology = pya.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lef_files.split(",")
+options.lefdef_config.lef_files = lefs
 options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 print(f"stream: reading {def_file}")
 layout.read(def_file, options)
 top = layout.cell(design)
+
+# Every placed macro must come from the LEF files: the reader makes a dummy
+# one, with a warning only, for a name that they don't define
+lef_macros = set()
+for name in lefs:
+    with open(name) as lef:
+        lef_macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.M))
+undefined = sorted({inst.cell.name for inst in top.each_inst()
+                    if not inst.cell.name.startswith("VIA_")} - lef_macros)
+if undefined:
+    print(f"stream: ERROR cells placed in {design} without a LEF macro: "
+          f"{' '.join(undefined)}")
+    sys.exit(1)
 
 # Replace the cells' abstracts by their layouts
 for cell in layout.each_cell():
