@@ -35,3 +35,34 @@ hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after synthesis, the slices' scan inputs among them"
+
+# Clock and reset crossings, as the specification gives them (Markeb-DHE
+# specification, sections Clocks and Resets). The NoC FIFO is the only data
+# crossing between clk and noc_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_port.even_read_gray", "u_noc_port.even_write_gray", "u_noc_port.even_written[2]", "u_noc_port.odd_read_gray", "u_noc_port.odd_write_gray", "u_noc_port.odd_written[2]"]
+reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each write pointer's top Gray bit with the equal top bit of its binary count, so that bit is named by the count"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+reason = "rst_n enters through a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_port.u_noc_reset_sync.first_stage"]
+reason = "noc_rst_n enters through a two-flop synchronizer in noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_noc_port.drain", "u_noc_port.u_noc_reset_sync.q", "u_noc_port_reset.q"]
+reason = "each domain's reset state reaches the other through a two-flop synchronizer: the NoC reset into clk, the core reset and the read side's drain into noc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_port.g_entry[*].even_word", "u_noc_port.g_entry[*].odd_word"]
+to = ["u_noc_port.even_slot", "u_noc_port.odd_slot"]
+reason = "FIFO words, loaded into a read slot by its clock gate only once the synchronized write pointer shows the entry"
