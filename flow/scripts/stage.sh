@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Flow stage runner
 # Usage: stage.sh LEVEL STAGE INPUT... -- COMMAND...
+# DRY_RUN=1 in the environment lists the stages that would run and runs none.
 # The stage runs only when the sha256 of its inputs and command differs from
 # the one stored in its stamp by the last good run.
 set -euo pipefail
@@ -22,6 +23,13 @@ stamp=$directory/$stage.stamp
 digest=$({ printf '%s\n' "$*"; sha256sum "${inputs[@]}"; } | sha256sum | cut -d ' ' -f 1)
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   echo "$level $stage: inputs unchanged"
+  exit 0
+fi
+
+# With DRY_RUN set, only say that the stage would run
+# Its stamp stays, so later stages are judged against the products on disk.
+if [ -n "${DRY_RUN:-}" ]; then
+  echo "$level $stage: would run, since its inputs or command differ from its stamp"
   exit 0
 fi
 
