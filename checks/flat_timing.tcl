@@ -122,6 +122,22 @@ foreach {check side} {setup max hold min} {
     report_checks -path_delay $side -digits 1
   }
 }
+# Report the worst paths across the slices' edges, into and out of them
+# These are the paths that each level's own timing sees only through the slice's timing model.
+foreach {check side} {setup max hold min} {
+  foreach {direction pin_direction} {into input "out of" output} {
+    set edge [get_pins -quiet -of_objects $slices -filter "direction == $pin_direction"]
+    set paths [find_timing_paths -path_delay $side -through $edge -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "flat_timing: $session: no $check path $direction the slices"
+      continue
+    }
+    set path [lindex $paths 0]
+    puts [format "flat_timing: %s: worst %s path %s the slices %.1f ps, to %s" $session $check $direction \
+      [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
+  }
+}
+
 if {[llength $failures] > 0} {
   fail [join $failures {, }]
 }
