@@ -36,3 +36,8 @@ The overflow marked * comes from a global route of the placement without a clock
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
 ``b6-slice-survivors.rst`` and ``b7-status-queue.rst``.
+
+Studies made beside the runs, with their scripts in ``studies/``: the top's tree with its wide
+clock gates split (``split_clock_gates.tcl``, in R15's record) and an ECO that repairs and
+reroutes the routed slice (``eco_full_repair.patch``, in R14's record). R15's record also holds
+the top's whole sign-off run and flat timing across both levels.

@@ -136,6 +136,30 @@ where q store and sequencer nets cross.
     scan_shift: bad input slice_chain_faults caught: 11 failures, as expected
     scan_shift: PASS
 
+Full-repair ECO study
+---------------------
+
+``runs/studies/eco_full_repair.patch`` (against ``flow/scripts/eco.tcl`` of commit ``92271ac``)
+was tried on this route's ``11_detail_route.odb`` with 8 threads, outside the flow. On the
+extracted parasitics it moved 5 registers that the tree had left on trunk nets (among them
+``u_kv_bank/write_ce[2]``, the clock check's worst pin) to a leaf below, and its repairs read::
+
+    routed                   slow     setup WNS    -74.0 ps  TNS    -3575.4 ps  hold WNS    16.2 ps
+    [INFO RSZ-0034] Found 99 slew violations.
+    [INFO RSZ-0038] Inserted 146 buffers in 98 nets.
+    [INFO RSZ-0051] Resized 92 instances: 56 up, 0 up match, 0 down, 36 VT
+    setup repaired           slow     setup WNS      6.8 ps  TNS        0.0 ps  hold WNS    16.2 ps
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+
+with 237 cells legalized (largest move 15.2 um). Its detailed route, on the nets of the changed
+cells and of the router's 27 violations, did not converge: in its first pass the count went from
+0 at 20% of the die to 1,101,879 at 30% and 2,472,423 at 80%, with the router at 20 GB, and it
+was stopped (the same route in a session of its own, from a database written after the
+incremental global route, went the same way). The machine's memory ran out while it ran, and the
+top's sign-off run beside it was killed. The repairs that the slice needs are thus known and
+small, but an incremental detailed route that keeps the routed wires is still missing; the
+flow's ECO stage stays as it was.
+
 What follows
 ------------
 

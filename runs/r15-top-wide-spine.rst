@@ -82,45 +82,168 @@ swapped cells' nets, as in R14, and its finish was replaced. At SS the top misse
 Sign-off
 --------
 
-A whole ``signoff run signoff/dhe.toml -j 4`` was started on this GDS and had not ended when this
-record was written, after about 30 minutes. Its verdicts by then (gatesim passed as well, 6 of 6
-items)::
+A first whole ``signoff run signoff/dhe.toml -j 4`` on this GDS was stopped by the session's end
+after about 30 minutes. Its lvs found the four mirrored slices one slice height below their
+places in the GDS, and its equiv found 20 slice scan inputs changed since synthesis. Both were
+traced and mended on commit ``1ccacb1``, and the finish (fill, extraction and GDS) was run again
+on it, with the slice's finish and views, which gave the same setup and hold figures:
 
-    PASS  lock         2 of 2 items passed
-    OPEN  size         1 of 2 items passed
-            fail cells: 81322 cells (at most 54000), buffers and ties aside; 36000 planned
-    PASS  design       14 of 14 items passed
-    PASS  structure    6 of 6 items passed
-    PASS  bench        7 of 7 items passed
-    PASS  coverage     3 of 3 items passed
-    FAIL  lvs          1 of 3 items passed
-            fail gds/cells: 8 cells differ between the GDS and the database: u_slice4
-                 (dhe_slice) is not at its place in the GDS, ... u_slice7 ..., only the GDS has a
-                 dhe_slice at 1.104 1.080 um and 3 more
-    FAIL  equiv        5 of 6 items passed
-            fail macros: 20 of 2320 macro inputs differ from the synthesised netlist:
-                 u_slice4/scan_in[0], ..., u_slice3/scan_in[0] and 15 more
+- The GDS stream passed the slice's LEF as a relative path, which the LEF/DEF reader counts
+  from the DEF's folder. It did not find the file, made a dummy ``dhe_slice`` macro without a
+  size (with only a warning) and placed the mirrored copies from its origin.
+  ``flow/scripts/stream.py`` now makes every LEF path absolute and fails on a missing LEF or on a
+  placed cell that no LEF defines; with the slice's LEF left out it stopped with
+  ``stream: ERROR cells placed in dhe without a LEF macro: dhe_slice``.
+- The stitch stage joins the slices' ``scan_in`` pins to chains after synthesis. They are held
+  at 0 in the functional comparison (``[[inserted]]`` in ``signoff/dhe.toml``); a ``--only equiv``
+  run passed 6 of 6 items.
 
-The four slices that the GDS misplaces are the mirrored south row, and the equivalence misses
-that it names are slice scan inputs, which the stitch stage connects after synthesis; neither
-was traced further. Both are listed (``dhe:lvs``, ``dhe:equiv``). Flat timing across the
-hierarchy and the IR sum were not run on this route.
+The second whole run, ``signoff run signoff/dhe.toml -j 14``, ran on that GDS with the
+crossing list of commit ``af97cdb`` (an earlier whole run on commit ``1ccacb1`` had
+failed ``crossings`` for want of one, 4,129 crossings unlisted, and was then killed when the
+machine's memory ran out during a scratch ECO study). Its verdicts::
 
-``checks/scan_shift.py`` on the final top netlist (``build/dhe/final/final.odb``) passes on the
-design: 5 chains, 121,027 stages, every one of the 22,371 top scan flops on one chain. Its bad
-input (chain 0 joining ``u_slice4``'s input to ``u_slice3``'s) was caught, chain 0 reading
-16,632 stages against 28,964, but the check expected 25,881, a count that assumed ``u_slice3``
-to be the chain's last slice, as before R10 ordered the slices as a loop of neighbours. The
-check now counts the stages from ``u_slice3`` up to ``u_slice4`` in the chain report, and its run
-after that fix reads::
+    SIGNOFF FAIL dhe (not signed off): 18 passed; failed: rtl, macros, routing, ir, drc, clocks,
+    electrical, levels, record; open: size, lvs, slack; not applicable: frozen, antenna,
+    rebuilt, faults
+    PASS  lock, structure, design, bench, equiv (6 of 6), placement, coverage, gatesim, mutants,
+          grid, crossings (7 of 7), parasitics, corners, power, exceptions, constrained, sdc, goals
+    OPEN  size         1 of 2 items passed (81322 cells, at most 54000)
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 60 shorts: VDD to VSS to clknet_2_1_0_g_lane[2].u_edge_fill/g_gated.data_clk
+                 to clknet_leaf_17_u_noc_port/u_pin_slice/out_clock, net10914 to net10917 to
+                 noc_tdata[306] to noc_tdata[382], ..., _0_ to g_lane[1].edge_bus_beat[130] to ...,
+                 _1_ to g_lane[6].edge_fill_row[33] and 55 more
+    OPEN  slack        20 of 30 items passed
+            fail setup/func/SS: -0.27323 ns, u_noc_port/odd_consumed[1]$_DFFE_PP_/QN to
+                 u_noc_port/u_even_slot_gate/icg/ENA; 60 of 47108 endpoints miss, by 2.785 ns in all
+            fail output_setup/func/SS: -0.027058 ns, u_noc_port/u_pin_slice/in_ready$_SDFF_PN0_/QN to scan_out[4]
+            fail setup/func/TT: -0.064059 ns, noc_tdata[174] to u_noc_port/u_pin_slice/out_data[174]$_DFF_P_/D
+            fail hold/func/SS: -0.10179 ns, scan_in[1] to u_back_end/u_egress/status_step[0][2]$_DFFE_PP_/SI;
+                 109 of 47091 endpoints miss
+            fail hold/func/FF: -0.074061 ns, the same path; 430 of 47091 endpoints miss, by 2.128 ns in all
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 242 pins over; worst u_lane_split/_1285_/C 1.898 ns (at most 0.32)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 125.34 ps (at most 60), u_noc_port/g_entry[1].odd_word[362]$_DFF_P_/CLK;
+                 41 of 22371 pins over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.1799 % (at most 1.5), 15.3 mV at wire10852 (492.21, 362.61)
+            fail drop/VSS: 2.3273 % (at most 1.5), 16.3 mV at wire10852 (492.21, 362.34)
+            note: static, with ideal supplies: VDD at the 1944 points of power.sources; VSS at the 1800 points of
+                  power.sources
+    FAIL  drc          3 of 13 items passed
+            fail rule/M4.AUX.3: 747 of 'M4 may not bend' at (505.42, 212.28) in dhe, ...
+            fail rule/M4.S.1: 894 of 'Min. vertical spacing between M4 : 24nm' at (507.67, 212.29) in dhe, ...
+            (8 more rules with 2 to 23 markers each, on M3, M4, M5, V2, V3 and V4)
+            note: the deck ran on 740 of the die's 3700 windows; --seed draws others
+    FAIL  routing      4 of 13 items passed (the router's 20 violations at x 489 to 510 um, y 205 to 235 um)
+    FAIL  macros       6 of 7 items passed
+            fail lef/dhe_slice: 11 differences from the LEF that the layout was made with: the
+                 obstructions on LVTN, the obstructions on LVTP, ... and 6 more
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 4662 of 22269 registers' next states differ from the RTL:
+                 u_feature_broadcast.product_e[1][0], ... and 4657 more
+    FAIL  levels       0 of 1 items passed
+            fail dhe_slice: no run of its own has judged this GDS
+    ERROR record       0 of 1 items passed (runs/signoff.csv has no row for dhe: run once with --record)
 
-    scan_shift: dhe: 5 chains, 121027 stages, 232 s
-    scan_shift: bad input top_chain_faults caught: 5 failures, as expected
-    scan_shift: PASS
+It took 138 minutes on 14 cores. The figures line gives 56.5 mW of power at the workload.
+
+Every miss is listed in ``signoff/pending``, with these new rows: ``dhe:electrical``,
+``dhe:macros``, ``dhe:drc`` ``dhe:rtl``, ``dhe:clocks``, ``dhe:ir``, ``dhe:routing`` and ``dhe:levels``; ``dhe:equiv``
+is gone, and ``dhe:lvs`` now names the
+shorts. The 60 shorts that lvs traces sit where the router left its 20 violations (NoC data wires
+shorted to the slices' VDD and VSS straps on M6 at the S1 and S2 channel), with the long constant
+nets ``_0_`` and ``_1_`` among the nets that they join. The drc markers lie along the north slices'
+south edge (y = 212.2 to 214.6 um), most of them at x = 503 to 518 um, the same channel; the deck
+ran on 740 of the die's 3,700 windows. ``macros`` compares the slice's routed abstract with the
+one that the top's layout was made with: the top is placed and routed on the placed slice's early
+abstract, whose obstructions on the threshold-voltage layers and 6 more items differ. ``rtl``
+finds 4,662 of 22,269 registers' next states different from the RTL, with 140 RTL registers and
+118 netlist registers unpaired, while ``equiv`` (final against synthesized netlist) passes: the
+difference lies between the RTL and the top's synthesis, and was not traced.
+
+``ir`` is review finding 14's run: with each bump modelled as source points on the M9 straps under
+its pad (the committed bump map, 1,944 points on VDD and 1,800 on VSS), the top drops 2.18% on
+VDD and 2.33% on VSS, over its 1.5% share, the worst at the die's north edge near x = 492 um.
+``checks/ir_sum.sh`` on both levels' reports::
+
+    ir_sum: VDD 0.635% + 2.180% = 2.815% (at most 2.5%)
+    ir_sum: VSS 0.544% + 2.327% = 2.872% (at most 2.5%)
+    FAIL ir_sum: VDD and VSS over 2.5% summed over the slice and the top
+
+``levels`` fails because the slice's own whole run (R14, SIGNOFF FAIL) does not pass, and that
+run judged the slice's GDS before it was streamed again on commit ``1ccacb1``.
+
+Flat timing
+-----------
+
+``checks/flat_timing.sh`` on commit ``92271ac`` (both final netlists, the top's SPEF and the
+slice's SPEF on each of the eight copies, each mode and corner in its own ``sta`` session, 52
+minutes in all)::
+
+    func SS: 8 slice instances, 5588211 instances in all
+    func SS: 644 drivers without parasitics drive nothing and are left out
+    func SS: setup WNS -273.2 ps, TNS -19070.4 ps
+    func SS: hold WNS -86.0 ps, TNS -2462.5 ps
+    func SS: worst hold path into the slices -33.7 ps, to u_slice4/fill_kind_kv[0]$_DFF_P_/D
+    func SS: worst hold path out of the slices -20.0 ps, to g_lane[0].u_edge_result/out_data[47]$_DFF_P_/D
+    func FF: setup WNS -23.9 ps, TNS -45.6 ps
+    func FF: hold WNS -66.5 ps, TNS -2674.6 ps
+    func FF: worst setup path into the slices 407.7 ps, to u_slice7/u_attention/u_output_scaler/upper_carry[0][25]$_DFFE_PP_/SI
+    func FF: worst hold path into the slices -37.0 ps, to u_slice4/fill_kind_kv[0]$_DFF_P_/D
+    func FF: worst hold path out of the slices -17.1 ps, to g_lane[0].u_edge_result/out_data[47]$_DFF_P_/D
+    shift SS: setup WNS 454.5 ps, TNS 0.0 ps
+    shift SS: hold WNS -89.4 ps, TNS -330.0 ps
+    shift FF: setup WNS 548.2 ps, TNS 0.0 ps
+    shift FF: hold WNS -55.7 ps, TNS -569.2 ps
+    shift FF: worst hold path into the slices -18.8 ps, to u_slice4/command_config$_SDFF_PN0_/D
+    FAIL flat_timing: 4 of 4 sessions failed (func SS func FF shift SS shift FF)
+
+The flat setup miss is the top's own (the NoC slot gate, -273.2 ps as at the finish). Hold
+across the slices' edges misses at FF by 37.0 ps into ``u_slice4`` and by 17.1 ps out of the
+slices: the top's tree, balanced against the slices' early models, does not hold the boundary
+(review finding 12). The first run of the check on this route stopped at its parasitics count:
+644 drivers had no parasitics, all of them cell outputs that drive no load (inverters on
+register outputs that nothing reads, such as ``u_ingress/_2043_`` on ``parent_info[30]``),
+whose nets have no wire to extract. The check now leaves such drivers out and counts them, as
+it did for unloaded input ports, and reports the worst path into and out of the slices.
+
+Tie cells
+---------
+
+Sign-off's ``electrical`` check finds pins up to 1.9 ns of slew on the constant nets. The top
+has one ``TIELOx1`` (``_3_``, at 787.8, 153.1 um) driving net ``_1_`` through 1,937 um of wire to
+twelve ``slice_id`` pins of seven slices and eight lane split inputs: no stage of the flow gives each
+load a tie cell of its own (``repair_tie_fanout``).
+
+Clock gate split study
+----------------------
+
+The NoC slot gates' enables miss because each gate clocks 514 registers along 757 um of the
+spine, so that the tree builder clocks it about 480 ps ahead of the registers that launch its
+enable. ``runs/studies/split_clock_gates.tcl`` (commit ``92271ac``) ran this route's tree stage
+from its placement, up to its timing repair, with every clock gate whose registers span more
+than 80 um split into copies at their registers' centres (43 gates into 276)::
+
+    tree built           slow clk     registers 17200  arrival mean  930.2 ps  from  857.7 to  989.5 ps
+    tree built           slow setup WNS   -583.2 ps  TNS    -92882.9 ps  hold WNS  -159.6 ps
+    u_noc_port/u_even_slot_gate/icg_part16/ENA (ICGx1_ASAP7_75t_L) 1618.14 2201.30 -583.16 (VIOLATED)
+
+against R15's ``tree built`` line of -455.8 ps. The copies' clock pins now stand 805 to 900 ps
+after the clock pin, but the enable reaches the farthest copy through four long-wire buffers of
+about 120 ps each, and the lane fill gates' enables missed by up to 344 ps the same way (R15:
+126 ps, at global route). The
+enable is computed at one place, from the lane credits and the FIFO pointers, and must reach
+registers across the die in the same cycle, whether through the gate's clock tree or through
+its own wire. Splitting is therefore not taken into the flow; the enable needs a register
+stage between its decision and the slots (an RTL change with this record as its reason).
 
 What follows
 ------------
 
-A clock tree for the top that balances the free registers after its long-wire repair (or a
-trunk along the spine), clock gates for the NoC slots that sit nearer their registers or take
-their enables a cycle earlier, and the top's cell count (dhe:size) remain the top's main work.
+Closing the top's setup needs the slot and lane fill gates' enables a cycle earlier in the RTL.
+Next to it: tie cells for each load, a tree that balances the free registers after its
+long-wire repair and holds the slices' edges at FF, the router's 20 NoC data shorts at the S1
+and S2 channel (which lvs finds as 60 shorts), and the top's cell count (dhe:size).
