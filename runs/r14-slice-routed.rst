@@ -130,6 +130,18 @@ has its row in ``signoff/pending``; ``record`` asks for a run with ``--record``,
 a level that is signed off. The drc, lvs and routing misses all sit in one spot of the strip,
 where q store and sequencer nets cross.
 
+A third whole run, ``signoff run signoff/dhe_slice.toml -j 8`` on commit ``07765a8``, judged the
+GDS that the finish streamed again on commit ``1ccacb1`` (the stream fix changes nothing in the
+slice's layout) and ended in 31 minutes with the same figures::
+
+    SIGNOFF FAIL dhe_slice (not signed off): 21 passed; failed: record; open: routing, drc, lvs,
+    slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  ir           2 of 2 items passed
+    OPEN  slack        35 of 36 items passed (-0.064696 ns, u_attention/read_busy to
+                       u_kv_bank/write_data[120]; 79 of 25881 endpoints miss)
+
+Every miss but ``record`` is open under its pending row.
+
 ``checks/scan_shift.py`` on the final slice netlist (``build/dhe_slice/final/final.odb``)::
 
     scan_shift: dhe_slice: 4 chains, 12332 stages, 161 s

@@ -174,7 +174,9 @@ VDD and 2.33% on VSS, over its 1.5% share, the worst at the die's north edge nea
     FAIL ir_sum: VDD and VSS over 2.5% summed over the slice and the top
 
 ``levels`` fails because the slice's own whole run (R14, SIGNOFF FAIL) does not pass, and that
-run judged the slice's GDS before it was streamed again on commit ``1ccacb1``.
+run judged the slice's GDS before it was streamed again on commit ``1ccacb1``. The slice's third whole
+run, on that GDS and after this one (R14's record), ends SIGNOFF FAIL with 21 checks passed, so
+``levels`` stays failed.
 
 Flat timing
 -----------
