@@ -118,6 +118,20 @@ $(eval $(call openroad_stage,dhe,bumps,power,flow/dhe/bumps.tcl))
 dhe_slice: dhe_slice-report dhe_slice-image dhe_slice-abstract dhe_slice-abstract_fast dhe_slice-views
 dhe: dhe-report dhe-report_shift dhe-image
 
+# ECO revisions
+# Each revision is the frozen RTL and testbench with its patch from eco/
+# applied, in build/REVISION/tree.
+ECO_SOURCES = $(sort $(wildcard rtl/*/*.sv)) tb/dhe_tb.sv
+
+define eco_tree
+.PHONY: $(1)-tree
+$(1)-tree:
+	@$(STAGE) $(1) tree eco/$(1).patch $(ECO_SOURCES) flow/scripts/eco_tree.sh \
+	  -- flow/scripts/eco_tree.sh $(1)
+endef
+
+$(foreach revision,eco1 eco2,$(eval $(call eco_tree,$(revision))))
+
 clean:
 	rm -rf build/dhe_slice build/dhe
 
