@@ -132,6 +132,42 @@ endef
 
 $(foreach revision,eco1 eco2,$(eval $(call eco_tree,$(revision))))
 
+# Functional ECOs on the routed base
+# Each revision synthesizes its patched tree, takes the changed registers'
+# cones into the base level's final database, routes them, and runs the base
+# finish and views in a project root of its own (flow/eco/root.sh).
+ECO_LEFS_dhe = --lef build/dhe_slice/dhe_slice.lef
+
+# $(1) revision, $(2) level
+define eco_level
+.PHONY: $(1)-$(2)-synth
+$(1)-$(2)-synth: $(1)-tree
+	@$(STAGE) $(1)/$(2) synth build/$(1)/tree.stamp flow/eco/$(2).mk flow/$(2)/config.mk \
+	  flow/synthesis.mk flow/eco/synthesize.sh $(SYNTH_INPUTS_$(2)) \
+	  -- env DONT_USE_CELLS='$(DONT_USE)' flow/eco/synthesize.sh $(1) $(2)
+
+.PHONY: $(1)-$(2)-patch
+$(1)-$(2)-patch: $(1)-$(2)-synth $(2)-finish
+	@$(STAGE) $(1)/$(2) patch build/$(1)/$(2)/synth.stamp build/$(2)/finish.stamp flow/eco/patch.py \
+	  -- /usr/bin/python3 flow/eco/patch.py build/$(2)/1_synth.v build/$(1)/$(2)/1_synth.v $(2) \
+	  build/$(1)/$(2)/eco_edits.txt --existing build/$(2)/final/final.v $(ECO_LEFS_$(2))
+
+.PHONY: $(1)-$(2)-eco
+$(1)-$(2)-eco: $(1)-$(2)-patch
+	@$(STAGE) $(1)/$(2) eco build/$(1)/$(2)/patch.stamp flow/eco/apply.tcl flow/scripts/common.tcl \
+	  flow/scripts/timing.tcl constraints/$(2).func.sdc \
+	  -- env LEVEL=$(2) REVISION=$(1) ECO_PREFIX=$(1) DONT_USE_CELLS='$(DONT_USE)' $(OPENROAD) flow/eco/apply.tcl
+
+.PHONY: $(1)-$(2)-finish
+$(1)-$(2)-finish: $(1)-$(2)-eco
+	@$(STAGE) $(1)/$(2) finish build/$(1)/$(2)/eco.stamp flow/eco/root.sh flow/scripts/finish.tcl \
+	  flow/scripts/common.tcl flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(2).func.sdc \
+	  -- flow/eco/root.sh $(1) $(2) env LEVEL=$(2) $(OPENROAD) flow/scripts/finish.tcl
+endef
+
+$(eval $(call eco_level,eco1,dhe_slice))
+$(eval $(call eco_level,eco2,dhe))
+
 clean:
 	rm -rf build/dhe_slice build/dhe
 

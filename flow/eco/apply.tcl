@@ -1,0 +1,410 @@
+# Functional ECO on the routed database
+
+source flow/scripts/common.tcl
+source flow/scripts/timing.tcl
+set revision $::env(REVISION)
+set work build/$revision/$level
+read_db $build/final/final.odb
+read_corner_libraries {slow fast}
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set report [open $work/reports/eco_apply.rpt w]
+
+# Take out the fill
+# The finish stage fills the rows again around the new cells.
+remove_fillers
+
+# Route on the base stages' layers and margins
+if {$level eq "dhe_slice"} {
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.1
+  set_global_routing_layer_adjustment M4 0.1
+  set_global_routing_layer_adjustment M5-M6 0.05
+} else {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
+global_route -start_incremental
+
+# Note each cell's master and place
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Read the edits
+set edits [open $work/eco_edits.txt]
+set lines [split [read $edits] "\n"]
+close $edits
+set new_nets {}
+set gates {}
+set registers {}
+set inputs [dict create]
+set reconnects {}
+foreach line $lines {
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set kind [lindex $line 0]
+  switch -- $kind {
+    net {lappend new_nets [lindex $line 1]}
+    gate {lappend gates [lrange $line 1 end]}
+    register {lappend registers [lrange $line 1 end]}
+    input {dict lappend inputs [lindex $line 1] [lrange $line 2 end]}
+    reconnect {lappend reconnects [lrange $line 1 end]}
+    default {error "unparsed edit line: $line"}
+  }
+}
+puts $report "edits: [llength $gates] gates, [llength $registers] registers, [llength $reconnects] reconnected inputs"
+
+# Find the database net of a base driver, before any change
+proc find_inst {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "the database has no instance $name"
+  }
+  return $inst
+}
+
+proc driver_net {leaf pin} {
+  set inst [find_inst $leaf]
+  if {$pin eq "Q" && [string match SDFH* [[$inst getMaster] getName]]} {
+    set inst [find_inst ${leaf}_q]
+    set pin Y
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no net on $leaf/$pin"
+  }
+  return [$iterm getNet]
+}
+
+set resolved [dict create]
+proc resolve {source} {
+  global block resolved new_net
+  if {[dict exists $resolved $source]} {
+    return [dict get $resolved $source]
+  }
+  switch -- [lindex $source 0] {
+    pin {set net [driver_net [lindex $source 1] [lindex $source 2]]}
+    port {
+      set bterm [$block findBTerm [lindex $source 1]]
+      if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        error "no net on port [lindex $source 1]"
+      }
+      set net [$bterm getNet]
+    }
+    new {set net [dict get $new_net [lindex $source 1]]}
+    const {return $source}
+    default {error "unknown source $source"}
+  }
+  dict set resolved $source $net
+  return $net
+}
+
+dict for {leaf sources} $inputs {
+  foreach source $sources {
+    if {[lindex $source 1] ne "new"} {
+      resolve [lrange $source 1 end]
+    }
+  }
+}
+foreach edit $reconnects {
+  if {[lindex $edit 2] ne "new"} {
+    resolve [lrange $edit 2 end]
+  }
+}
+
+# Create the new nets
+set new_net [dict create]
+foreach name $new_nets {
+  dict set new_net $name [odb::dbNet_create $block $name]
+}
+
+# Name new cells after their module
+set prefix $::env(ECO_PREFIX)
+set count 0
+proc new_name {leaf} {
+  global prefix count
+  incr count
+  set module [file dirname $leaf]
+  if {$module eq "."} {
+    return ${prefix}_$count
+  }
+  return $module/${prefix}_$count
+}
+
+# Connect an input to its source
+# A constant gets a tie cell of its own beside the pin.
+set touched [dict create]
+set ties 0
+proc connect_source {inst pin source} {
+  global block db touched ties
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "[$inst getName] has no pin $pin"
+  }
+  if {[lindex $source 0] eq "const"} {
+    set master [$db findMaster [expr {[lindex $source 1] ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]]
+    set tie [odb::dbInst_create $block $master [new_name [$inst getName]]]
+    set net [odb::dbNet_create $block [$tie getName]_net]
+    [$tie findITerm [expr {[lindex $source 1] ? "H" : "L"}]] connect $net
+    incr ties
+  } else {
+    set net [resolve $source]
+  }
+  $iterm connect $net
+  dict set touched [$net getName] 1
+}
+
+# Create the new gates
+set created {}
+foreach gate $gates {
+  lassign $gate leaf cell_type pin net_name
+  set master [$db findMaster $cell_type]
+  if {$master eq "NULL"} {
+    error "no master $cell_type"
+  }
+  set inst [odb::dbInst_create $block $master [new_name $leaf]]
+  [$inst findITerm $pin] connect [dict get $new_net $net_name]
+  foreach source [dict get $inputs $leaf] {
+    connect_source $inst [lindex $source 0] [lrange $source 1 end]
+  }
+  lappend created $inst
+}
+
+# Create the new registers
+# Each is a scan flop named as the register, clocked from the leaf net of the
+# nearest register on its clock, and put in the chain just ahead of it.
+set chained {}
+foreach register $registers {
+  lassign $register leaf cell_type
+  set peers [lrange $register 2 end]
+  regexp {_ASAP7_75t_(\S+)$} $cell_type -> vt
+  set master [$db findMaster SDFHx1_ASAP7_75t_$vt]
+  set inst [odb::dbInst_create $block $master $leaf]
+  foreach source [dict get $inputs $leaf] {
+    set pin [lindex $source 0]
+    if {$pin eq "QN"} {
+      [$inst findITerm QN] connect [dict get $new_net [lindex $source 2]]
+    } else {
+      connect_source $inst $pin [lrange $source 1 end]
+    }
+  }
+  lappend created $inst
+  lappend chained [list $inst $peers]
+}
+
+# Reconnect the changed inputs
+set old_nets [dict create]
+foreach edit $reconnects {
+  lassign $edit leaf pin
+  if {$leaf eq "port"} {
+    set bterm [$block findBTerm $pin]
+    dict set old_nets [[$bterm getNet] getName] [$bterm getNet]
+    $bterm disconnect
+    set net [resolve [lrange $edit 2 end]]
+    $bterm connect $net
+    dict set touched [$net getName] 1
+    continue
+  }
+  set inst [find_inst $leaf]
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    dict set old_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  $iterm disconnect
+  connect_source $inst $pin [lrange $edit 2 end]
+}
+
+# Place the new cells at the middle of the pins they join
+proc pin_middle {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || [$other_inst getPlacementStatus] eq "NONE"} {
+        continue
+      }
+      lassign [$other getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+            [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
+}
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $created {
+    set middle [pin_middle $inst]
+    if {$middle ne ""} {
+      $inst setLocation {*}$middle
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "NONE"} {
+    set middle [pin_middle $inst]
+    if {$middle eq ""} {
+      error "new cell [$inst getName] joins no placed pin"
+    }
+    $inst setLocation {*}$middle
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Clock and chain the new registers
+proc nearest {inst names} {
+  global block
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set best {}
+  set distance inf
+  foreach name $names {
+    set peer [$block findInst $name]
+    if {$peer eq "NULL"} {
+      continue
+    }
+    set d [expr {abs([[$peer getBBox] xMin] - $x) + abs([[$peer getBBox] yMin] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $peer
+    }
+  }
+  if {$best eq ""} {
+    error "no peer of [$inst getName] in the database"
+  }
+  return $best
+}
+
+foreach entry $chained {
+  lassign $entry inst peers
+  set peer [nearest $inst $peers]
+  foreach pin {CLK SE} {
+    set net [[$peer findITerm $pin] getNet]
+    [$inst findITerm $pin] connect $net
+    dict set touched [$net getName] 1
+  }
+  set scan_input [$peer findITerm SI]
+  set chain_net [$scan_input getNet]
+  [$inst findITerm SI] connect $chain_net
+  $scan_input disconnect
+  $scan_input connect [[$inst findITerm QN] getNet]
+  dict set touched [$chain_net getName] 1
+  dict set touched [[[$inst findITerm QN] getNet] getName] 1
+  puts $report "register [$inst getName]: clock [[[$inst findITerm CLK] getNet] getName], chained ahead of [$peer getName]"
+}
+
+# Sweep the gates that no longer drive anything
+# Registers, blocks, clock cells and spares stay.
+set swept 0
+proc sweep {net} {
+  global block swept touched
+  if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set master [$driver getMaster]
+  if {[$master isBlock] || [$master isSequential] || [string match spare* [$driver getName]] ||
+      [$net getSigType] eq "CLOCK" || [$master getType] ne "CORE"} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  incr swept
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    dict set touched [$input getName] 1
+    sweep $input
+  }
+}
+dict for {name net} $old_nets {
+  dict set touched $name 1
+  if {[$block findNet $name] ne "NULL"} {
+    sweep $net
+  }
+}
+puts $report "new cells           [llength $created], tie cells $ties"
+puts $report "swept cells         $swept"
+
+# Legalize the new cells alone
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+puts $report "moved base cells    $moved"
+
+# Take the wires off every net whose pins changed
+set rerouted 0
+dict for {name value} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts $report "rerouted nets       $rerouted of [dict size $touched] touched"
+global_route -end_incremental
+write_db $work/eco_global_route.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
+  close $report
+  exit
+}
+detailed_route -output_drc $work/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
+set drc [open $work/reports/eco_drc.rpt]
+puts $report "router violations   [regexp -all {violation type} [read $drc]]"
+close $drc
+close $report
+write_db $work/12_eco.odb
