@@ -1,0 +1,465 @@
+Markeb-DHE integration notes
+============================
+
+Markeb-DHE is the speculative-decoding draft-head engine of the inference chip, which carries four
+engines, one per compute cluster. Each engine is one hardened block, the top ``dhe``. It holds
+eight identical hardened slices (``dhe_slice``) in two rows of four on either side of a spine of
+the top's own logic, with 64 ``fakeram_256x128`` macros in all. You place each engine as one
+block, join its NoC port on the north edge to the NoC, its ingress and egress on the east edge to
+the tensor cluster, and its M9 straps to the chip's bumps. The slice's abstract and timing models
+are handed over with the top's databases, for timing and checking the engine level by level.
+
+The base revision is not signed off. Every figure below names the run that it comes from, R14
+for the slice and R15 for the top (records in ``runs/``), and the section *Open misses of the
+base revision* lists what fails. Ports, packets and their rules are given in the *Markeb-DHE
+interface* document, and the function, clocks and resets in the *Markeb-DHE specification*.
+
+Outlines
+--------
+
+Both levels have a margin of 1.08 um between die and core.
+
+=========  =====================  =====================  ======  ==================================  ====
+Level      Die (um)               Core (um)              Ratio   Contents                            Run
+=========  =====================  =====================  ======  ==================================  ====
+slice      239.760 x 150.660      237.600 x 148.500      1.60:1  8 macros in one row along the       R14
+                                                                 north edge, 45.9% utilization at
+                                                                 floorplan
+top        991.440 x 363.960      989.280 x 361.800      2.73:1  8 slices, 10 um channels, spine     R15
+                                                                 of 60 um between the rows
+=========  =====================  =====================  ======  ==================================  ====
+
+The slices stand in the top at these origins (lower left corner, R15 layout). The north row's
+pin edges face down and the south row's face up, so every slice's pins face the spine, which
+runs from y = 151.740 um to y = 212.220 um.
+
+=========  ======================  ===========  =============
+Slices     x of origin (um)        y (um)       Orientation
+=========  ======================  ===========  =============
+S0 to S3   1.104, 250.848,         212.220      R0
+           500.640, 750.384
+S4 to S7   the same                1.080        MX
+=========  ======================  ===========  =============
+
+Pins
+----
+
+The top has 1,054 signal pins (R15 layout). The NoC port and the ports of scan chain 4 are on the
+north edge over the channel between S1 and S2, and every other signal pin is on the east edge
+beside the spine.
+
+==================  ========================================  =====  =====  ==================================
+Group               Ports                                     Pins   Edge   Layer and place (um)
+==================  ========================================  =====  =====  ==================================
+NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 435.7 to 558.0, on every
+                    ``noc_tdata[511:0]``, ``noc_tlast``                     third track
+NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 435.344 and 435.536
+scan chain 4        ``scan_in[4]``, ``scan_out[4]``           2      north  M7, x = 494.992 and 496.272
+core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 200.604
+ingress             ``ing_valid``, ``ing_ready``,             260    east   193 on M4 and 67 on M6,
+                    ``ing_data[255:0]``, ``ing_first``,                     y = 172.9 to 202.5
+                    ``ing_last``
+egress              ``egr_valid``, ``egr_ready``,             260    east   133 on M4 and 127 on M6,
+                    ``egr_data[255:0]``, ``egr_first``,                     y = 174.1 to 191.0
+                    ``egr_last``
+status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M6, y = 208.0 to 209.0
+scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, at the spine's two edges
+                    ``scan_out[3:0]``
+supplies            ``VDD``, ``VSS``                          49     die    M9, 24 VDD and 25 VSS straps over
+                                                                            the whole height
+==================  ========================================  =====  =====  ==================================
+
+The slice has 355 signal pins, all on M5 along its pin edge (the south edge in its own frame)
+from x = 2.832 um to x = 206.544 um, and its supply pins are its M6 straps (R14 abstract). The
+top drives and samples every slice port from a register.
+
+====================  ========================================  =====  ========================
+Group                 Ports                                     Pins   Direction
+====================  ========================================  =====  ========================
+fill lane             ``fill_valid``, ``fill_kind[1:0]``,       141    in
+                      ``fill_last``, ``fill_addr[8:0]``,
+                      ``fill_data[127:0]``
+fill returns          ``tile_free``, ``kv_open``                2      out
+broadcast bus         ``bus_valid``, ``bus_kind[2:0]``,         136    in
+                      ``bus_dest[3:0]``, ``bus_data[127:0]``
+stall                 ``stall``                                 1      in
+result lane           ``res_valid``, ``res_sum[47:0]``,         57     out
+                      ``res_residual[7:0]``
+status                ``stat_issue``, ``stat_pass[2:0]``        4      out
+clock, reset, index   ``clk``, ``rst_n``, ``slice_id[2:0]``     5      in
+scan                  ``scan_en``, ``scan_in[3:0]``,            9      5 in, 4 out
+                      ``scan_out[3:0]``
+supplies              ``VDD``, ``VSS``                          36     M6, 18 straps a rail
+====================  ========================================  =====  ========================
+
+Clocks
+------
+
+``clk`` runs the whole engine at 889 ps but the NoC pin register slice and the write side of the
+crossing FIFO, which run on ``noc_clk`` at 714 ps. The two clocks are asynchronous, and the FIFO is
+the only crossing between them. Both run at 10 ns in scan shift. The budgets assume a
+``BUFx4_ASAP7_75t_L`` driving each clock pin.
+
+The top has no timing model of its own yet, so you take its clock latency from its sign-off run.
+The port budgets (section *Port budgets*) count from the mean clock arrival at the engine's port
+registers, so you clock your registers on those ports with the same latency, or take the
+difference out of the budget.
+
+===========  ==============  =======  =======  =======  ==============================
+Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
+===========  ==============  =======  =======  =======  ==============================
+``clk``      534             954.6    752.1    639.3    38.6 ps, at most 44.45 ps
+``noc_clk``  1,029           502.8    393.0    332.8    29.1 ps, at most 35.7 ps
+===========  ==============  =======  =======  =======  ==============================
+
+These are the mean arrivals after the clock pin in R15's whole sign-off run. At its clock tree
+stage the top's registers on ``clk`` arrived 888.8 ps to 1,072.1 ps after the pin at SS (R15).
+
+The slice's clock pin carries the insertion delay of its tree in each timing model, as the
+shortest and longest clock tree paths, and the top's tree builder balances each slice's clock pin
+by them. The views of the routed slice (R14) carry:
+
+=========================  ======================  ============  ============  =============
+Model                      Corner                  Shortest      Longest       ``clk`` load
+                                                   (rise, fall)  (rise, fall)
+=========================  ======================  ============  ============  =============
+``dhe_slice_slow.lib``     SS, 0.63 V, 100 C       263.1, 271.7  454.5, 481.7  9.68 fF
+``dhe_slice_fast.lib``     FF, 0.77 V, 0 C         173.3, 181.1  312.2, 335.8  10.17 fF
+``dhe_slice_typical.lib``  TT, 0.70 V, 25 C        205.6, 214.0  364.1, 388.5  9.87 fF
+=========================  ======================  ============  ============  =============
+
+Delays are in ps. In R14's sign-off run the slice's 357 port registers sit at a mean of 358.1 ps
+after its clock pin at SS, 272.7 ps at TT and 224.6 ps at FF, none of them more than 20.4 ps from
+the mean.
+
+The top of R15 was laid out on the early models of the placed slice, whose insertion delay is
+set to 316 ps at SS and 195 ps at FF with a clock pin load of 4.5 fF. Those values are the mean
+arrival at the port registers of the slice's first tree (R6, as R7's record gives them) and are
+estimates. The routed slice clocks its port registers later than that at both corners. R15's
+record puts the hold misses that flat timing finds across the slices' edges (37.0 ps into the
+slices at FF) down to the top's tree being balanced against these early models.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``noc_rst_n`` to ``noc_clk``. Both are active low and
+asynchronous at the pins. Each enters a two-flop synchronizer in its own domain
+(``u_reset_sync`` and ``u_noc_port.u_noc_reset_sync``), and the reset state of each domain reaches
+the other through a two-flop synchronizer of its own. Every control register resets
+synchronously. The slices take their reset from the top's synchronized ``rst_n``, so you never
+drive a slice's ``rst_n``.
+
+You provide the following:
+
+- Each reset asserted for at least 16 ``clk`` cycles (14.3 ns), with both clocks running, since
+  the synchronizers and the synchronous resets count clock edges.
+- Both resets together at power-up.
+- A reset of the NoC master with ``noc_rst_n``, so that its first beat after the reset is a
+  header (section *NoC weight and KV-fill stream* of the interface document).
+- A configuration packet before the first step packet after ``rst_n``, because the configuration
+  registers reset to H = 256 and I = 256.
+
+The engine keeps its ports closed while the logic behind them is in reset. ``ing_ready`` and
+``egr_valid`` stay low for at least 8 ``clk`` cycles after ``rst_n`` rises, and ``noc_tready``
+for at least 4 ``noc_clk`` cycles after ``noc_rst_n`` rises. What a reset of one domain alone
+does to a running step and to the crossing FIFO is given in the specification (section
+*Resets*). A reset of ``noc_rst_n`` alone aborts a running step, which egress reports in a status
+packet with code 1.
+
+Port budgets
+------------
+
+The budgets stand under ``[[timing.port]]`` in ``signoff/dhe.limits.toml`` for the top and in
+``signoff/dhe_slice.toml`` for the slice, and in the constraints of each mode. Each delay is the
+part of the clock period that lies outside the engine, counted from the mean clock arrival at the
+port registers, with 0 as the minimum delay. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and
+every output loaded with 5 fF. In the shift mode every port has 2,500 ps on each side.
+
+===========  ==========  ===========  ==========================================================
+Clock        Input (ps)  Output (ps)  Ports of the top, functional mode
+===========  ==========  ===========  ==========================================================
+``noc_clk``  320                      ``noc_tvalid``, ``noc_tdata``, ``noc_tlast``
+``noc_clk``              320          ``noc_tready``
+``clk``      445                      ``ing_valid``, ``ing_data``, ``ing_first``, ``ing_last``,
+                                      ``egr_ready``
+``clk``                  445          ``ing_ready``, ``egr_valid``, ``egr_data``, ``egr_first``,
+                                      ``egr_last``, ``stat_issue``, ``stat_pass``
+``clk``      445         445          ``scan_in[3:0]``, ``scan_out[3:0]``
+``noc_clk``  445         445          ``scan_in[4]``, ``scan_out[4]``
+===========  ==========  ===========  ==========================================================
+
+``rst_n`` and ``noc_rst_n`` have no port delay. Their paths to the first synchronizer stage are
+bounded by ``set_max_delay`` of 714 ps, and they have no hold check. ``scan_en`` is held at 0 in
+the functional mode and at 1 in the shift mode.
+
+Every port of the slice but ``clk`` has 350 ps on each side in the functional mode, with the
+same drivers and loads, because the top drives and samples each slice port from a
+register within 20 um of the slice's edge.
+
+Power
+-----
+
+The engine takes ``VDD`` and ``VSS`` on its M9 straps, and its signals stay on M7 and below. The
+top's grid (``flow/dhe/power.tcl``) reaches the slices through its M7 straps, which land on the
+slices' M6 straps. Sizes are in um.
+
+======  ==========  =====  =======  =====  ============================================================
+Layer   Direction   Width  Spacing  Pitch  Straps in the top (R15 layout)
+======  ==========  =====  =======  =====  ============================================================
+M9      vertical    1.6    18.4     40     24 on VDD at x = 31.08 + 40k, 25 on VSS at x = 11.08 + 40k,
+                                           from y = 1.071 to 362.889, the engine's supply pins
+M8      horizontal  1.6    1.6      40     9 on VDD at y = 14.28 + 40k, 9 on VSS at y = 11.08 + 40k
+M7      vertical    0.288  0.192    5.4    183 on VDD and 184 on VSS, from 1.0 past the core's west
+                                           edge, so that every channel holds a pair
+M1, M2  rails       0.018           0.54   along the rows of the top's own cells
+======  ==========  =====  =======  =====  ============================================================
+
+The slice's grid (``flow/dhe_slice/power.tcl``) stays on M1 to M6, so you connect nothing to a
+slice yourself.
+
+======  ==========  =====  =======  =====  ============================================================
+Layer   Direction   Width  Spacing  Pitch  Straps in the slice (R14 layout)
+======  ==========  =====  =======  =====  ============================================================
+M6      horizontal  0.288  0.096    5.4    18 sets across the whole width, 13 in the strip between
+                                           the pin edge and the macro row and 5 between and above the
+                                           M6 bands, none inside a band. They are the slice's supply
+                                           pins
+M5      vertical    0.12   0.072    5.4    from 0.3 past the core's west edge, reaching the macros'
+                                           M4 supply pins
+M1, M2  rails       0.018           0.54   along the rows
+======  ==========  =====  =======  =====  ============================================================
+
+The bump map (``signoff/dhe.bumps.csv``, from ``flow/dhe/bumps.tcl``) sets one 16 um pad on each
+M9 strap every 40 um, with the VSS rows 20 um above the VDD rows. Coordinates count from the
+engine's lower left corner, unrotated. ``signoff/dhe.bumps.toml`` gives the same bumps to the IR
+analysis as power sources, nine points 2 um apart along the strap under each pad.
+
+=====  =====  ===========================  ======================  =============
+Rail   Bumps  Strap x (um)                 Row y (um)              Source points
+=====  =====  ===========================  ======================  =============
+VDD    216    31.08 to 951.08, 24 straps   20 to 340, 9 rows       1,944
+VSS    200    11.08 to 971.08, 25 straps   40 to 320, 8 rows       1,800
+=====  =====  ===========================  ======================  =============
+
+The static IR drop of 2.5% per rail is shared out between the levels, because their drops add.
+
+=====  =====  =====================  =====================  ===================================  ====
+Level  Share  VDD                    VSS                    Supplies taken as ideal              Run
+=====  =====  =====================  =====================  ===================================  ====
+slice  1.0%   0.635% (4.45 mV)       0.544% (3.81 mV)       at its 18 M6 pin straps a rail       R14
+top    1.5%   2.180% (15.3 mV)       2.327% (16.3 mV)       at the bump map's source points      R15
+sum    2.5%   2.815%                 2.872%                                                      R14,
+                                                                                                 R15
+=====  =====  =====================  =====================  ===================================  ====
+
+The top's worst drop lies by the north edge at (492.21, 362.61) um. Its figure holds only with
+bumps where the map puts them, so a bump grid of yours that differs needs the analysis again.
+
+Routing layers and the M6 bands
+-------------------------------
+
+The slices route on M1 to M6. The top routes signals on M2 to M7 and clocks on M4 to M7, and M8
+and M9 carry only power. Over a slice, the top's wires run on M7 and in three horizontal bands of
+M6 that the slice keeps free. Each band is 16.5 um wide, and the three together are a third of
+the slice's core height.
+
+=====  =====================================
+Band   Distance from the pin edge (um)
+=====  =====================================
+1      71.090 to 87.590
+2      99.090 to 115.590
+3      127.090 to 143.590
+=====  =====================================
+
+The slice's abstract shows its real M6 wires and straps beside the bands and nothing inside them
+(R14 abstract, 555 M6 obstruction shapes). The early abstract of the placed slice shows all of M6
+free but for the straps, so the top's route of R15 took the bands from
+``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, and closed M2 to
+M5 over the slices but for a 3 um strip along the pin edge.
+
+Test
+----
+
+The engine has two modes. In ``func`` (``constraints/dhe.func.sdc``) ``scan_en`` is 0. In
+``shift`` (``constraints/dhe.shift.sdc``) ``scan_en`` is 1 and both clocks run at 10 ns.
+``scan_en`` is also the test enable of every clock gate, so the gates pass their clocks while it
+is high. Every flip-flop is a scan flip-flop, and no chain mixes the clocks.
+
+======  =================  ===========  =======  =========  ==========  ==================
+Chain   Ports              Clock        Stages   Top's own  Output      Pins
+                                                 flops
+======  =================  ===========  =======  =========  ==========  ==================
+0 to 3  ``scan_in[c]``,    ``clk``      28,964   4,300      not         east edge, M4
+        ``scan_out[c]``                 each     each       inverted
+4       ``scan_in[4]``,    ``noc_clk``  5,171    5,171      inverted    north edge, M7
+        ``scan_out[4]``
+======  =================  ===========  =======  =========  ==========  ==================
+
+Each of chains 0 to 3 holds a quarter of the top's own ``clk`` flip-flops and then chain c of
+slices 0 to 7 in turn. Each slice has four chains of 3,083 stages (R14), and the figures above come
+from the top's chain report of R15. Every stage drives the next one from its inverted output, so a
+chain with an odd number of stages gives its input back inverted. The flow orders each chain by
+placement and writes its order and polarity to ``reports/scan_chains.rpt`` in each level's build
+folder, where you find every stage in shift order. The interface document gives the chain rules
+(section *Scan chains*).
+
+You clock ``noc_clk`` in shift as well, since chain 4 holds the NoC port's flip-flops. The
+shift mode of R15's sign-off run meets setup by 245.1 ps at SS but misses hold by 101.8 ps at SS
+and by 74.1 ps at FF, on the path from ``scan_in[1]`` to the egress status registers' scan
+inputs. ``checks/scan_shift.py`` on the routed slice shifted all four chains correctly (R14).
+
+Estimates
+---------
+
+The following figures rest on estimates:
+
+- The kit gives ``fakeram_256x128`` only a typical timing view. Its timing at SS and FF is the
+  typical view with a 10% derate, so the slice's slack at SS and FF, and every figure of the
+  slice's models that rests on the macros' timing, is an estimate.
+- Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 78.1 mW at the
+  workload (R14's sign-off run) are estimates, and the activity leaves glitch power out.
+- The top's IR analysis (R15) gives each slice no current, because the slice's model carries no
+  power. The top's 2.180% and 2.327% count only the top's own 56.5 mW, and the drop across the
+  top's grid with the slices' current in it has not been analysed.
+- The top was placed, clocked and routed on the slice's early abstract and models, whose clock
+  insertion delays of 316 ps and 195 ps are estimates (section *Clocks*).
+- The top's DRC deck ran on 740 of the die's 3,700 windows (R15), so its marker count is that
+  sample's.
+
+Hand-off views
+--------------
+
+Make writes the built views under ``build/LEVEL/``, and the constraints and the bump map are
+committed files. The GDS leaves the macro cells empty, since the
+kit gives ``fakeram_256x128`` no layout. The kit has one set of extraction rules, so one SPEF
+serves every corner. The netlists are written from the filled database before extraction.
+
+==========================  ===============================================  ============================
+View                        Slice (``dhe_slice``)                            Top (``dhe``)
+==========================  ===============================================  ============================
+GDS                         ``build/dhe_slice/final/final.gds``              ``build/dhe/final/final.gds``,
+                                                                             the slices merged
+DEF and database            ``build/dhe_slice/final/final.def``, ``.odb``    ``build/dhe/final/final.def``,
+                                                                             ``.odb``
+netlist                     ``build/dhe_slice/final/final.v``                ``build/dhe/final/final.v``
+SPEF                        ``build/dhe_slice/final/final.spef``             ``build/dhe/final/final.spef``,
+                                                                             the top's own nets
+SDC by mode                 ``constraints/dhe_slice.func.sdc``,              ``constraints/dhe.func.sdc``,
+                            ``constraints/dhe_slice.shift.sdc``              ``constraints/dhe.shift.sdc``
+LEF abstract                ``build/dhe_slice/views/dhe_slice.lef``          not written
+Liberty                     ``build/dhe_slice/views/dhe_slice_slow.lib``,    not written
+                            ``_fast.lib``, ``_typical.lib``
+SDC of the models           ``build/dhe_slice/views/dhe_slice.views.sdc``
+early abstract and models   ``build/dhe_slice/dhe_slice.lef``,
+                            ``dhe_slice.lib`` (SS), ``dhe_slice_fast.lib``
+                            (FF), ``dhe_slice_bands.txt``
+bump map                                                                     ``signoff/dhe.bumps.csv``,
+                                                                             ``signoff/dhe.bumps.toml``
+==========================  ===============================================  ============================
+
+The slice's models are written from the routed, extracted slice, one corner a session, from the
+functional SDC without its driving cells (``dhe_slice.views.sdc``). They hold ``scan_en`` at 0,
+so they have no arc on ``scan_en``. The SDC files source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, so you read them where that command is installed. To time both levels flat,
+you read both final netlists, link the top, and read the slice's SPEF on each of its eight
+instances, as ``checks/flat_timing.sh`` does.
+
+The present make targets:
+
+=================================  =================================================================
+Target                             Builds
+=================================  =================================================================
+``make``, ``make all``             ``make dhe_slice`` and ``make dhe``
+``make dhe_slice``                 the slice to GDS, its reports, pictures, early views and routed
+                                   views
+``make dhe_slice-abstract``        the early abstract, slow model and band list of the placed slice
+``make dhe_slice-abstract_fast``   the early fast model
+``make dhe_slice-views``           the routed slice's abstract and its slow, fast and typical models
+``make dhe``                       the top through placement and its reports, on the early views
+``make dhe-finish``                the top to GDS, with the routed slice's abstract and layout,
+                                   which ``make dhe_slice-views`` must have built first
+``make dhe-bumps``                 the bump map in ``signoff/``, from the top's M9 straps
+``make LEVEL-STAGE``               one stage and those before it (synth, scan, floorplan, macros,
+                                   pins, power, global_place, stitch, detail_place, report,
+                                   clock_tree, global_route, detail_route, eco, finish, image,
+                                   image_routed)
+``make eco1-tree``                 the frozen RTL and testbench with ``eco/eco1.patch`` applied, in
+                                   ``build/eco1/tree``
+``make eco2-tree``                 the same with ``eco/eco2.patch``, in ``build/eco2/tree``
+``make signoff``                   both levels to GDS, then the sign-off and the own checks
+``make checks``                    every own check on the latest build product it needs
+``make ci``                        the checks that CI runs
+``make clean``                     removes ``build/dhe_slice`` and ``build/dhe``
+``DRY_RUN=1 make ...``             the stages that would run, running none
+=================================  =================================================================
+
+Revisions
+---------
+
+Three revisions are handed over. The base revision is the frozen design, which make rebuilds.
+Each ECO is a script on the base routed database with a patch of the RTL, so a revision keeps the
+base outline, pins and power grid, and its new flip-flops join existing clock leaves and scan
+chains, whose chain report then gives the new lengths.
+
+==========  =====  ==========================================================================
+Revision    Level  Change
+==========  =====  ==========================================================================
+ECO 1       slice  A 7-bit window limit in the score stage. With a nonzero ``window``, context
+                   keys of that age or older are masked. The existing configuration packet
+                   loads it (header bits 70:64), and the base top already forwards it on bits
+                   46:40 of the MASK command. The engine of this revision is the base top
+                   with the ECO 1 slice.
+ECO 2       top    Requantize rounds half to even instead of dropping the fraction bits, to
+                   match the tensor cluster's numerics. The slice is the base slice.
+==========  =====  ==========================================================================
+
+This checkout holds no ``eco/`` patch yet, and the targets that build and hand off the
+revisions' databases and views are not in it.
+
+Open misses of the base revision
+--------------------------------
+
+Each miss stands in ``signoff/pending`` with its figure. ``make signoff`` has not been run from a
+clean checkout, and only a dry run of a clean clone has been made.
+
+=====  ==================  ======================================================================  ====
+Level  Check               Figure                                                                  Run
+=====  ==================  ======================================================================  ====
+slice  setup               -64.7 ps at SS after extraction (TNS -1.989 ns, 79 of 25,881            R14
+                           endpoints), at the K and V banks' write-data registers. Hold passes,
+                           +2.2 ps at FF
+slice  routing, lvs, drc   the router's 27 violations after 24 passes in the strip at x = 82 to    R14
+                           97 um and y = 45 to 54 um, which lvs finds as 4 shorts (one to VDD)
+                           and drc as 2 M5 spacing violations
+slice  electrical          269 pins over the slew limit at SS, worst 0.483 ns against 0.32 ns on   R14
+                           q store nets
+slice  clocks              clock-pin slew at TT of 159.77 ps against 60 ps on 2 of 12,332 pins     R14
+slice  region density      three strips under the macro pairs at 61.7%, 61.4% and 60.7% at         R11
+                           floorplan against 60%
+top    setup               -273.2 ps at SS after extraction (60 endpoints, 2.785 ns) on the NoC    R15
+                           slot gates' enables, which need an RTL change
+top    port setup          ``scan_out[4]`` -27.1 ps at SS, ``noc_tdata[174]`` into the NoC pin     R15
+                           register slice -64.1 ps at TT and -23.9 ps at FF
+top    hold                -101.8 ps at SS (109 endpoints) and -74.1 ps at FF (430 endpoints)      R15
+                           after 19,901 hold buffers, worst from ``scan_in[1]``
+top    routing, lvs, drc   the router's 20 violations at the S1 and S2 channel (x = 489 to 510     R15
+                           um, y = 205 to 235 um), NoC data wires shorted to the slices' M6
+                           straps, which lvs finds as 60 shorts, and 1,704 drc markers in 10
+                           rules on 740 of the die's 3,700 windows
+top    electrical          242 pins over the slew limit at SS, worst 1.898 ns on the constant      R15
+                           net of a single tie cell
+top    clocks              clock-pin slew at TT of 125.34 ps against 60 ps on 41 of 22,371 pins    R15
+top    ir                  2.180% on VDD and 2.327% on VSS against 1.5%                            R15
+top    macros              the routed slice's abstract differs in 11 items from the early one      R15
+                           that the top was laid out with
+top    rtl                 4,662 of 22,269 registers' next states differ from the RTL, not         R15
+                           traced
+both   ir sum              2.815% on VDD and 2.872% on VSS against 2.5%                            R14,
+                                                                                                   R15
+both   flat timing         func setup -273.2 ps at SS and -23.9 ps at FF, func hold -86.0 ps at    R15
+                           SS and -66.5 ps at FF, shift hold -89.4 ps at SS and -55.7 ps at FF,
+                           hold across the slices' edges -37.0 ps into them and -17.1 ps out of
+                           them at FF
+both   levels, record      open until each level has a signed-off run of its own                   R14,
+                                                                                                   R15
+=====  ==================  ======================================================================  ====
