@@ -251,7 +251,7 @@ def main():
             elif eco_driver != driver:
                 off_leaf.append(f"{name} is clocked by {clock}, which {eco_driver} drives in place of {driver}")
     if not judge("leaf", len(off_leaf), 0,
-                 f"{len(off_leaf)} of {len(new_registers)} new flops off the existing clock leaf nets, at most 0"):
+                 f"{len(off_leaf)} of {len(new_registers)} new or reused flops off the existing clock leaf nets, at most 0"):
         show(off_leaf, lambda text: text)
 
     # Scan chains
@@ -291,7 +291,7 @@ def main():
         if name not in left:
             problems.append(f"{name} is on no chain")
     if not judge("chains", len(problems), 0,
-                 f"{len(off_chain)} of {len(new_registers)} new flops off the chains, "
+                 f"{len(off_chain)} of {len(new_registers)} new or reused flops off the chains, "
                  f"{len(problems) - len(off_chain)} other chain faults, at most 0"):
         show(problems, lambda text: text)
 

@@ -1,18 +1,10 @@
 # ECO limits database dump
 
 set input $::env(INPUT)
-set output $::env(OUTPUT)
 
 proc fail {text} {
   puts "FAIL eco limits: $text"
   exit 1
-}
-
-proc field {text} {
-  if {$text eq ""} {
-    return "-"
-  }
-  return $text
 }
 
 proc net_name {iterm} {
@@ -65,6 +57,19 @@ if {$block eq "NULL"} {
   fail "$input holds no block"
 }
 set dbu [$block getDbUnitsPerMicron]
+
+# Apply a test edit and write the edited copy
+if {[info exists ::env(EDIT)]} {
+  puts "eco_limits: applying $::env(EDIT)"
+  if {[catch {source $::env(EDIT)} message]} {
+    fail "$::env(EDIT) stopped: $message"
+  }
+  write_db $::env(EDITED)
+  puts "eco_limits: wrote $::env(EDITED)"
+  exit 0
+}
+
+set output $::env(OUTPUT)
 set dump [open $output w]
 puts $dump "design\t[$block getName]\t$dbu"
 
