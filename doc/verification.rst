@@ -454,3 +454,72 @@ only when its other inputs come from the reset fanout registers. Stages are coun
 pin to the first logic that merges other data, so the count includes the register that feeds the
 lane.
 
+
+ECO limits
+~~~~~~~~~~
+
+Each ECO revision is a script on the base routed database, and ``checks/eco_limits.sh BASE.odb
+ECO.odb [REPORT]`` holds the result to the ECO limits. It dumps each database with OpenROAD into
+``build/eco_limits/``, compares the dumps with ``checks/eco_limits.py``, prints one line for each
+limit with its measured figure, and ends with ``PASS eco limits`` or with ``FAIL eco limits`` and
+the limits that were exceeded. Given a REPORT path, it also writes its whole output there.
+Instances are matched by name. Fill is left out of every count, because an ECO round removes the
+fill and places it again.
+
+==========  =========================================================================================
+Limit       Fails when
+==========  =========================================================================================
+``gates``   more than 150 new or reused spare cells other than flops, taps and fill (buffers,
+            inverters and clock gates count as gates)
+``flops``   more than 8 new or reused spare flops
+``moved``   more than 1% of the base database's cells and macros have another place or orientation
+            (taps do not add to the count that the 1% is taken of, but a moved tap counts as moved).
+            Removed cells are listed and not counted
+``clock``   a buffer, inverter or clock gate of the base clock tree has another master, place,
+            orientation, input net or output net, or was removed, or a cell joined the tree
+``leaf``    a new or reused flop is clocked from a net other than one that a base clock buffer or
+            clock gate drives and that already clocks flops in the base database
+``chains``  a new or reused flop is on no chain from a base ``scan_in`` port, a base chain no longer
+            ends at its ``scan_out`` port, a flop is on two chains or on none, or a base flop left its
+            chain
+==========  =========================================================================================
+
+The clock tree is found by tracing every clock pin of a flop, clock gate or SRAM back through
+buffers, inverters and clock gates. A logic gate in a clock path ends the trace, so it is not a
+clock cell, but any flop behind it fails ``leaf``. Chains are walked from each ``scan_in`` port
+through buffers and inverters to the next flop's scan input, a slice's scan input of the same
+index or a ``scan_out`` port. Spare cells are the instances whose names begin with ``spare``, and
+one counts as reused when any of its connections differs from the base database. A missing
+database, an OpenROAD error or crash, a dump without its end line and a dump line that cannot be
+read all fail the check.
+
+``checks/eco_limits_case.sh CASE BASE`` applies one edit script of ``tests/cases/eco_limits`` to a
+copy of the base database in ``build/eco_limits/cases/`` and runs the check on the copy, or
+compares one of the small dumps there with their base dump. It passes only when the outcome
+matches the case's name: a ``good_`` case passes, a ``dump_`` case fails before any limit is
+judged, and every other case fails the limit that its name begins with and no other. On the
+slice's final database of run R14 (82,593 cells and macros besides taps and fill), the results were:
+
+==========================  ===================================================  =============
+Case                        Measured                                             Result
+==========================  ===================================================  =============
+the database against        every figure 0                                       passes
+itself
+``good_20_gates_1_flop``    20 gates, 1 flop on its neighbour's clock leaf and   passes
+                            in its chain, nothing moved after legalization
+``gates_160_new``           160 gates                                            fails gates
+``flops_9_new``             9 flops                                              fails flops
+``moved_2_percent``         1,652 cells moved (2.00%), at most 825               fails moved
+``clock_buffer_resized``    a leaf buffer from BUFx8 to BUFx12f                  fails clock
+``clock_buffer_moved``      a leaf buffer moved by 0.54 um                       fails clock
+``leaf_new_clock_net``      a flop on a net that a new AND2 drives               fails leaf
+``leaf_trunk_net``          a flop on a net that drives 15 clock buffers and     fails leaf
+                            no flop
+``chains_flop_left_out``    a flop with its scan input tied low                  fails chains
+==========================  ===================================================  =============
+
+Each case took about 35 s with two threads, and the top's final database of run R15 against
+itself passed in 74 s. Of the small dumps, eight reused spare flops pass, nine fail ``flops``,
+and the empty dump, the dump without its end line and the dump with a short line each fail
+before any limit. The routed databases of both levels hold no spare cells. ``make checks`` does
+not run this check yet.
