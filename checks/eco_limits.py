@@ -123,8 +123,8 @@ class Dump:
                 raise DumpError(f"{self.path} chain {start} gives {self.chains[start][1]} flops and lists {flops}")
 
 
-def show(items, text):
-    for item in sorted(items)[:SHOWN]:
+def show(items, text, order=sorted):
+    for item in order(items)[:SHOWN]:
         say(f"  {text(item)}")
     if len(items) > SHOWN:
         say(f"  and {len(items) - SHOWN} more")
@@ -227,8 +227,8 @@ def main():
     for name in added:
         changes.append(f"{name} ({eco.clock_cells[name][0]}) was added to the clock tree")
     if not judge("clock", len(changes), 0,
-                 f"{len(changes)} changes to the {len(base.clock_cells)} clock cells, "
-                 f"{len(added)} clock cells added, at most 0"):
+                 f"{len(changes)} changes to the clock tree of {len(base.clock_cells)} cells "
+                 f"({len(added)} cells added), at most 0"):
         show(changes, lambda text: text)
 
     # Clock leaves of the new flops
@@ -267,8 +267,9 @@ def main():
         if start not in eco.chains:
             problems.append(f"the chain from {start} is gone")
         elif eco.chains[start][0] != end:
+            last = eco.stages[start][-1] if eco.stages[start] else start
             problems.append(f"the chain from {start} ends at {eco.chains[start][0]} after "
-                            f"{eco.chains[start][1]} flops, not at {end}")
+                            f"{eco.chains[start][1]} flops (the last {last}), not at {end}")
     for start, (end, length) in sorted(eco.chains.items()):
         if start not in base.chains:
             problems.append(f"the chain from {start} is new")
@@ -293,7 +294,7 @@ def main():
     if not judge("chains", len(problems), 0,
                  f"{len(off_chain)} of {len(new_registers)} new or reused flops off the chains, "
                  f"{len(problems) - len(off_chain)} other chain faults, at most 0"):
-        show(problems, lambda text: text)
+        show(problems, lambda text: text, order=list)
 
     if failures:
         fail(", ".join(failures))
