@@ -117,6 +117,12 @@ class Dump:
             raise DumpError(f"{self.path} holds {counted} items where its end line gives {ended}")
         if not self.instances:
             raise DumpError(f"{self.path} holds no instances")
+        flop_instances = {name for name, entry in self.instances.items() if entry[1] == "flop"}
+        if flop_instances != set(self.flops):
+            raise DumpError(f"{self.path} lists {len(self.flops)} flops for {len(flop_instances)} flop instances")
+        strays = [name for name in list(self.clock_cells) + list(self.spares) if name not in self.instances]
+        if strays:
+            raise DumpError(f"{self.path} names {strays[0]} among its clock or spare cells but not among its instances")
         for start, stages in self.stages.items():
             flops = sum(1 for stage in stages if stage in self.flops)
             if flops != self.chains[start][1]:
