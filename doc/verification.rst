@@ -518,8 +518,8 @@ itself
 ``chains_flop_left_out``    a flop with its scan input tied low                  fails chains
 ==========================  ===================================================  =============
 
-Each case took 28 to 34 s with two threads, the slice against itself 24 s, and the top's final database of run R15 against
-itself passed in 74 s. Of the small dumps, eight reused spare flops pass, nine fail ``flops``,
-and the empty dump, the dump without its end line and the dump with a short line each fail
-before any limit. The routed databases of both levels hold no spare cells. ``make checks`` does
-not run this check yet.
+Each case took 24 to 34 s with two threads in three timed runs, the slice against itself 19 to
+24 s, and the top's final database of run R15 against itself passed in 74 s. Of the small dumps,
+eight reused spare flops pass, nine fail ``flops``, and the empty dump, the dump without its end
+line and the dump with a short line each fail before any limit. The routed databases of both
+levels hold no spare cells. ``make checks`` does not run this check yet.
