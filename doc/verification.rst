@@ -469,7 +469,7 @@ fill and places it again.
 ==========  =========================================================================================
 Limit       Fails when
 ==========  =========================================================================================
-``gates``   more than 150 new or reused spare cells other than flops, taps and fill (buffers,
+``gates``   150 or more new or reused spare cells other than flops, taps and fill (buffers,
             inverters and clock gates count as gates)
 ``flops``   more than 8 new or reused spare flops
 ``moved``   more than 1% of the base database's cells and macros have another place or orientation

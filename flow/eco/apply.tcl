@@ -51,13 +51,14 @@ foreach line $lines {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  set kind [lindex $line 0]
-  switch -- $kind {
-    net {lappend new_nets [lindex $line 1]}
-    gate {lappend gates [lrange $line 1 end]}
-    register {lappend registers [lrange $line 1 end]}
-    input {dict lappend inputs [lindex $line 1] [lrange $line 2 end]}
-    reconnect {lappend reconnects [lrange $line 1 end]}
+  # Split on spaces, since the names hold escaped brackets
+  set fields [split $line " "]
+  switch -- [lindex $fields 0] {
+    net {lappend new_nets [lindex $fields 1]}
+    gate {lappend gates [lrange $fields 1 end]}
+    register {lappend registers [lrange $fields 1 end]}
+    input {dict lappend inputs [lindex $fields 1] [lrange $fields 2 end]}
+    reconnect {lappend reconnects [lrange $fields 1 end]}
     default {error "unparsed edit line: $line"}
   }
 }
