@@ -168,6 +168,31 @@ endef
 $(eval $(call eco_level,eco1,dhe_slice))
 $(eval $(call eco_level,eco2,dhe))
 
+# ECO 1's slice views, and the base top streamed again with that slice
+.PHONY: eco1-dhe_slice-views
+eco1-dhe_slice-views: eco1-dhe_slice-finish
+	@$(STAGE) eco1/dhe_slice views build/eco1/dhe_slice/finish.stamp flow/eco/root.sh flow/dhe_slice/views.tcl \
+	  flow/scripts/common.tcl flow/scripts/timing.tcl constraints/dhe_slice.func.sdc \
+	  -- flow/eco/root.sh eco1 dhe_slice sh -c 'for view in abstract slow fast typical; do \
+	  env LEVEL=dhe_slice VIEW=$$view $(OPENROAD) flow/dhe_slice/views.tcl || exit 1; done'
+
+.PHONY: eco1-dhe-finish
+eco1-dhe-finish: eco1-dhe_slice-views dhe-finish
+	@mkdir -p build/eco1/dhe && ln -sfn $(abspath build/dhe/12_eco.odb) build/eco1/dhe/12_eco.odb
+	@$(STAGE) eco1/dhe finish build/eco1/dhe_slice/views.stamp build/dhe/eco.stamp flow/eco/root.sh \
+	  flow/scripts/finish.tcl flow/scripts/common.tcl flow/scripts/timing.tcl flow/scripts/stream.py \
+	  constraints/dhe.func.sdc \
+	  -- flow/eco/root.sh eco1 dhe env LEVEL=dhe $(OPENROAD) flow/scripts/finish.tcl
+
+# ECO limits of each revision's changed level against its base
+.PHONY: eco1-limits eco2-limits
+eco1-limits: eco1-dhe_slice-finish
+	checks/eco_limits.sh build/dhe_slice/final/final.odb build/eco1/dhe_slice/final/final.odb \
+	  build/eco1/dhe_slice/reports/eco_limits.rpt
+eco2-limits: eco2-dhe-finish
+	checks/eco_limits.sh build/dhe/final/final.odb build/eco2/dhe/final/final.odb \
+	  build/eco2/dhe/reports/eco_limits.rpt
+
 clean:
 	rm -rf build/dhe_slice build/dhe
 

@@ -123,10 +123,65 @@ foreach edit $reconnects {
   }
 }
 
-# Create the new nets
+# Find the unused spares
+# A spare's inputs are tied, so one whose output drives no gate is free.
+# Spare flops already sit on a clock leaf and in a chain, whose next scan
+# input is their only load.
+proc unused {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set spare_flops {}
+set spare_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match spare* [$inst getName]] || ![unused $inst]} {
+    continue
+  }
+  if {[[$inst getMaster] isSequential]} {
+    lappend spare_flops $inst
+  } else {
+    dict lappend spare_gates [[$inst getMaster] getName] $inst
+  }
+}
+puts $report "unused spares       [llength $spare_flops] flops, [llength [concat {*}[dict values $spare_gates]]] gates"
+
+# Take a spare flop for each new register
+# The spare keeps its clock leaf and its place in the chain, takes the
+# register's name, and its output net carries the register's output.
 set new_net [dict create]
+set spare_registers [dict create]
+foreach register $registers {
+  if {[llength $spare_flops] == 0} {
+    break
+  }
+  set leaf [lindex $register 0]
+  set spare [lindex $spare_flops 0]
+  set spare_flops [lrange $spare_flops 1 end]
+  foreach source [dict get $inputs $leaf] {
+    if {[lindex $source 0] eq "QN"} {
+      dict set new_net [lindex $source 2] [[$spare findITerm QN] getNet]
+    }
+  }
+  puts $report "register $leaf: spare [$spare getName]"
+  $spare rename $leaf
+  dict set spare_registers $leaf $spare
+}
+
+# Create the new nets
 foreach name $new_nets {
-  dict set new_net $name [odb::dbNet_create $block $name]
+  if {![dict exists $new_net $name]} {
+    dict set new_net $name [odb::dbNet_create $block $name]
+  }
 }
 
 # Name new cells after their module
@@ -188,6 +243,17 @@ set chained {}
 foreach register $registers {
   lassign $register leaf cell_type
   set peers [lrange $register 2 end]
+  if {[dict exists $spare_registers $leaf]} {
+    set inst [dict get $spare_registers $leaf]
+    foreach source [dict get $inputs $leaf] {
+      set pin [lindex $source 0]
+      if {$pin ne "QN"} {
+        [$inst findITerm $pin] disconnect
+        connect_source $inst $pin [lrange $source 1 end]
+      }
+    }
+    continue
+  }
   regexp {_ASAP7_75t_(\S+)$} $cell_type -> vt
   set master [$db findMaster SDFHx1_ASAP7_75t_$vt]
   set inst [odb::dbInst_create $block $master $leaf]
@@ -253,9 +319,11 @@ proc pin_middle {inst} {
             [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]]
 }
 
+set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -277,6 +345,53 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Move each new gate onto an unused spare of its master within 15 um
+# The spare's tied inputs are freed first, and the new cell goes.
+set reused 0
+set gone {}
+set near [expr {15 * $dbu}]
+foreach inst $created {
+  set master [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isSequential] || ![dict exists $spare_gates $master]} {
+    continue
+  }
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set best {}
+  foreach spare [dict get $spare_gates $master] {
+    set distance [expr {abs([[$spare getBBox] xMin] - $x) + abs([[$spare getBBox] yMin] - $y)}]
+    if {$distance <= $near} {
+      set best $spare
+      set near_best $distance
+      break
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  dict set spare_gates $master [lsearch -all -inline -not -exact [dict get $spare_gates $master] $best]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set spare_term [$best findITerm [[$iterm getMTerm] getName]]
+    set old [$spare_term getNet]
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] 1
+    }
+    $spare_term disconnect
+    $iterm disconnect
+    $spare_term connect $net
+  }
+  puts $report "gate [$inst getName]: spare [$best getName]"
+  lappend gone $inst
+  odb::dbInst_destroy $inst
+  incr reused
+}
+set created [lmap inst $created {expr {$inst in $gone ? [continue] : $inst}}]
+puts $report "reused spare gates  $reused"
 
 # Clock and chain the new registers
 proc nearest {inst names} {
@@ -323,8 +438,9 @@ foreach entry $chained {
 # Sweep the gates that no longer drive anything
 # Registers, blocks, clock cells and spares stay.
 set swept 0
+set swept_cells {}
 proc sweep {net} {
-  global block swept touched
+  global block swept touched swept_cells
   if {[$net isSpecial] || [llength [$net getBTerms]] > 0} {
     return
   }
@@ -352,6 +468,7 @@ proc sweep {net} {
       lappend inputs [$iterm getNet]
     }
   }
+  lappend swept_cells $driver
   odb::dbInst_destroy $driver
   incr swept
   if {[llength [$net getITerms]] == 0} {
@@ -373,8 +490,8 @@ puts $report "swept cells         $swept"
 
 # Legalize the new cells alone
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+foreach inst $locked {
+  if {$inst ni $swept_cells} {
     $inst setPlacementStatus PLACED
   }
 }

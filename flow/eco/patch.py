@@ -359,6 +359,7 @@ class Design:
                     self.loads[net].append((leaf, pin))
             self.pins[leaf] = resolved
         self.hashes = {}
+        self.alias = {}
         self.sequential = {leaf for leaf, (cell_type, _) in self.cells.items()
                            if SEQUENTIAL.match(cell_type) or cell_type not in outputs
                            or not is_standard(cell_type)}
@@ -391,7 +392,7 @@ class Design:
                 order.pop()
                 continue
             if leaf in self.sequential:
-                self.hashes[current] = digest(("register", leaf, pin))
+                self.hashes[current] = digest(("register", self.alias.get(leaf, leaf), pin))
                 order.pop()
                 continue
             cell_type = self.cell_type(leaf)
@@ -419,7 +420,7 @@ class Design:
         if leaf == "port":
             return ("port", pin)
         if leaf in self.sequential:
-            return ("register", leaf, pin)
+            return ("register", self.alias.get(leaf, leaf), pin)
         return None
 
     def signature(self, net, functions):
@@ -642,6 +643,37 @@ def main():
     def same(base_net, revised_net):
         return numpy.array_equal(base.signature(base_net, functions), revised.signature(revised_net, functions))
 
+    # Pair the registers that synthesis named afresh
+    # A register of either netlist without a namesake is paired with one of
+    # the other by its clock and the signature of its data input, over rounds,
+    # since a pair can reveal the next.
+    unpaired_base = sorted(leaf for leaf in set(base.sequential) - set(revised.sequential)
+                           if "D" in base.pins[leaf])
+    for round_number in range(6):
+        unpaired_revised = [leaf for leaf in sorted(revised.sequential)
+                            if leaf not in base.cells and leaf not in revised.alias and "D" in revised.pins[leaf]]
+        paired = set(revised.alias.values())
+        index = {}
+        for leaf in unpaired_base:
+            if leaf in paired:
+                continue
+            key = (base_function(base.cell_type(leaf)), base.net_hash(base.pins[leaf]["CLK"]),
+                   base.signature(base.pins[leaf]["D"], functions).tobytes())
+            index.setdefault(key, leaf)
+        found = 0
+        for leaf in unpaired_revised:
+            key = (base_function(revised.cell_type(leaf)), revised.net_hash(revised.pins[leaf]["CLK"]),
+                   revised.signature(revised.pins[leaf]["D"], functions).tobytes())
+            if key in index and index[key] not in paired:
+                revised.alias[leaf] = index[key]
+                paired.add(index[key])
+                found += 1
+        revised.hashes = {}
+        revised.signatures = {}
+        if not found:
+            break
+        say(f"paired {found} renamed registers in round {round_number + 1}")
+
     # Compare every register, gate and block input and every output port
     # An input whose signature over 4,096 random patterns is unchanged keeps
     # its base cone. SAT on the dot products' cones did not end, so those
@@ -653,14 +685,15 @@ def main():
     sinks = []
     for leaf in sorted(revised.sequential):
         cell_type = revised.cell_type(leaf)
-        if leaf not in base.cells:
+        counterpart = revised.alias.get(leaf, leaf)
+        if counterpart not in base.cells:
             added.append(leaf)
             continue
-        if base_function(base.cell_type(leaf)) != base_function(cell_type):
-            fail(f"{leaf} changes from {base.cell_type(leaf)} to {cell_type}, which is not handled")
+        if base_function(base.cell_type(counterpart)) != base_function(cell_type):
+            fail(f"{leaf} changes from {base.cell_type(counterpart)} to {cell_type}, which is not handled")
         for pin, net in revised.pins[leaf].items():
             if pin not in outputs[cell_type]:
-                sinks.append((leaf, pin, net, base.pins[leaf].get(pin)))
+                sinks.append((counterpart, pin, net, base.pins[counterpart].get(pin)))
     for bit, (direction, net) in sorted(revised.port_nets.items()):
         if direction != "output":
             continue
@@ -677,9 +710,10 @@ def main():
             fail(f"the clock of {leaf} changes, which is not handled")
         if not same(old, net):
             changed.append((leaf, pin, net))
-    removed = sorted(set(base.sequential) - set(revised.sequential))
+    kept = set(revised.alias.get(leaf, leaf) for leaf in revised.sequential)
+    removed = sorted(set(base.sequential) - kept)
     if removed:
-        fail(f"removed registers are not handled: {' '.join(removed[:10])}")
+        say(f"{len(removed)} base registers have no counterpart and stay as they are: {' '.join(removed[:8])}")
     say(f"{len(changed)} changed inputs, {len(added)} new registers")
 
     # Find base nets by signature
