@@ -337,11 +337,11 @@ def fill_stream(first_slot, k_rows, v_rows):
 # Run scripts
 
 class Run:
-    def __init__(self, name, layers, seed):
+    def __init__(self, name, layers, seed, eco1=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.layers = layers
-        self.engine = Engine(layers)
+        self.engine = Engine(layers, eco1=eco1)
         self.ingress = []
         self.fills = []
         self.egress = []
@@ -799,6 +799,92 @@ def resets(layer, seed):
     return run
 
 
+# Revision ECO 1
+
+ECO1_WINDOWS = [(0, 95), (1, 95), (95, 40), (127, 40)]
+
+
+def aligned_row(q):
+    """K row of the largest score for q, so that its key outweighs every other key."""
+    return np.where(q < 0, -128, 127)
+
+
+def window_draft(engine, step, window, eco1=True):
+    """Draft packet of a step under another window, from a copy of the engine."""
+    probe = copy.deepcopy(engine)
+    probe.eco1 = eco1
+    probe.config = copy.deepcopy(probe.config)
+    probe.config.window = window
+    return probe.step(step)
+
+
+def eco1_window(layer, seed, windows=ECO1_WINDOWS):
+    """Four-node steps over a full context, one for each window limit and context head."""
+    run = Run("eco1_window", [layer], seed, eco1=True)
+    k_rows, v_rows = random_context(run.rng, 96)
+    run.engine.fill(0, k_rows, v_rows)
+    config = calibrated(run, base_config(256, 256))
+    steps = [make_step(run.rng, 256, index + 1, index, tree_nodes(index, 4)) for index in range(len(windows))]
+    configs = []
+    for window, ctx_head in windows:
+        changed = copy.deepcopy(config)
+        changed.window = window
+        changed.ctx_head = ctx_head
+        configs.append(changed)
+
+    # Put a key that outweighs all others on each side of the limits 1 and 95
+    # Node 0 of the step sees one at the first masked age and node 1 one at the last visible
+    # age, in every head, so that a limit one off either way changes their o.
+    probe = copy.deepcopy(run.engine)
+    for index, (window, ctx_head) in enumerate(windows):
+        probe.configure(configs[index])
+        probe.step(steps[index])
+        if window in (1, 95):
+            for n, age in ((0, window), (1, window - 1)):
+                slot = (ctx_head - age) % CONTEXT_SLOTS
+                k_rows[slot] = aligned_row(probe.trace["q"][:, n, :])
+    run.engine.fill(0, k_rows, v_rows)
+
+    # Configure each step's window while the step before runs
+    # Ingress holds each configuration until that step ends, so the window of a step is the one
+    # configured before its header.
+    run.configure(configs[0])
+    run.noc_fill(run.add_fill(0, k_rows, v_rows))
+    for index in range(len(steps)):
+        run.tiles(index + 1)
+    run.op("wait_cycles", 1500)
+    for index, step in enumerate(steps):
+        window = configs[index].window
+        if index > 0:
+            run.configure(configs[index])
+
+        # Check that each limit masks exactly the ages at and above it
+        base = window_draft(run.engine, step, 0, eco1=False)
+        draft = window_draft(run.engine, step, window)
+        if window in (0, 127):
+            assert draft == base, f"window {window} masks a key"
+        else:
+            assert draft != base, f"window {window} changes no draft"
+            assert draft != window_draft(run.engine, step, window + 1), f"age {window} unmasked changes no draft"
+            if window > 1:
+                assert draft != window_draft(run.engine, step, window - 1), \
+                    f"age {window - 1} masked changes no draft"
+        run.step(step)
+    run.end()
+    run.notes.append("windows " + ", ".join(str(window) for window, _ in windows) + " over a full context")
+    return run
+
+
+def eco1_unchanged(layer, seed):
+    """One step under window 127, which the base design also passes, as the case check's bad input."""
+    run = eco1_window(layer, seed, windows=[(127, 95)])
+    run.name = "eco1_window/unchanged"
+    return run
+
+
+ECO_RUNS = {"eco1_window": eco1_window, "eco1_window/unchanged": eco1_unchanged}
+
+
 # Files
 
 def hex_lines(values, digits):
@@ -843,7 +929,7 @@ RUNS = dict(workload=workload, stalls=stalls, resets=resets)
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests/cases")
-    parser.add_argument("--only", nargs="*", default=list(RUNS))
+    parser.add_argument("--only", nargs="*", default=list(RUNS) + list(ECO_RUNS))
     parser.add_argument("--seed", type=int, default=2024)
     arguments = parser.parse_args()
 
@@ -857,6 +943,8 @@ def main():
     print(f"vectors: layers of {', '.join(str(count) for count in beats)} NoC beats")
 
     for name in arguments.only:
+        if name in ECO_RUNS:
+            continue
         seed = arguments.seed + 1 + list(RUNS).index(name)
         if name == "stalls":
             run = stalls(layers[1], seed)
@@ -866,6 +954,15 @@ def main():
             used = [0]
         write_run(run, arguments.out / name, [(number, beats[number]) for number in used])
         run.notes.append("last step " + saturation(run.engine.trace))
+        print(f"vectors: {name}: {run.ingress_packets} ingress packets, {run.egress_packets} egress packets, "
+              f"{len(run.script)} script words" + "".join(f"; {note}" for note in run.notes))
+
+    # Write the ECO revisions' cases
+    for name in arguments.only:
+        if name not in ECO_RUNS:
+            continue
+        run = ECO_RUNS[name](layers[0], arguments.seed + 11 + list(ECO_RUNS).index(name))
+        write_run(run, arguments.out / name, [(0, beats[0])])
         print(f"vectors: {name}: {run.ingress_packets} ingress packets, {run.egress_packets} egress packets, "
               f"{len(run.script)} script words" + "".join(f"; {note}" for note in run.notes))
 
