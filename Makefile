@@ -132,6 +132,23 @@ endef
 
 $(foreach revision,eco1 eco2,$(eval $(call eco_tree,$(revision))))
 
+# ECO 1 cases
+# The window cases must pass on the patched RTL and fail on the base RTL. The
+# unchanged case passes on both, so the check must fail on it at the base run.
+.PHONY: eco1-cases
+eco1-cases: eco1-tree
+	checks/eco_cases.sh eco1 eco1_window
+	@echo "eco1-cases: the case check on its bad input, which must fail"
+	@{ checks/eco_cases.sh eco1 eco1_window/unchanged; echo "eco1-cases: status $$?"; } 2>&1 | \
+	  tee build/eco1/cases_bad_input.log
+	@if grep -q '^eco_cases: eco1_window/unchanged does not fail on the base RTL' build/eco1/cases_bad_input.log && \
+	    grep -q '^FAIL eco_cases' build/eco1/cases_bad_input.log && \
+	    ! grep -q '^eco1-cases: status 0$$' build/eco1/cases_bad_input.log; then \
+	  echo "eco1-cases: the bad input was caught"; \
+	else \
+	  echo "eco1-cases: FAIL the bad input was not caught"; exit 1; \
+	fi
+
 clean:
 	rm -rf build/dhe_slice build/dhe
 
