@@ -171,7 +171,7 @@ Bits        Field           Meaning
 45:32       ``mlp``         I, 256 to 8192 in steps of 256, at most 4H
 54:48       ``ctx_head``    context slot of the newest context position, 0 to 95
 62:56       ``ctx_count``   valid context positions, 0 to 96
-70:64       ``window``      window limit, forwarded to the slices (0 means none)
+70:64       ``window``      window limit of revision ECO 1, 0 to 127 (0 means none)
 79:72       ``shift_qkv``   accumulator exponent of the Q, K, V pass (signed)
 87:80       ``shift_o``     accumulator exponent of the O pass (signed)
 95:88       ``shift_gu``    accumulator exponent of the gate and up pass (signed)
@@ -197,7 +197,9 @@ Field  Name          Use
 11     ``r_y``       reciprocal of ``k_y``
 =====  ============  =================================================================
 
-The specification (section *Scales*) gives how each constant enters the arithmetic. A
+The specification (section *Scales*) gives how each constant enters the arithmetic, and section
+*Window limit (revision ECO 1)* gives which keys ``window`` masks and from which step. Every
+value of ``window`` is in range, and the field has no effect in the base design. A
 configuration with a value out of range is rejected whole: the registers keep their values and
 egress sends a status packet with code 2, one for every rejected configuration. A configuration
 packet that arrives during a step waits until the step ends (``ing_ready`` stays low), so
@@ -344,7 +346,9 @@ Kind        Name      Data
 6           ABORT     none: the step is abandoned
 ==========  ========  ======================================================================
 
-Bits 46:40 of MASK carry the configured window limit. The base slice does not read them.
+Bits 46:40 of MASK carry the configured ``window``, the same value in every MASK command of a
+step. The base slice does not read them. The ECO 1 slice loads them into its window limit with
+every MASK command (the specification, section *Window limit (revision ECO 1)*).
 
 Result lane
 ~~~~~~~~~~~
@@ -376,6 +380,8 @@ Unicast result and array read in the        As for x0 rows: the read keeps its c
 feature buffer                              written in another.
 Residual read and array read                The array read keeps its cycle.
 Configuration during a step                 Held at ingress until the step ends.
+New ``window`` and a running step           The running step keeps the limit of its MASK commands.
+(revision ECO 1)                            The new one applies from the next step header.
 Rejected configurations or aborts while     Each gets its own status packet, in the order of the
 egress holds a status packet                events. A header waits at ingress while fewer than two
                                             places of the status queue are free.
