@@ -1,0 +1,68 @@
+# Markeb-DHE engine top sign-off, revision ECO 1
+include = ["signoff/dhe.limits.toml", "signoff/dhe.bumps.toml"]
+design = "designs/eco1_dhe.json"
+patience = 4
+
+[files]
+synth = "build/dhe/1_synth.v"
+odb = "build/dhe/final/final.odb"
+gds = "build/dhe/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dhe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dhe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dhe_slice"
+lef = "build/eco1/dhe_slice/views/dhe_slice.lef"
+gds = "build/eco1/dhe_slice/final/final.gds"
+lib = { slow = "build/eco1/dhe_slice/views/dhe_slice_slow.lib", fast = "build/eco1/dhe_slice/views/dhe_slice_fast.lib", typical = "build/eco1/dhe_slice/views/dhe_slice_typical.lib" }
+
+# The chains are stitched by location after synthesis, so each slice's scan_in
+# pins are tied in the synthesized netlist and joined to a chain in the layout.
+# They are held at 0 in the functional comparison: the slices' scan_en pins
+# are compared as macro inputs under scan_en = 0, and the slice's own equiv
+# check compares its function with scan_en = 0 and its scan_in ports free.
+[[inserted]]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis, the slices' scan inputs among them"
+
+# Clock and reset crossings, as the specification gives them (Markeb-DHE
+# specification, sections Clocks and Resets). The NoC FIFO is the only data
+# crossing between clk and noc_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_port.even_read_gray", "u_noc_port.even_write_gray", "u_noc_port.even_written[2]", "u_noc_port.odd_read_gray", "u_noc_port.odd_write_gray", "u_noc_port.odd_written[2]"]
+reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each write pointer's top Gray bit with the equal top bit of its binary count, so that bit is named by the count"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+reason = "rst_n enters through a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_port.u_noc_reset_sync.first_stage"]
+reason = "noc_rst_n enters through a two-flop synchronizer in noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_noc_port.drain", "u_noc_port.u_noc_reset_sync.q", "u_noc_port_reset.q"]
+reason = "each domain's reset state reaches the other through a two-flop synchronizer: the NoC reset into clk, the core reset and the read side's drain into noc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_port.g_entry[*].even_word", "u_noc_port.g_entry[*].odd_word"]
+to = ["u_noc_port.even_slot", "u_noc_port.odd_slot"]
+reason = "FIFO words, loaded into a read slot by its clock gate only once the synchronized write pointer shows the entry"
