@@ -347,7 +347,7 @@ Kind        Name      Data
 ==========  ========  ======================================================================
 
 Bits 46:40 of MASK carry the configured ``window``, the same value in every MASK command of a
-step. The base slice does not read them. The ECO 1 slice loads them into its window limit with
+step. The base slice's MASK decode ignores them. The ECO 1 slice loads them into its window limit with
 every MASK command (the specification, section *Window limit (revision ECO 1)*).
 
 Result lane
