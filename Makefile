@@ -158,9 +158,15 @@ $(1)-$(2)-eco: $(1)-$(2)-patch
 	  flow/scripts/timing.tcl constraints/$(2).func.sdc \
 	  -- env LEVEL=$(2) REVISION=$(1) ECO_PREFIX=$(1) DONT_USE_CELLS='$(DONT_USE)' $(OPENROAD) flow/eco/apply.tcl
 
+.PHONY: $(1)-$(2)-route
+$(1)-$(2)-route: $(1)-$(2)-eco
+	@$(STAGE) $(1)/$(2) route build/$(1)/$(2)/eco.stamp flow/eco/route.tcl flow/eco/route.sh \
+	  flow/scripts/common.tcl \
+	  -- flow/eco/route.sh $(1) $(2) env LEVEL=$(2) REVISION=$(1) $(OPENROAD) flow/eco/route.tcl
+
 .PHONY: $(1)-$(2)-finish
-$(1)-$(2)-finish: $(1)-$(2)-eco
-	@$(STAGE) $(1)/$(2) finish build/$(1)/$(2)/eco.stamp flow/eco/root.sh flow/scripts/finish.tcl \
+$(1)-$(2)-finish: $(1)-$(2)-route
+	@$(STAGE) $(1)/$(2) finish build/$(1)/$(2)/route.stamp flow/eco/root.sh flow/scripts/finish.tcl \
 	  flow/scripts/common.tcl flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(2).func.sdc \
 	  -- flow/eco/root.sh $(1) $(2) env LEVEL=$(2) $(OPENROAD) flow/scripts/finish.tcl
 endef

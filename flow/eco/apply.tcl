@@ -515,14 +515,5 @@ dict for {name value} $touched {
 }
 puts $report "rerouted nets       $rerouted of [dict size $touched] touched"
 global_route -end_incremental
-write_db $work/eco_global_route.odb
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "global_route"} {
-  close $report
-  exit
-}
-detailed_route -output_drc $work/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
-set drc [open $work/reports/eco_drc.rpt]
-puts $report "router violations   [regexp -all {violation type} [read $drc]]"
-close $drc
 close $report
-write_db $work/12_eco.odb
+write_db $work/eco_global_route.odb

@@ -812,9 +812,9 @@ def main():
         fail("signature matches still failed their proofs after six collections")
 
     # Write the edits
-    # The database escapes brackets in every hierarchical name.
+    # The database escapes the brackets in every instance name.
     def database_name(name):
-        return name.replace("[", "\\[").replace("]", "\\]") if "/" in name else name
+        return name.replace("[", "\\[").replace("]", "\\]")
 
     def text_of(source):
         if source[0] == "pin":
