@@ -337,11 +337,11 @@ def fill_stream(first_slot, k_rows, v_rows):
 # Run scripts
 
 class Run:
-    def __init__(self, name, layers, seed):
+    def __init__(self, name, layers, seed, half_even=False):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.layers = layers
-        self.engine = Engine(layers)
+        self.engine = Engine(layers, half_even=half_even)
         self.ingress = []
         self.fills = []
         self.egress = []
@@ -537,8 +537,8 @@ def rejected(config):
     return bad
 
 
-def workload(layer, seed):
-    run = Run("workload", [layer], seed)
+def workload(layer, seed, half_even=False):
+    run = Run("workload", [layer], seed, half_even)
     k_rows, v_rows = random_context(run.rng, 96)
     run.engine.fill(0, k_rows, v_rows)
     config = calibrated(run, base_config(256, 256))
@@ -593,8 +593,8 @@ def workload(layer, seed):
     return run
 
 
-def stalls(layer, seed):
-    run = Run("stalls", [layer], seed)
+def stalls(layer, seed, half_even=False):
+    run = Run("stalls", [layer], seed, half_even)
     bias = run.rng.choice([-1, 1], (HEADS, HEAD_DIM)) * run.rng.integers(90, 128, (HEADS, HEAD_DIM))
     config = base_config(256, 1024)
     config.shift_gu = -2
@@ -684,8 +684,8 @@ def stalls(layer, seed):
     return run
 
 
-def resets(layer, seed):
-    run = Run("resets", [layer], seed)
+def resets(layer, seed, half_even=False):
+    run = Run("resets", [layer], seed, half_even)
     config, full = start(run, base_config(256, 256))
     refused = rejected(config)
     number = 60
@@ -843,7 +843,7 @@ RUNS = dict(workload=workload, stalls=stalls, resets=resets)
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests/cases")
-    parser.add_argument("--only", nargs="*", default=list(RUNS))
+    parser.add_argument("--only", nargs="*", default=list(RUNS) + ["eco2_round"])
     parser.add_argument("--seed", type=int, default=2024)
     arguments = parser.parse_args()
 
@@ -857,6 +857,10 @@ def main():
     print(f"vectors: layers of {', '.join(str(count) for count in beats)} NoC beats")
 
     for name in arguments.only:
+        if name == "eco2_round":
+            import eco2_vectors
+            eco2_vectors.write(arguments.out / name, layers, beats, arguments.seed)
+            continue
         seed = arguments.seed + 1 + list(RUNS).index(name)
         if name == "stalls":
             run = stalls(layers[1], seed)
