@@ -135,6 +135,14 @@ $(foreach revision,eco1 eco2,$(eval $(call eco_tree,$(revision))))
 clean:
 	rm -rf build/dhe_slice build/dhe
 
+# ECO 2 cases
+# Each of the revision's runs, directed and regenerated, must pass on the patched
+# RTL and fail on the base RTL.
+.PHONY: eco2-cases
+eco2-cases: eco2-tree
+	checks/eco_cases.sh eco2 eco2_round/ties eco2_round/saturation eco2_round/workload \
+	  eco2_round/stalls eco2_round/resets
+
 # Whole sign-off
 # Both levels are rebuilt to GDS from the committed files and judged by the
 # sign-off command and the project's own checks. Every step runs even when one
