@@ -1,0 +1,86 @@
+# Markeb-DHE engine top sign-off, revision ECO 2
+include = ["signoff/dhe.limits.toml", "signoff/dhe.bumps.toml"]
+design = "designs/eco2_dhe.json"
+patience = 4
+
+[files]
+synth = "build/eco2/dhe/1_synth.v"
+odb = "build/eco2/dhe/final/final.odb"
+gds = "build/eco2/dhe/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dhe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dhe.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "dhe_slice"
+lef = "build/dhe_slice/views/dhe_slice.lef"
+gds = "build/dhe_slice/final/final.gds"
+lib = { slow = "build/dhe_slice/views/dhe_slice_slow.lib", fast = "build/dhe_slice/views/dhe_slice_fast.lib", typical = "build/dhe_slice/views/dhe_slice_typical.lib" }
+
+# The chains are stitched by location after synthesis, so each slice's scan_in
+# pins are tied in the synthesized netlist and joined to a chain in the layout.
+# They are held at 0 in the functional comparison: the slices' scan_en pins
+# are compared as macro inputs under scan_en = 0, and the slice's own equiv
+# check compares its function with scan_en = 0 and its scan_in ports free.
+[[inserted]]
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after synthesis, the slices' scan inputs among them"
+
+# Clock and reset crossings, as the specification gives them (Markeb-DHE
+# specification, sections Clocks and Resets). The NoC FIFO is the only data
+# crossing between clk and noc_clk.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_port.even_read_gray", "u_noc_port.even_write_gray", "u_noc_port.even_written[2]", "u_noc_port.odd_read_gray", "u_noc_port.odd_write_gray", "u_noc_port.odd_written[2]"]
+reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each write pointer's top Gray bit with the equal top bit of its binary count, so that bit is named by the count"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.first_stage"]
+reason = "rst_n enters through a two-flop synchronizer in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["noc_rst_n"]
+to = ["u_noc_port.u_noc_reset_sync.first_stage"]
+reason = "noc_rst_n enters through a two-flop synchronizer in noc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_noc_port.drain", "u_noc_port.u_noc_reset_sync.q", "u_noc_port_reset.q"]
+reason = "each domain's reset state reaches the other through a two-flop synchronizer: the NoC reset into clk, the core reset and the read side's drain into noc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_port.g_entry[*].even_word", "u_noc_port.g_entry[*].odd_word"]
+to = ["u_noc_port.even_slot", "u_noc_port.odd_slot"]
+reason = "FIFO words, loaded into a read slot by its clock gate only once the synchronized write pointer shows the entry"
+
+# The ECO changes the routed base top in place. ECO 2 adds no register, so the
+# clock tree keeps every cell, place and sink.
+[frozen]
+start = "build/dhe/final/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = []
+reason = "ECO 2 changes only the requantizer's rounding logic in the routed base top. The ports, pin shapes, pin order and outline are those of the base top that the chip is assembled with, the clock tree is frozen and gains no sink, and at most 1% of the base cells may move, so the except list names none until the ECO shows which it moved"
+
+# Limits of the ECO: under 150 gates, and at most 1% of the routed base top's
+# 115,121 standard cells (run R15) moved
+[[goal]]
+figure = "cells_added"
+max = 149
+
+[[goal]]
+figure = "cells_moved"
+max = 1151
