@@ -137,11 +137,22 @@ clean:
 
 # ECO 2 cases
 # Each of the revision's runs, directed and regenerated, must pass on the patched
-# RTL and fail on the base RTL.
+# RTL and fail on the base RTL. The base workload passes on the base RTL, so the
+# check must fail on it.
 .PHONY: eco2-cases
 eco2-cases: eco2-tree
 	checks/eco_cases.sh eco2 eco2_round/ties eco2_round/saturation eco2_round/workload \
 	  eco2_round/stalls eco2_round/resets
+	@echo "eco2-cases: the case check on its bad input, which must fail"
+	@{ checks/eco_cases.sh eco2 workload; echo "eco2-cases: status $$?"; } 2>&1 | \
+	  tee build/eco2/cases_bad_input.log
+	@if grep -q '^eco_cases: workload does not fail on the base RTL' build/eco2/cases_bad_input.log && \
+	    grep -q '^FAIL eco_cases' build/eco2/cases_bad_input.log && \
+	    ! grep -q '^eco2-cases: status 0$$' build/eco2/cases_bad_input.log; then \
+	  echo "eco2-cases: the bad input was caught"; \
+	else \
+	  echo "eco2-cases: FAIL the bad input was not caught"; exit 1; \
+	fi
 
 # Whole sign-off
 # Both levels are rebuilt to GDS from the committed files and judged by the
