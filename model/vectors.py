@@ -857,6 +857,7 @@ def main():
     print(f"vectors: layers of {', '.join(str(count) for count in beats)} NoC beats")
 
     for name in arguments.only:
+        # Write revision ECO 2's runs, from a module that imports this one
         if name == "eco2_round":
             import eco2_vectors
             eco2_vectors.write(arguments.out / name, layers, beats, arguments.seed)
