@@ -106,4 +106,4 @@ if [ ${#missed[@]} -ne 0 ]; then
   done
   fail "${#missed[@]} of $((2 * ${#tests[@]})) expectations unmet for $revision"
 fi
-echo "PASS eco_cases: ${#tests[@]} tests pass on the $revision RTL and fail on the base RTL"
+echo "PASS eco_cases: each of the ${#tests[@]} tests passes on the $revision RTL and fails on the base RTL"
