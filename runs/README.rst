@@ -41,3 +41,7 @@ Studies made beside the runs, with their scripts in ``studies/``: the top's tree
 clock gates split (``split_clock_gates.tcl``, in R15's record) and an ECO that repairs and
 reroutes the routed slice (``eco_full_repair.patch``, in R14's record). R15's record also holds
 the top's whole sign-off run and flat timing across both levels.
+
+``rtl-check-trace.rst`` traces the top's failing ``rtl`` check on R15 to register arrays that
+synthesis widens into memories, and gives the synthesis settings that made the check pass on a
+netlist synthesized again.

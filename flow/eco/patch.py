@@ -91,9 +91,32 @@ def read_functions(liberty_files):
     return functions
 
 
+def seeded(*key):
+    return numpy.random.default_rng(int(hashlib.sha1(repr(key).encode()).hexdigest()[:16], 16))
+
+
 def random_words(key):
-    seed = int(hashlib.sha1(repr(key).encode()).hexdigest()[:16], 16)
-    return numpy.random.default_rng(seed).integers(0, 2 ** 64, size=WORDS, dtype=numpy.uint64)
+    """Patterns of a register or port bit, in four groups of 1,024
+
+    Uniform bits reach saturation nearly always in wide arithmetic and hold
+    resets and flushes half the time, so the other groups give each bus a
+    small signed value (bits above a random position repeat that position's
+    bit) and single bits a bias toward 1, toward 0 and none.
+    """
+    group = WORDS // 4
+    name = key[1] if len(key) > 1 else ""
+    match = re.match(r"^(.*)\[(\d+)\]", name.split("$")[0])
+    words = [seeded("uniform", key).integers(0, 2 ** 64, size=group, dtype=numpy.uint64)]
+    for number, bias in enumerate((0.85, 0.15, 0.5)):
+        if match:
+            bus, index = match.group(1), int(match.group(2))
+            top = seeded("top", number, bus).integers(0, 20, size=group * 64)
+            bits = seeded("bits", number, bus).random((21, group * 64)) < 0.5
+            chosen = bits[numpy.minimum(index, top), numpy.arange(group * 64)]
+        else:
+            chosen = seeded("single", number, key).random(group * 64) < bias
+        words.append(numpy.packbits(chosen.astype(numpy.uint8), bitorder="little").view(numpy.uint64))
+    return numpy.concatenate(words)
 
 
 # Verilog netlist reader
@@ -497,13 +520,14 @@ def prove(pairs, base, revised, liberty_files, folder):
         outputs = []
         for number, pair in enumerate(pairs):
             net = pair[index]
+            inverted = role == "gold" and len(pair) > 2 and pair[2]
             members, ends = design.cone(net)
             cells |= members
             for end in ends:
                 key = design.leaf_key(end)
                 leaves.setdefault(key, f"leaf_{len(leaves)}")
                 wire_of[end] = leaves[key]
-            outputs.append((number, net))
+            outputs.append((number, net, inverted))
         for leaf in sorted(cells):
             for pin, net in design.pins[leaf].items():
                 if net not in wire_of:
@@ -512,7 +536,7 @@ def prove(pairs, base, revised, liberty_files, folder):
     text = []
     for role, (design, cells, wire_of, outputs) in modules.items():
         ports = [f"input {name}" for name in sorted(set(leaves.values()))]
-        ports += [f"output out_{number}" for number, net in outputs]
+        ports += [f"output out_{number}" for number, net, inverted in outputs]
         text.append(f"module {role} ({', '.join(ports)});")
         inner = sorted(set(wire_of.values()) - set(leaves.values()))
         for name in inner:
@@ -520,8 +544,8 @@ def prove(pairs, base, revised, liberty_files, folder):
         for count, leaf in enumerate(sorted(cells)):
             connections = ", ".join(f".{pin}({wire_of[net]})" for pin, net in sorted(design.pins[leaf].items()))
             text.append(f"  {design.cell_type(leaf)} {role}_{count} ({connections});")
-        for number, net in outputs:
-            text.append(f"  assign out_{number} = {wire_of[net]};")
+        for number, net, inverted in outputs:
+            text.append(f"  assign out_{number} = {'~' if inverted else ''}{wire_of[net]};")
         text.append("endmodule")
     os.makedirs(folder, exist_ok=True)
     source = os.path.join(folder, "cones.v")
@@ -726,7 +750,8 @@ def main():
         words = base.signature(net, functions)
         ones = sum(bin(int(word)).count("1") for word in words)
         if WORDS * 64 // 50 < ones < WORDS * 64 - WORDS * 64 // 50:
-            by_signature.setdefault(words.tobytes(), net)
+            by_signature.setdefault(words.tobytes(), (net, False))
+            by_signature.setdefault((~words).tobytes(), (net, True))
 
     # Collect the new gates behind each changed input
     # Matches by signature alone are proved after each collection, and a
@@ -752,11 +777,19 @@ def main():
             if leaf == "port":
                 fail(f"input port {pin} is new, which is not handled")
             if leaf not in revised.sequential and net not in refused:
-                match = by_signature.get(revised.signature(net, functions).tobytes())
-                if match is not None:
-                    provisional[net] = match
-                    reference = base_reference(match)
+                found = by_signature.get(revised.signature(net, functions).tobytes())
+                if found is not None:
+                    match, inverted = found
+                    provisional[net] = (match, inverted)
+                    if not inverted:
+                        reference = base_reference(match)
+                        new_nets[net] = reference
+                        return reference
+                    counter += 1
+                    reference = ("new", f"eco_net_{counter}")
                     new_nets[net] = reference
+                    gates.append((f"{leaf}_inverse", "INVx1_ASAP7_75t_R", "Y", reference,
+                                  {"A": base_reference(match)}))
                     return reference
             counter += 1
             reference = ("new", f"eco_net_{counter}")
@@ -803,7 +836,7 @@ def main():
         for leaf, pin, net in changed:
             reconnections.append((leaf, pin, realize(net)))
 
-        pairs = [(match, net) for net, match in provisional.items()]
+        pairs = [(match, net, inverted) for net, (match, inverted) in provisional.items()]
         failed = prove(pairs, base, revised, plain_liberty, os.path.join(folder, f"proof_cones_{attempt}"))
         if not failed:
             break

@@ -11,40 +11,16 @@ if {$level eq "dhe_slice"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-# Take the wires off the nets that the router cannot keep
-# These are the nets of the base route's violations, which the router rips up
-# first, and the nets of pins that an earlier attempt found without an access
-# point. The router builds their wires again on their guides.
-set names {}
-set drc [open $build/reports/detail_route_drc.rpt]
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc]] {
-  lappend names [string map {\\ {}} $name]
-}
-close $drc
-set pins [open $work/eco_reroute_pins.txt]
-foreach pin [split [string trim [read $pins]] "\n"] {
-  if {$pin eq ""} {
-    continue
-  }
-  set slash [string last / $pin]
-  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "no instance for pin $pin"
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "no net on pin $pin"
-  }
-  lappend names [[$iterm getNet] getName]
-}
-close $pins
+# Take the wires off every signal net and route again on the guides
+# On the routed slice, a detailed route of the ECO's nets alone stopped at
+# pins without an access point on untouched nets (DRT-1231), and with the
+# base route's violation nets and those nets cleared as well it started from
+# 22,354 violations and had 7,319 left after five passes. The base route's
+# guides are kept in the database and the new nets have their own from the
+# incremental global route, so the router starts as the base route did.
 set cleared 0
-foreach name [lsort -unique $names] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  if {$net eq "NULL" || [$net isSpecial]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
@@ -54,7 +30,8 @@ foreach name [lsort -unique $names] {
 }
 puts "Cleared the wires of $cleared nets"
 
-detailed_route -output_drc $work/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
+detailed_route -output_drc $work/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter 24
 set drc [open $work/reports/eco_drc.rpt]
 set violations [regexp -all {violation type} [read $drc]]
 close $drc
