@@ -149,6 +149,29 @@ else
   skip "lane_stages of dhe" "build/dhe/1_synth.v or a later database"
 fi
 
+# ECO limits cases on the routed slice
+if [ -f build/dhe_slice/final/final.odb ]; then
+  for case in tests/cases/eco_limits/*.tcl tests/cases/eco_limits/dumps/{good,flops,dump}_*.txt; do
+    step "eco_limits_cases $(basename "$case")" checks/eco_limits_case.sh "$case" build/dhe_slice/final/final.odb
+  done
+else
+  skip "eco_limits_cases" "build/dhe_slice/final/final.odb"
+fi
+
+# ECO limits and scan shift of each revision against its base
+for pair in eco1:dhe_slice eco2:dhe; do
+  revision=${pair%%:*}
+  level=${pair##*:}
+  if [ -f build/$revision/$level/final/final.odb ] && [ -f build/$level/final/final.odb ]; then
+    step "eco_limits of $revision" checks/eco_limits.sh build/$level/final/final.odb \
+      build/$revision/$level/final/final.odb build/$revision/$level/reports/eco_limits.rpt
+    step "scan_shift of $revision $level" /usr/bin/python3 checks/scan_shift.py $level \
+      --database build/$revision/$level/final/final.odb
+  else
+    skip "eco_limits of $revision" "build/$revision/$level/final/final.odb and its base"
+  fi
+done
+
 # IR drop of both levels together
 slice_report=${SLICE_REPORT:-build/signoff/dhe_slice/report.json}
 top_report=${TOP_REPORT:-build/signoff/dhe/report.json}

@@ -41,6 +41,9 @@ def verilog_name(name):
     return "\\" + name.replace("\\", "") + " "
 
 
+SLICE_REPORT = "build/dhe_slice/reports/scan_chains.rpt"
+
+
 def parse_report(path):
     if not os.path.exists(path):
         raise CheckError(f"no chain report {path}")
@@ -346,7 +349,7 @@ def check(level, database, report, fault, work, threads, flow_home):
     # Read the slice chains for the top's slice model
     slice_chains = None
     if any(kind == "slice" for chain in chains.values() for _, kind, _, _ in chain["elements"]):
-        slice_chains = parse_report("build/dhe_slice/reports/scan_chains.rpt")
+        slice_chains = parse_report(SLICE_REPORT)
         for index, chain in chains.items():
             for _, kind, what, size in chain["elements"]:
                 if kind == "slice" and slice_chains.get(what[1], {}).get("length") != size:
@@ -400,7 +403,7 @@ def check(level, database, report, fault, work, threads, flow_home):
                 widths[base] = (direction.lower(), max(bit, widths.get(base, ("", 0))[1]))
         slice_model(os.path.join(work, "dhe_slice_model.sv"), widths, slice_chains)
         sources.append(os.path.join(work, "dhe_slice_model.sv"))
-        say("modelling each slice by its chains from build/dhe_slice/reports/scan_chains.rpt")
+        say(f"modelling each slice by its chains from {SLICE_REPORT}")
     fill = bench(os.path.join(work, "scan_bench.sv"), level, ports, chains)
 
     say(f"verilating with {threads} jobs")
@@ -444,13 +447,18 @@ def main():
     parser = argparse.ArgumentParser(description="Shift through every scan chain of a stitched netlist")
     parser.add_argument("level", choices=["dhe_slice", "dhe"])
     parser.add_argument("--database", help="stitched database, build/LEVEL/7_stitch.odb by default")
+    parser.add_argument("--report", help="chain report, build/LEVEL/reports/scan_chains.rpt by default")
+    parser.add_argument("--slice-report", help="the slice's chain report for the top, "
+                        "build/dhe_slice/reports/scan_chains.rpt by default")
     parser.add_argument("--fault", help="only this bad input, which must fail as expected")
     parser.add_argument("--no-faults", action="store_true", help="leave out the bad inputs")
     arguments = parser.parse_args()
 
     level = arguments.level
     database = arguments.database or f"build/{level}/7_stitch.odb"
-    report = f"build/{level}/reports/scan_chains.rpt"
+    report = arguments.report or f"build/{level}/reports/scan_chains.rpt"
+    global SLICE_REPORT
+    SLICE_REPORT = arguments.slice_report or SLICE_REPORT
     threads = int(os.environ.get("THREADS", "2"))
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     for tool in ("openroad", "verilator"):

@@ -160,6 +160,8 @@ puts $report "unused spares       [llength $spare_flops] flops, [llength [concat
 # register's name, and its output net carries the register's output.
 set new_net [dict create]
 set spare_registers [dict create]
+set renamed [dict create]
+set ahead [dict create]
 foreach register $registers {
   if {[llength $spare_flops] == 0} {
     break
@@ -173,6 +175,7 @@ foreach register $registers {
     }
   }
   puts $report "register $leaf: spare [$spare getName]"
+  dict set renamed [$spare getName] $leaf
   $spare rename $leaf
   dict set spare_registers $leaf $spare
 }
@@ -432,8 +435,65 @@ foreach entry $chained {
   $scan_input connect [[$inst findITerm QN] getNet]
   dict set touched [$chain_net getName] 1
   dict set touched [[[$inst findITerm QN] getNet] getName] 1
+  dict lappend ahead [$peer getName] [$inst getName]
   puts $report "register [$inst getName]: clock [[[$inst findITerm CLK] getNet] getName], chained ahead of [$peer getName]"
 }
+
+# Write the chain report of the revision
+# Each new flop stands just ahead of its peer, and a spare takes the name of
+# the register it became. Each flop inverts, so an odd count of new flops
+# turns a chain's polarity. Wire lengths are the base route's.
+set base_report [open $build/reports/scan_chains.rpt]
+set lines [split [read $base_report] "\n"]
+close $base_report
+set added [dict create]
+set chain ""
+foreach line $lines {
+  if {[regexp {^chain (\d+)$} $line -> number]} {
+    set chain $number
+  } elseif {$chain ne "" && [regexp {^\s*\d+ flop (\S+)$} $line -> name] && [dict exists $ahead $name]} {
+    dict incr added $chain [llength [dict get $ahead $name]]
+  }
+}
+set chains_out [open $work/reports/scan_chains.rpt w]
+set chain ""
+set offset 0
+foreach line $lines {
+  if {[string match "Written by *" $line]} {
+    puts $chains_out "Written by flow/eco/apply.tcl from the base chain report and the ECO's new flops."
+    continue
+  }
+  if {[regexp {^(\d+)(\s+\S+\s+\S+\s+\S+\s+)(\d+)(\s+)(\d+)(\s+\S+\s+)(true|inverted)$} $line -> number middle length gap flops wire polarity]} {
+    set extra [expr {[dict exists $added $number] ? [dict get $added $number] : 0}]
+    if {$extra % 2} {
+      set polarity [expr {$polarity eq "true" ? "inverted" : "true"}]
+    }
+    puts $chains_out [format "%s%s%5d%s%5d%s%s" $number $middle [expr {$length + $extra}] $gap \
+                        [expr {$flops + $extra}] $wire $polarity]
+    continue
+  }
+  if {[regexp {^chain (\d+)$} $line -> chain]} {
+    set offset 0
+    puts $chains_out $line
+    continue
+  }
+  if {[regexp {^\s*(\d+) (flop|slice) (.*)$} $line -> position kind rest]} {
+    set name [lindex [split $rest " "] 0]
+    if {$kind eq "flop" && [dict exists $ahead $name]} {
+      foreach new [dict get $ahead $name] {
+        puts $chains_out [format "%8d flop %s" [expr {$position + $offset}] $new]
+        incr offset
+      }
+    }
+    if {$kind eq "flop" && [dict exists $renamed $name]} {
+      set rest [dict get $renamed $name]
+    }
+    puts $chains_out [format "%8d %s %s" [expr {$position + $offset}] $kind $rest]
+    continue
+  }
+  puts $chains_out $line
+}
+close $chains_out
 
 # Sweep the gates that no longer drive anything
 # Registers, blocks, clock cells and spares stay.
