@@ -589,6 +589,96 @@ def digest(value):
     return hashlib.sha1(repr(value).encode()).hexdigest()
 
 
+def remap_for_area(gates, registers, reconnections, liberty_files, folder):
+    if not gates:
+        return gates
+    produced = {reference[1] for _, _, _, reference, _ in gates}
+    consumed_outside = set()
+    for _, _, connections, _ in registers:
+        for pin, source in connections.items():
+            if source[0] == "new" and source[1] in produced and pin != "QN":
+                consumed_outside.add(source[1])
+    for _, _, source in reconnections:
+        if source[0] == "new" and source[1] in produced:
+            consumed_outside.add(source[1])
+    inputs = {}
+    for _, _, _, _, connections in gates:
+        for source in connections.values():
+            if source[0] == "new" and source[1] in produced:
+                continue
+            inputs.setdefault(tuple(source), f"source_{len(inputs)}")
+    outputs = sorted(consumed_outside)
+    lines = [f"module cone ({', '.join([f'input {name}' for name in inputs.values()] + [f'output {name}' for name in outputs])});"]
+    for name in sorted(produced - set(outputs)):
+        lines.append(f"  wire {name};")
+
+    def wire(source):
+        if source[0] == "new" and source[1] in produced:
+            return source[1]
+        return inputs[tuple(source)]
+
+    for number, (leaf, cell_type, pin, reference, connections) in enumerate(gates):
+        pins = [f".{pin}({reference[1]})"] + [f".{p}({wire(source)})" for p, source in connections.items()]
+        lines.append(f"  {cell_type} gate_{number} ({', '.join(pins)});")
+    lines.append("endmodule")
+    work = os.path.join(folder, "area")
+    os.makedirs(work, exist_ok=True)
+    with open(os.path.join(work, "cone.v"), "w") as cone:
+        cone.write("\n".join(lines) + "\n")
+    mapping = [path for path in liberty_files if "_RVT_" in path]
+    script = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files)
+    script += f" read_verilog {work}/cone.v; hierarchy -top cone; flatten; opt -purge; techmap; opt;"
+    script += " abc " + " ".join(f"-liberty {path}" for path in mapping)
+    script += " -dont_use *x1p* -dont_use *xp* -dont_use SDF* -dont_use ICG* -dont_use DFF*"
+    script += " -script +strash;dch,-f;map,-a;topo;"
+    script += f" opt_clean -purge; stat; write_verilog -noattr -noexpr {work}/mapped.v"
+    with open(os.path.join(work, "yosys.log"), "w") as log:
+        result = subprocess.run(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        say(f"the area mapping stopped, see {work}/yosys.log, so the delay mapping stands")
+        return gates
+    modules = read_netlist(os.path.join(work, "mapped.v"))
+    mapped = modules.get("cone")
+    if mapped is None:
+        fail(f"no module cone in {work}/mapped.v")
+    sources = {name: list(source) for source, name in inputs.items()}
+    net_of = {}
+    counter = 0
+
+    def reference_of(bit):
+        nonlocal counter
+        if isinstance(bit, tuple):
+            return ("const", bit[1])
+        if bit in sources:
+            return tuple(sources[bit])
+        if bit in outputs:
+            return ("new", bit)
+        if bit not in net_of:
+            counter += 1
+            net_of[bit] = ("new", f"eco_area_net_{counter}")
+        return net_of[bit]
+
+    prefix = os.path.commonprefix([leaf for leaf, _, _, _, _ in gates]).rsplit("/", 1)[0]
+    remapped = []
+    assigns = []
+    for cell_type, instance, pins in mapped.cells:
+        if cell_type == "=assign":
+            assigns.append(pins)
+            continue
+        output_pins = [pin for pin in pins if pin in ("Y", "CON", "SN", "H", "L", "QN")]
+        if len(output_pins) != 1:
+            say(f"area mapping gave {cell_type} with outputs {output_pins}, so the delay mapping stands")
+            return gates
+        pin = output_pins[0]
+        connections = {p: reference_of(bits[0]) for p, bits in sorted(pins.items()) if p != pin}
+        remapped.append((f"{prefix}/area_{len(remapped)}", cell_type, pin, reference_of(pins[pin][0]), connections))
+    if assigns:
+        say("area mapping left assignments between nets, so the delay mapping stands")
+        return gates
+    say(f"area mapping of the new cone: {len(remapped)} cells against {len(gates)}")
+    return remapped if len(remapped) < len(gates) else gates
+
+
 # Instances of the base database
 def read_instances(path):
     say(f"reading the instances of {path}")
@@ -673,6 +763,25 @@ def main():
     # since a pair can reveal the next.
     unpaired_base = sorted(leaf for leaf in set(base.sequential) - set(revised.sequential)
                            if "D" in base.pins[leaf])
+
+    # Pair first by the register's name without the cell suffix that synthesis appends, which
+    # changes with the reset and enable that it infers
+    def stem(name):
+        return name.split("$")[0]
+
+    stems = defaultdict(list)
+    for leaf in unpaired_base:
+        stems[stem(leaf)].append(leaf)
+    found = 0
+    for leaf in sorted(revised.sequential):
+        if leaf in base.cells or "D" not in revised.pins[leaf] or "$" not in leaf:
+            continue
+        candidates = stems.get(stem(leaf), [])
+        if len(candidates) == 1 and candidates[0] not in revised.alias.values():
+            revised.alias[leaf] = candidates[0]
+            found += 1
+    if found:
+        say(f"paired {found} registers by name")
     for round_number in range(6):
         unpaired_revised = [leaf for leaf in sorted(revised.sequential)
                             if leaf not in base.cells and leaf not in revised.alias and "D" in revised.pins[leaf]]
@@ -843,6 +952,13 @@ def main():
         refused |= {pairs[number][1] for number in failed}
     else:
         fail("signature matches still failed their proofs after six collections")
+
+    # Map the new gates again for area
+    # The revised netlist was mapped for delay as a whole. Its new cone alone,
+    # between the base nets and registers it reads and the nets that the
+    # registers and reconnected pins take, is mapped again for area, and kept
+    # where it has fewer cells.
+    gates = remap_for_area(gates, registers, reconnections, plain_liberty, folder)
 
     # Write the edits
     # The database escapes the brackets in every instance name.
