@@ -630,7 +630,7 @@ def remap_for_area(gates, registers, reconnections, liberty_files, folder):
     script += f" read_verilog {work}/cone.v; hierarchy -top cone; flatten; opt -purge; techmap; opt;"
     script += " abc " + " ".join(f"-liberty {path}" for path in mapping)
     script += " -dont_use *x1p* -dont_use *xp* -dont_use SDF* -dont_use ICG* -dont_use DFF*"
-    script += " -script +strash;dch,-f;map,-a;topo;"
+    script += " -script +strash;&get,-n;&fraig,-x;&put;dc2;strash;&get,-n;&dch,-f;&nf,-R,1000;&put;"
     script += f" opt_clean -purge; stat; write_verilog -noattr -noexpr {work}/mapped.v"
     with open(os.path.join(work, "yosys.log"), "w") as log:
         result = subprocess.run(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT)
