@@ -392,8 +392,8 @@ What is not covered
 - The first tiles after each ``noc_rst_n`` of the ``resets`` run, but the last, are used only by
   steps that the next reset abandons, so they are checked only through the state that the final
   step sees.
-- Revisions ECO 1 and ECO 2. The model has both (the ``eco1`` and ``half_even`` options of
-  ``Engine``), but the committed vectors are for the base design.
+- The ECO revisions' runs on their final netlists. The bench runs on the patched RTL only (section
+  *ECO revisions*).
 - A NoC packet whose header count disagrees with ``noc_tlast`` while a step runs, whose result is
   undefined. The ``stalls`` run sends such packets only between steps, where only the next packet
   boundary is defined.
@@ -404,6 +404,37 @@ What is not covered
   packet follows, so both resets start together or ``rst_n`` leads.
 - Scan shift, which has its own check (section *Scan shift check*), and the four-state check
   after reset, which has its own script.
+
+ECO revisions
+-------------
+
+Each revision's patch in ``eco/`` is applied by ``make eco1-tree`` or ``make eco2-tree`` to a copy
+of the frozen RTL in ``build/REVISION/tree``. The model writes the revisions' runs with its
+``eco1`` and ``half_even`` options into ``tests/cases/eco1_window/`` and
+``tests/cases/eco2_round/``. ``checks/eco_cases.sh REVISION TEST...`` builds the testbench on the
+patched RTL and on the base RTL with Verilator, as the sign-off does, and passes only when every
+named run passes on the patched RTL and fails on the base RTL. ``make eco1-cases`` and
+``make eco2-cases`` run it, and then run it once more on a run that the base RTL also passes,
+which must fail.
+
+===========  =================================================================  ================
+Revision     Runs                                                               Result
+===========  =================================================================  ================
+ECO 1        ``eco1_window``: four four-node steps over a full context of 96    passes on ECO 1,
+             positions with window limits 0, 1, 95 and 127, keys that outweigh  fails on the
+             all others on each side of the limits 1 and 95, and tree slots     base
+ECO 2        ``eco2_round/ties`` and ``eco2_round/saturation`` (directed ties   all five pass on
+             of both parities and signs, and values next to saturation, in      ECO 2, fail on
+             every ``rq``, ``rq2`` and ``fq`` use), and the ``workload``,       the base
+             ``stalls`` and ``resets`` runs written again with
+             round-half-to-even
+===========  =================================================================  ================
+
+The patched RTL also passed the sign-off's lock, design, bench, coverage and mutants checks of
+``signoff/eco1_dhe_slice.toml`` and ``signoff/eco2_dhe.toml`` (ECO 1: lines 99.71%, branches
+99.37%, 28 of 30 mutants; ECO 2: lines 99.38%, branches 98.17%, 26 of 30 mutants), with ECO 2's
+first form of the rounding step. ECO 2's present form, which takes the base stage's held value,
+passed ``make eco2-cases``; its coverage and mutants were not run again.
 
 Checks beside the sign-off
 --------------------------
