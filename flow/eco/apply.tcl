@@ -28,7 +28,8 @@ if {$level eq "dhe_slice"} {
   set_global_routing_layer_adjustment M5-M6 0.05
 } else {
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.05
 }
 global_route -start_incremental
 

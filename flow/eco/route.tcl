@@ -11,13 +11,14 @@ if {$level eq "dhe_slice"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
 
-# Take the wires off every signal net and route again on the guides
+# Route the ECO's database again as the base stages did
 # On the routed slice, a detailed route of the ECO's nets alone stopped at
-# pins without an access point on untouched nets (DRT-1231), and with the
-# base route's violation nets and those nets cleared as well it started from
-# 22,354 violations and had 7,319 left after five passes. The base route's
-# guides are kept in the database and the new nets have their own from the
-# incremental global route, so the router starts as the base route did.
+# pins without an access point on untouched nets (DRT-1231). With the base
+# route's violation nets and those nets cleared as well it started from 22,354
+# violations and had 7,319 left after five passes, and with every wire cleared
+# on the incremental global route's guides it had 6,524 left after ten, where
+# the base route had 938. The wires are therefore cleared and the database is
+# routed globally and in detail with the base stages' settings.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -29,6 +30,20 @@ foreach net [$block getNets] {
   }
 }
 puts "Cleared the wires of $cleared nets"
+
+if {$level eq "dhe_slice"} {
+  set_global_routing_layer_adjustment M2 0.3
+  set_global_routing_layer_adjustment M3 0.1
+  set_global_routing_layer_adjustment M4 0.1
+  set_global_routing_layer_adjustment M5-M6 0.05
+  set iterations 30
+} else {
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6-M7 0.05
+  set iterations 3
+}
+global_route -allow_congestion -congestion_iterations $iterations -critical_nets_percentage 0 -verbose \
+  -congestion_report_file $work/reports/eco_congestion.rpt
 
 detailed_route -output_drc $work/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter 24
