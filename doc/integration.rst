@@ -386,6 +386,12 @@ Target                             Builds
 ``make eco1-tree``                 the frozen RTL and testbench with ``eco/eco1.patch`` applied, in
                                    ``build/eco1/tree``
 ``make eco2-tree``                 the same with ``eco/eco2.patch``, in ``build/eco2/tree``
+``make eco1-dhe_slice-finish``     ECO 1's slice database, netlist, SPEF and GDS in
+                                   ``build/eco1/dhe_slice/final``, from the routed base slice
+``make eco1-dhe-finish``           ECO 1's slice views in ``build/eco1/dhe_slice/views``, and the
+                                   base top streamed with that slice in ``build/eco1/dhe/final``
+``make eco2-dhe-finish``           ECO 2's top database, netlist, SPEF and GDS in
+                                   ``build/eco2/dhe/final``, from the routed base top
 ``make signoff``                   both levels to GDS, then the sign-off and the own checks
 ``make checks``                    every own check on the latest build product it needs
 ``make ci``                        the checks that CI runs
@@ -413,8 +419,8 @@ ECO 2       top    Requantize rounds half to even instead of dropping the fracti
                    match the tensor cluster's numerics. The slice is the base slice.
 ==========  =====  ==========================================================================
 
-This checkout holds no ``eco/`` patch yet, and the targets that build and hand off the
-revisions' databases and views are not in it.
+Each revision's level that the ECO does not touch is the base one, so its views are the base
+views. The records in ``runs/`` say which revisions have been built and signed off.
 
 Open misses of the base revision
 --------------------------------
