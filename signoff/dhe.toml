@@ -3,6 +3,11 @@ include = ["signoff/dhe.limits.toml", "signoff/dhe.bumps.toml"]
 design = "design.json"
 patience = 4
 
+# Each slice draws its own run's power in the top's IR analysis. The slice's
+# timing model carries no power, so without this the top's drop leaves the
+# slices' current out (78.09 mW at TT on the workload in the slice's run R14).
+power.macro_mw.dhe_slice = 78.09
+
 [files]
 synth = "build/dhe/1_synth.v"
 odb = "build/dhe/final/final.odb"
