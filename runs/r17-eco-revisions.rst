@@ -89,9 +89,33 @@ cleared                                                      as well, 22,354 vio
 every wire cleared, on the incremental global route's        39,297 after the first pass and 6,524
 guides                                                       after the tenth, where the base route had
                                                              938; stopped
-every wire cleared, global and detailed route again with     see below
-the base stages' settings
+every wire cleared, global and detailed route again with     0 overflow; 32,639, 11,901, 11,560,
+the base stages' settings                                    4,136, 2,815, 1,867, 1,537, 1,338 and
+                                                             1,056 after nine passes, where the base
+                                                             route had 938; then killed (see below)
 ==========================================================  =========================================
 
 So the stage clears every signal wire and routes the database again as the base stages did. The
-placement, the clock tree's cells and every base cell stay, but no base wire is kept.
+placement, the clock tree's cells and every base cell stay, but no base wire is kept, so an ECO's
+route costs a whole detailed route (84 minutes for the slice on 8 threads in R14). The last way
+followed the base route's course pass for pass, and it is the one that ``flow/eco/route.tcl``
+keeps.
+
+ECO 1's route was killed by the kernel's out-of-memory killer in its tenth pass (the router held
+15.5 GB), while a whole sign-off run of the slice's next base run and ECO 2's route ran beside
+it. ECO 2's route had global route overflow in 4,293 places, mostly on M7 (4,223), as the
+base top had, and 36,406 and 7,159 violations after its first two passes; it was stopped for
+time. Neither revision has reached its finish, GDS, views or sign-off run, and neither route has
+been run to its end.
+
+What follows
+------------
+
+Run ``make eco1-dhe_slice-finish`` and ``make eco2-dhe-finish`` with no other large job beside
+them, then the revisions' views, the ECO limits and scan shift on the final databases, and each
+revision's sign-off configuration. The ``[frozen]`` tables of ``signoff/eco1_dhe_slice.toml`` and
+``signoff/eco2_dhe.toml`` keep ``placement`` and ``clock_tree`` with an empty ``except``, so the
+swept cells (3 and 36) and ECO 1's 7 new flops will need to be listed there once a run prints
+their names. The slice's next base run (R16) has spare cells beside the score unit. The stage is
+written to take unused spare flops for new registers and spare gates of a new gate's master
+within 15 um, but it has not yet been run on a database with spares.
