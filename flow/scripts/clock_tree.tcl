@@ -101,6 +101,86 @@ foreach entry $macro_clocks {
   incr count
 }
 
+# Move registers off the trunk nets
+# The builder left five registers on nets that also drive its buffers (R14,
+# u_kv_bank/write_ce[2] among them), where the trunk's slew reached 160 ps at
+# the typical corner against the 60 ps limit. Each such register goes down
+# the tree to the nearest buffer's net below it, until a net that drives
+# registers alone, so that it keeps its gate and takes a leaf's latency.
+proc trunk_registers {} {
+  set registers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock]} {
+        continue
+      }
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend sinks $iterm
+      } elseif {[string match BUF* [$master getName]] &&
+                ![string match macro_clock* [[[[$iterm getInst] findITerm Y] getNet] getName]]} {
+        incr buffers
+      }
+    }
+    if {$buffers > 0} {
+      lappend registers {*}$sinks
+    }
+  }
+  return $registers
+}
+
+proc leaf_below {net x y} {
+  while {1} {
+    set nearest ""
+    set best inf
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {[$sink isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL" || [string match macro_clock* [[$output getNet] getName]]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found sink_x sink_y
+      set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest [$output getNet]
+      }
+    }
+    if {$nearest eq ""} {
+      return $net
+    }
+    set net $nearest
+  }
+}
+
+set moved 0
+foreach iterm [trunk_registers] {
+  lassign [$iterm getAvgXY] found x y
+  set trunk [$iterm getNet]
+  set leaf [leaf_below $trunk $x $y]
+  if {$leaf ne $trunk} {
+    $iterm disconnect
+    $iterm connect $leaf
+    puts "[[$iterm getInst] getName]: clock from [$trunk getName] to [$leaf getName]"
+    incr moved
+  }
+}
+puts "Moved $moved registers from trunk nets to leaves"
+if {[llength [trunk_registers]] > 0} {
+  error "[llength [trunk_registers]] registers are still on trunk nets"
+}
+
 # Legalize the tree
 detailed_placement
 estimate_parasitics -placement
