@@ -1,6 +1,7 @@
-# Global placement
+# Slice global placement
 
 source flow/scripts/common.tcl
+source flow/scripts/spares.tcl
 read_db $build/6_power.odb
 
 # Place for routability
@@ -17,5 +18,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Add the spare group beside the score unit
+# It stands in the K channel, where the score unit's cells reach up beside
+# the K macros' pins.
+add_spare_group score {u_attention/u_score_pipeline/*} {-10 20} 16 SDFHx1_ASAP7_75t_L clk
 
 write_db $build/7_global_place.odb
