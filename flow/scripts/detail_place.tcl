@@ -71,9 +71,12 @@ set_max_fanout 24 [current_design]
 # Long unbuffered wires otherwise dominate the slack at this stage. Repair
 # leaves a net that case analysis holds constant alone, which kept scan_en on
 # one wire to 12,451 pins, so the hold is lifted while repair runs.
+# The slice repairs to 20% inside the slew and capacitance limits, since its
+# routed q store nets came out over the placement estimates and left 269
+# pins over the slew limit in R14.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}[design_margins]
 read_sdc constraints/$level.func.sdc
 move_off_blocks
 detailed_placement

@@ -58,12 +58,13 @@ report_slack $report "routed globally"
 report_clock_skew
 report_checks -path_delay max -fields {cap slew fanout} -digits 1
 
-# Repair slew and capacitance first
+# Repair slew and capacitance, then setup to a margin
 # Detours at the macro row left a flop driving 35 fF at a 457 ps slew, which
-# placement estimates did not show.
+# placement estimates did not show. Setup is repaired to 20 ps, since R14's
+# slice lost up to 67 ps between the global route's estimates and extraction.
 global_route -start_incremental
-repair_design
-repair_timing -setup -verbose
+repair_design {*}[design_margins]
+repair_timing -setup -setup_margin 20 -verbose
 
 # Trade setup slack for fewer SLVT cells
 # Repair picks SLVT for speed and left the slice at 28.2% against 28%. The
@@ -80,6 +81,7 @@ estimate_parasitics -global_routing
 report_slack $report "repaired"
 close $report
 report_checks -path_delay max -group_path_count 20 -format end >> $build/reports/global_route.rpt
+report_check_types -max_slew -max_capacitance >> $build/reports/global_route.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/global_route.rpt
 
 write_db $build/10_global_route.odb

@@ -37,3 +37,13 @@ proc report_slack {channel label} {
     puts $channel $text
   }
 }
+
+# Margins of repair_design inside the slew and capacitance limits, in percent
+# The slice keeps 20% for the routed wires. The top repairs to the limits.
+proc design_margins {} {
+  global level
+  if {$level eq "dhe_slice"} {
+    return {-slew_margin 20 -cap_margin 20}
+  }
+  return {}
+}
