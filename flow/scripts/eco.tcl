@@ -139,6 +139,16 @@ if {$hold_endpoints eq "unknown" || $hold_endpoints > 200} {
   write_swapped $report
 }
 
+# Leave the slice's hold misses listed
+# Its incremental detailed route has not ended: R6 and R14 stopped on
+# connectivity breaks, and R16's, after two hold buffers, stopped with
+# DRT-1231 on an untouched q store scan enable, broke 13,000 nets when run
+# again in the same session and, run once more, was killed at 20 GB.
+if {$level eq "dhe_slice"} {
+  puts $report "hold misses at $hold_endpoints endpoints are left listed: the routed wires stand"
+  write_swapped $report
+}
+
 # Repair hold on the extracted parasitics
 # Placed cells are locked, so that only the new buffers move.
 foreach inst [$block getInsts] {
@@ -172,6 +182,7 @@ foreach net [dict values $touched] {
 }
 puts $report "rerouted nets       [dict size $touched]"
 global_route -end_incremental
+
 # The incremental route is bounded as the first one is: a database that
 # left detailed route with violations would otherwise rerun every pass on
 # them.
