@@ -13,6 +13,28 @@ file mkdir $build/final
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
+
+# Connect the supply pins that global_connect skips
+# It leaves dont_touch cells alone, such as the spare gates and their tie
+# cells, so each such cell is released while its open supply pins are joined.
+set block [ord::get_db_block]
+set supplies [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} {
+    continue
+  }
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set type [$iterm getSigType]
+    if {[dict exists $supplies $type] && [$iterm getNet] eq "NULL"} {
+      $iterm connect [dict get $supplies $type]
+      incr joined
+    }
+  }
+  $inst setDoNotTouch 1
+}
+puts "Connected $joined supply pins of dont_touch cells"
 check_placement -verbose
 
 # Write the database, DEF and netlist

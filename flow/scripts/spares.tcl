@@ -38,6 +38,7 @@ proc spare_anchor {pattern} {
 # The group is laid out in rows from its corner, shifted by offset (um) from
 # the anchor's median, and the legalizer then finds each cell a site. Every
 # input is tied low by a tie cell of its own, so that no tie net fans out.
+# Supply pins are joined here, since global_connect skips dont_touch cells.
 # The gates and tie cells are dont_touch. The flops are not, since a
 # dont_touch flop stops the tree builder (ODB-0370): their clock pin goes on
 # the clock port's net, so that the tree gives them a leaf, their enable on
@@ -87,6 +88,14 @@ proc add_spare_group {name anchor offset flops flop_master clock_port} {
     set tie [odb::dbInst_create $block $tie_master spare_${name}_tie_${kind}_$index]
     set tie_net [odb::dbNet_create $block spare_${name}_low_${kind}_$index]
     [$tie findITerm L] connect $tie_net
+    foreach cell [list $inst $tie] {
+      foreach iterm [$cell getITerms] {
+        switch -- [$iterm getSigType] {
+          POWER {$iterm connect [$block findNet VDD]}
+          GROUND {$iterm connect [$block findNet VSS]}
+        }
+      }
+    }
     foreach iterm [$inst getITerms] {
       set term [$iterm getMTerm]
       if {[$iterm getSigType] in {POWER GROUND} || [$term getIoType] ne "INPUT"} {
