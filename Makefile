@@ -80,6 +80,9 @@ SYNTH_INPUTS_dhe = flow/dhe/canonicalize.tcl
 # and the fast model from its clock tree on.
 LEVEL_INPUTS_dhe = build/dhe_slice/dhe_slice.lef build/dhe_slice/dhe_slice.lib
 
+# The slice's global placement adds the spare group.
+STAGE_INPUTS_dhe_slice_global_place = flow/scripts/spares.tcl
+
 # The top's placement and report build on the shared scripts.
 STAGE_INPUTS_dhe_global_place = constraints/dhe.func.sdc
 STAGE_INPUTS_dhe_stitch = flow/scripts/stitch.tcl

@@ -36,7 +36,7 @@ verification* document), checks of the sign-off command, or the project's own sc
                                                            resynchronizes on a first beat
 8    At 46% the slice strip between the macros   high      Datapath moves into the channels       the floorplan check's density per
      and the spine edge sits near 76%                      beside each macro pair, at most 60%    region, and the congestion map
-                                                           per region
+                                                           per region                             (run R16: strips at 58.9% at most)
 9    I = 128 makes two results a cycle per       medium    I from 256 in steps of 256, others     bench ``stalls``
      slice in the down pass                                rejected with a status packet
 10   A KV fill meets attention on the            medium    A fill waits at the FIFO head only     bench ``workload``
