@@ -29,6 +29,11 @@ smaller::
     eco2: area mapping of the new cone: 134 cells against 179
     eco2: 134 new gates, 0 new registers, 8 reconnected inputs, 56 nets matched by proof
 
+A register input whose structure changed but whose signature did not is taken as unchanged
+without a proof, since SAT on the dot products' cones did not end. A change that no pattern
+reaches would therefore be left out of the patch, and only the sign-off's ``equiv`` check of the
+final netlist against the revised one, which has not yet run on either revision, would find it.
+
 Uniform patterns alone found no change in ECO 2: with random 48-bit terms the sum saturates
 nearly always, so floor and round-half-to-even gave the same output on all 4,096 patterns. The
 biased groups found the 8 changed inputs. ECO 2's first RTL form (rounding and saturation folded
