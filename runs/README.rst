@@ -29,6 +29,7 @@ R12  global route        dhe        -475.4    -262.7    -107.6 (FF)  8,894     n
 R13  detailed placement  dhe        -24.1     -0.346    7.6          not run   not run  989.3 x 331.6 core, 92,628 cells (tree stage stopped)
 R14  GDS                 dhe_slice  -64.7     -1.989    +2.2 (FF)    0         27       237.6 x 148.5 core, 82,583 cells
 R15  GDS                 dhe        -273.2    -5.403    -73.5 (FF)   3,657     20       989.3 x 361.8 core, 115,121 cells
+R16  GDS                 dhe_slice  +0.8      0.000     -5.4 (FF)    0         24       237.6 x 148.5 core, 82,053 cells
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree.
