@@ -108,6 +108,11 @@ Setup after extraction, before swaps       -74.0 ps (119 endpoints)    -14.9 ps 
 Setup after extraction and swaps           -64.7 ps (91 swaps)         +0.8 ps (16 swaps)
 Hold after extraction at FF                +2.2 ps                     -5.4 ps (1 endpoint)
 Standard cells at the finish               82,583                      82,053
+Sign-off: pins over the slew limit at SS   269, worst 0.483 ns         50, worst 0.352 ns
+Sign-off: clock-pin slew at TT             159.8 ps on 2 pins          48.5 ps, no miss
+Sign-off: lvs shorts, drc markers          4, 2                        2, 6
+Sign-off: IR drop on VDD                   0.64%                       0.81%
+Sign-off: checks passed                    21                          22
 =========================================  ==========================  ==========================
 
 The router's violations after each pass were 24,915, 10,067, 9,666, 3,001, 2,060, 1,752, 1,424,
@@ -159,21 +164,73 @@ and leaves its hold misses listed.
 Sign-off
 --------
 
-A whole sign-off run of this GDS was started and had not ended when this record was written, so
-no sign-off figure of R16 is recorded and ``signoff/pending`` keeps R14's.
+A first whole ``signoff run signoff/dhe_slice.toml -j 8`` on the GDS of commit ``12b3ecf``'s
+finish failed ``grid`` and could not run ``ir``::
+
+    FAIL  grid         6 of 7 items passed
+            fail pins: 144 supply pins are on no net of their kind (global_connect ties cells
+                 that were added late): spare_score_tie_flop_0/VDD, ...
+    ERROR ir           0 of 1 items passed
+            error run: the current of spare_score_tie_flop_0, spare_score_tie_flop_1,
+                 spare_score_tie_flop_2 and 69 more cannot be counted, since their supply pins
+                 are on no supply net
+
+The finish's global_connect skips dont_touch cells, so the 28 spare gates and 44 tie cells had
+no supply net, while the spare flops, which are not dont_touch, had theirs. The spare group now
+joins its cells' supply pins as it adds them, and the finish joins the open supply pins of any
+dont_touch cell (144 on this database), which changes nothing in the layout. The second whole
+run, on the finish of commit ``a1c7ab2``, ended in 33 minutes::
+
+    SIGNOFF FAIL dhe_slice (not signed off): 22 passed; failed: clocks, record; open: routing,
+    drc, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+    FAIL  clocks       10 of 11 items passed
+            fail pending/*: nothing fails under the pending row dhe_slice:clocks: remove the row
+    OPEN  slack        34 of 36 items passed
+            fail hold/func/FF: -0.005414 ns (at least 0), u_array/group_closed$_DFFE_PN_/QN to
+                 u_array/u_block_scale/sequence_release$_DFF_P_/D; 1 of 25897 endpoints miss
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 50 pins over; worst u_q_store/_4852_/A2 0.3518 ns (at most 0.32)
+    OPEN  lvs          6 of 7 items passed
+            fail shorts: 2 shorts: VDD to clknet_2_0__leaf_u_q_store/g_node[0].g_bank[15].bank_clk
+                 to u_q_store/_0827_ to u_q_store/bank[1667], u_q_store/_0608_ to u_q_store/_0726_
+    OPEN  drc          3 of 6 items passed
+            fail rule/M4.AUX.3, rule/M4.S.1, rule/V5.S.1-2-3: 2 markers each, at x = 110 to
+                 121 um and y = 47 to 50 um
+    OPEN  routing      4 of 15 items passed (the router's 24 violations, 4 shorts among them)
+    PASS  lock, size, structure, placement, design, grid, crossings, equiv, bench, coverage,
+          macros, parasitics, corners, exceptions, constrained, sdc, gatesim, rtl, mutants,
+          power, ir, goals
+
+Setup at SS passes (+0.8 ps), and so does the clock check, whose worst clock-pin slew is now
+48.5 ps against 60 ps (R14: 159.8 ps on 2 pins). Its failure is only the pending row, which has
+nothing left under it. The slew misses fell from 269 pins, worst 0.483 ns, to 50 pins, worst
+0.352 ns, all on q store nets. IR drop is 0.81% (R14: 0.64%). ``record`` asks for a run with
+``--record``, which is kept for a level that is signed off.
+
+``checks/scan_shift.py`` on the final slice netlist (``build/dhe_slice/final/final.odb``)::
+
+    scan_shift: dhe_slice: 4 chains, 12348 stages, 173 s
+    scan_shift: bad input slice_chain_faults caught: 11 failures, as expected
+    scan_shift: PASS
+
+The 12,348 stages are R14's 12,332 and the 16 spare flops.
 
 What failed or went unchecked
 -----------------------------
 
 - Hold misses at FF by 5.4 ps at one endpoint, which the ECO cannot repair while the slice's
   incremental detailed route does not end.
-- The router's 24 violations, now in the q store's east part. Thinning the whole q store's
-  area, and slew margins on its select and read-data nets, are what the figures above call for.
-- The ``Makefile`` listed no input of the slice's global placement beyond its stage script, so
-  a change to ``flow/scripts/spares.tcl`` alone did not rerun that stage. It is listed now.
-- ``signoff/pending`` still lists R14's figures. Its ``region_density`` row had nothing failing
-  under it after this run, and was removed.
+- The router's 24 violations, now in the q store's east part, with the 4 shorts, 2 lvs shorts
+  and 6 drc markers that follow from them. Thinning the whole q store's area is what the
+  figures above call for.
+- 50 pins over the slew limit at SS on the q store's select and read-data nets, whose routed
+  loads exceed the global route's estimates by more than the 20% margin.
+- The ``dhe_slice:clocks`` and ``region_density`` rows of ``signoff/pending`` had nothing failing
+  under them after this run and were removed, and the other slice rows now give R16's figures.
+- The ``Makefile`` gave the slice's global placement no input beyond its stage script, so a change
+  to ``flow/scripts/spares.tcl`` alone did not rerun that stage (it is listed now). The supply
+  pins that the spare group now joins were therefore run only in a scratch session on R16's
+  global route (0 of 88 cells' supply pins open); R16's own databases were joined by the finish.
 - The top was not rebuilt. Its placement shares ``flow/scripts/detail_place.tcl``, which keeps
-  the limits for it, and the slice's pins did not move, but the slice's views changed with this
-  route.
-- ``checks/scan_shift.py`` was not run on the final netlist.
+  the limits for it, and its finish shares the new supply join. The slice's pins did not move,
+  but its views changed with this route.
