@@ -268,11 +268,11 @@ for {set index 0} {$index < [llength $leaves]} {incr index} {
 
 # Hang each clock gate at the centre of its registers
 # A gate whose registers lie under at most three leaves hangs on the leaf at
-# their centre and drives them itself. A wider gate hangs on the lowest
-# node whose half of the spine holds all its registers, and drives a line
-# along the spine with a buffer at the centre of its registers under each
-# leaf, because the tree builder's clusters for a gate across the spine
-# joined registers 300 um apart. Each part is a unit of the balance.
+# their centre and drives them itself. A wider gate of the NoC clock, which
+# has no register tree, drives a line along the spine with a buffer at the
+# centre of its registers under each leaf, because the tree builder's
+# clusters for a gate across the spine joined registers 300 um apart. Each
+# part is a unit of the balance. Wide gates of clk are split below.
 set part_count 0
 proc register_leaves {registers} {
   global dbu
@@ -315,32 +315,73 @@ proc hang_gate {iterm input unit_list} {
     incr part_count
   }
 }
-proc covering_node {indices} {
-  global leaves
-  set first [lindex $leaves [tcl::mathfunc::min {*}$indices] 3]
-  set last [lindex $leaves [tcl::mathfunc::max {*}$indices] 3]
-  if {[tcl::mathfunc::min {*}$indices] == [tcl::mathfunc::max {*}$indices]} {
-    return [lindex $leaves [lindex $indices 0] 0]
+
+# Split each wide gate of clk into a copy for each leaf
+# A wide gate hung high in the tree stands as far ahead of its registers as
+# the tree below that node and its line along the spine take, while the
+# register that launches its enable sits at a leaf. In R19 the reduction's
+# tree gate was clocked 550 ps ahead of that register, so its enable missed
+# setup by 355 ps at global route. Each copy takes the gate's enable and test
+# enable, hangs on the leaf of its registers at their centre and drives only
+# them, so that it stands where a narrow gate does. The NoC clock's gates
+# keep their lines, since that clock has no register tree.
+proc split_gate {iterm unit_list} {
+  global block dbu tree_nets leaves attachments
+  upvar #0 $unit_list units
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  set output [gate_output $inst]
+  set enable [[$inst findITerm ENA] getNet]
+  set test_enable [[$inst findITerm SE] getNet]
+  if {$enable eq "NULL" || $test_enable eq "NULL"} {
+    error "[$inst getName] has an unconnected enable or test enable"
   }
-  foreach node $first {
-    if {$node in $last} {
-      return $node
+  set copy 0
+  dict for {part members} [register_leaves [input_sinks $output]] {
+    set input [lindex $leaves $part 0]
+    if {$copy == 0} {
+      set gate $inst
+      set net $output
+    } else {
+      set gate [odb::dbInst_create $block $master [$inst getName]_leaf_$part]
+      [$gate findITerm ENA] connect $enable
+      [$gate findITerm SE] connect $test_enable
+      set net [odb::dbNet_create $block [$output getName]_leaf_$part]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach member $members {
+        $member disconnect
+        $member connect $net
+      }
     }
+    lassign [register_centre $members] x y
+    $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $input
+    lappend tree_nets [$net getName]
+    dict set units [$gate getName]/CLK [register_names $members]
+    dict set attachments [$gate getName]/CLK [$input getName]
+    incr copy
   }
+  return $copy
 }
 set wide 0
+set copies 0
 foreach iterm $gates {
   set registers [input_sinks [gate_output [$iterm getInst]]]
   set indices [dict keys [register_leaves $registers]]
   if {[llength $indices] <= 3} {
-    set input [lindex $leaves [leaf_of [lindex [register_centre $registers] 0]] 0]
+    hang_gate $iterm [lindex $leaves [leaf_of [lindex [register_centre $registers] 0]] 0] units
   } else {
-    set input [covering_node $indices]
+    set count [split_gate $iterm units]
+    puts "Split [[$iterm getInst] getName] into $count copies, one a leaf"
+    incr copies $count
     incr wide
   }
-  hang_gate $iterm $input units
 }
-puts "Hung [llength $gates] clock gates ($wide of them wide) and [llength $free] free registers on [llength $leaves] leaves, [dict size $units] units"
+puts "Hung [llength $gates] clock gates ($wide of them wide, split into $copies copies) and [llength $free] free registers on [llength $leaves] leaves, [dict size $units] units"
 
 # Split noc_clk's free registers from its gates
 # The NoC clock keeps its own pin and has no trunk. Its gates and its free
