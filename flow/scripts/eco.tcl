@@ -10,6 +10,8 @@ source $platform_dir/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time the routes on extracted parasitics
+# Nets named like instances are renamed first, or their SPEF nodes are lost.
+rename_instance_named_nets
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/eco_routed.spef

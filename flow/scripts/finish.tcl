@@ -37,26 +37,8 @@ foreach inst [$block getInsts] {
 puts "Connected $joined supply pins of dont_touch cells"
 check_placement -verbose
 
-# Rename each net that bears an instance's name
-# A SPEF node is written as net:index, and the timer reads a node of a net
-# named like an instance as a pin of that instance. The top's clock stage
-# named each trunk and line buffer's output net after the buffer, and R20's
-# first finish lost those nets' wire nodes on reading its SPEF (STA-1652 on
-# clock_gate_line_85_east_2:73 and over a thousand more). Such a net takes the
-# suffix _net; its wires and connections stay as they are.
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} {
-    continue
-  }
-  if {[$block findNet ${name}_net] ne "NULL"} {
-    error "net $name bears an instance's name and ${name}_net is taken"
-  }
-  $net rename ${name}_net
-  incr renamed
-}
-puts "Renamed $renamed nets that bore an instance's name"
+# Rename each net that bears an instance's name (flow/scripts/timing.tcl)
+rename_instance_named_nets
 
 # Write the database, DEF and netlist
 # They are written before extraction, which drops the router's patches.

@@ -23,6 +23,32 @@ proc read_corner_libraries {corners} {
   }
 }
 
+# Rename each net that bears an instance's name
+# A SPEF node is written as net:index, and the timer reads a node of a net
+# named like an instance as a pin of that instance. The top's clock stage
+# named each trunk and line buffer's output net after the buffer, and R20's
+# routed top lost those nets' wire nodes on reading its SPEF (STA-1652 on
+# clock_gate_line_85_east_2:73 and over a thousand more): its eco stage read
+# -96.3 ps of hold at SS, and its finish, with the nets renamed, -0.7 ps.
+# Each such net takes the suffix _net, before any SPEF is written; its wires
+# and connections stay as they are.
+proc rename_instance_named_nets {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+      continue
+    }
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "net $name bears an instance's name and ${name}_net is taken"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+  puts "Renamed $renamed nets that bore an instance's name"
+}
+
 # Write setup and hold slack at each corner to the log and a report
 proc report_slack {channel label} {
   foreach corner [sta::scenes] {
