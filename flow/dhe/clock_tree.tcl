@@ -420,6 +420,36 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Join the inputs of the builder's clones
+# The builder splits a driver with many sinks into clones named clone_N_NAME.
+# In R20 it cloned noc_clock_free_buffer and left the clone's input open, so
+# six NoC registers had no clock in the GDS (sign-off's equiv check found
+# them). Each open input of a clone takes its original's net; any other open
+# input of a clock cell stops the stage.
+set joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original] ||
+        [set source [$block findInst $original]] eq "NULL" ||
+        [set net [[$source findITerm $pin] getNet]] eq "NULL"} {
+      if {[string match BUF* [[$inst getMaster] getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        error "[$inst getName]/$pin is open after the tree was built"
+      }
+      continue
+    }
+    $iterm connect $net
+    incr joined
+  }
+}
+puts "Joined $joined open inputs of the tree builder's clones to their originals' nets"
 detailed_placement
 estimate_parasitics -placement
 
