@@ -69,5 +69,5 @@ reason = "each domain's reset state reaches the other through a two-flop synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_noc_port.g_entry[*].even_word", "u_noc_port.g_entry[*].odd_word"]
-to = ["u_noc_port.even_slot", "u_noc_port.odd_slot", "u_noc_port.even_beat", "u_noc_port.odd_beat"]
-reason = "FIFO words, loaded into a read slot only once the synchronized write pointer shows the entry, and into the bank's beat register by its clock gate in the next cycle, under the slot's registered load"
+to = ["u_noc_port.even_slot", "u_noc_port.odd_slot", "u_noc_port.even_data", "u_noc_port.odd_data"]
+reason = "FIFO words, loaded into a read slot only once the synchronized write pointer shows the entry, and into the bank's beat register by its clock gate in the next cycle, under the slot's registered load; synthesis names each beat register (even_beat, odd_beat in the RTL) after the port it drives, even_data and odd_data"
