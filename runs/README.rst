@@ -41,6 +41,8 @@ R18  GDS, second form    dhe        -845.8    -14.928   -76.4 (FF)   4,293 +   3
 R18  GDS, third form     dhe        -277.3    -6.125    -76.1 (FF)   4,297 +   14       ECO 2 on R15: 145 new cells, 43
                                                                                         removed, 0 moved
 R19  global route        dhe        -355.3    -9.579    -12.2 (FF)   1,371     not run  989.3 x 361.8 core, 104,823 cells
+R20  global route        dhe        -253.2    -13.469   -11.8 (FF)   81        not run  989.3 x 361.8 core, 102,524 cells
+R20  GDS                 dhe        -179.2    -2.401    -5.9 (FF)    81        105      989.3 x 361.8 core, 102,524 cells
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -55,7 +57,8 @@ Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wai
 
 Studies made beside the runs, with their scripts in ``studies/``: the top's tree with its wide
 clock gates split (``split_clock_gates.tcl``, in R15's record) and an ECO that repairs and
-reroutes the routed slice (``eco_full_repair.patch``, in R14's record). R15's record also holds
+reroutes the routed slice (``eco_full_repair.patch``, in R14's record), and the NoC FIFO's
+entries held in a band under its register slice (``fifo_band.patch``, in R20's record). R15's record also holds
 the top's whole sign-off run and flat timing across both levels. The study *Top clock
 distribution* (``studies/top_clock_distribution.rst``) gives the top's own trunk and register tree
 on R15's placement against R15's tree, timed also on the routed slice's views
