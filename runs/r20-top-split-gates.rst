@@ -126,3 +126,12 @@ registers (the NoC reset synchronizer and three of the register slice's control 
 clock in this layout. Sign-off's ``structure``, ``equiv`` and ``crossings`` checks found them.
 The clock stage joins such a clone's input to its original's net and stops on any other open
 clock cell input since ``c3a43f7``, after this run.
+
+The clock stage of ``c3a43f7`` was run again on the same placement, through global route, with
+6 threads (build of branch ``s20c``): it joined the one open clone input, and the six registers
+are now timed. With them, the NoC register slice's control flops miss setup at global route
+(``u_noc_port/u_pin_slice/out_valid``, -252.5 ps at its scan input and -166.6 ps at its data
+input; ``skid_valid`` -174.9 ps; ``in_ready`` -157.9 ps), beside the entry gates (-278.0 ps),
+while ``clk`` stays as in A (-65.6 ps); 6,045 hold buffers, 102 overflowing gcells. The clone
+took these flops to a branch of their own after the balance had measured them on the free
+registers' buffer, so that their clocks are no longer balanced with their neighbours'.

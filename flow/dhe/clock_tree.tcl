@@ -426,11 +426,16 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
 # In R20 it cloned noc_clock_free_buffer and left the clone's input open, so
 # six NoC registers had no clock in the GDS (sign-off's equiv check found
 # them). Each open input of a clone takes its original's net; any other open
-# input of a clock cell stops the stage.
+# input of a clock cell stops the stage. The clones are noted by original,
+# so that the balance below delays a clone with its original.
 set joined 0
+set clones {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE"} {
     continue
+  }
+  if {[regexp {^clone_[0-9]+_(.+)$} [$inst getName] -> original] && [$block findInst $original] ne "NULL"} {
+    dict lappend clones $original [$inst getName]
   }
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] ne "NULL"} {
@@ -497,11 +502,21 @@ proc pin_arrival {name corner} {
 set trim_cell BUFx2_ASAP7_75t_L
 set trim_delay 17.0
 set trim_count 0
+# A clone of the pin's cell takes the same delay: with the clone of the NoC
+# free registers' buffer left ahead of the chain, six of them were clocked
+# about 300 ps before their neighbours (R20's second clock stage run).
 proc add_delay {pin count} {
-  global block dbu trim_cell trim_count
-  lassign [[$block findInst [file dirname $pin]] getLocation] x y
+  global block dbu trim_cell trim_count clones
+  set inst [file dirname $pin]
+  lassign [[$block findInst $inst] getLocation] x y
+  set pins [list $pin]
+  if {[dict exists $clones $inst]} {
+    foreach clone [dict get $clones $inst] {
+      lappend pins $clone/[file tail $pin]
+    }
+  }
   for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell $trim_cell -load_pins [list $pin] \
+    insert_buffer -buffer_cell $trim_cell -load_pins $pins \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name clock_delay_$trim_count -net_name clock_delay_net_$trim_count
     incr trim_count
