@@ -503,8 +503,9 @@ set trim_cell BUFx2_ASAP7_75t_L
 set trim_delay 17.0
 set trim_count 0
 # A clone of the pin's cell takes the same delay: with the clone of the NoC
-# free registers' buffer left ahead of the chain, six of them were clocked
-# about 300 ps before their neighbours (R20's second clock stage run).
+# free registers' buffer left ahead of the chain, six of them were clocked at
+# 352 ps against up to 771 ps for the other NoC registers at SS, placement
+# estimate (R20's second clock stage run).
 proc add_delay {pin count} {
   global block dbu trim_cell trim_count clones
   set inst [file dirname $pin]
