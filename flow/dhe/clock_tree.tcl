@@ -461,8 +461,14 @@ estimate_parasitics -placement
 # Repair slew and capacitance
 # The tree builder clones clock gates to split their sinks, and each clone's
 # enable then runs unbuffered to it, at up to 880 ps of slew. Buffers that
-# the repair adds on the trees are measured by the balance below.
+# the repair adds on the trees are measured by the balance below. The split
+# gates' copies join their test enables to the scan enable's nets, which the
+# functional SDC holds at 0, so the repair sees no slew there: in R20 one
+# BUFx2 drove 35 test enables over 717 um, 2.629 ns at SS in sign-off. The
+# case analysis is lifted for this repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
