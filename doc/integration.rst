@@ -15,6 +15,12 @@ for the slice and R15 for the top (records in ``runs/``), and the section *Open 
 base revision* lists what fails. Ports, packets and their rules are given in the *Markeb-DHE
 interface* document, and the function, clocks and resets in the *Markeb-DHE specification*.
 
+The top's flow has changed since R15: its own clock distribution, a tie cell for each constant
+load, the channels kept clear below M7, M8 straps every 10 um in place of 40 um, and the routed
+slice's views from the scan stage on. Run R20 routed the top on these, but the clock tree
+builder left six NoC registers without a clock in that layout, so the hand-off and this
+document stay on R15's top until a top is routed with the clock stage's fix.
+
 Outlines
 --------
 

@@ -132,6 +132,18 @@ The clock stage of ``c3a43f7`` was run again on the same placement, through glob
 are now timed. With them, the NoC register slice's control flops miss setup at global route
 (``u_noc_port/u_pin_slice/out_valid``, -252.5 ps at its scan input and -166.6 ps at its data
 input; ``skid_valid`` -174.9 ps; ``in_ready`` -157.9 ps), beside the entry gates (-278.0 ps),
-while ``clk`` stays as in A (-65.6 ps); 6,045 hold buffers, 102 overflowing gcells. The clone
-took these flops to a branch of their own after the balance had measured them on the free
-registers' buffer, so that their clocks are no longer balanced with their neighbours'.
+while ``clk`` stays as in A (-65.6 ps); 6,045 hold buffers, 102 overflowing gcells. The
+balance delays the free registers' buffer at its own input pin, and the clone, joined ahead of
+that chain, clocks its six registers at 352 ps against up to 771 ps for the other NoC registers
+(SS, placement estimate). Since ``84f0445`` the balance delays a clone with its original.
+
+The clock stage of ``84f0445`` was run once more on the same placement, through global route
+(6 threads, build of branch ``s20c``). With the clone balanced, the register slice's control
+flops and the six registers stand with the other NoC registers, and the entry gates' enables,
+which start at those flops, miss by 451.4 ps at global route (``g_entry[1].u_even_gate``);
+``clk`` is as in A, with 6,022 hold buffers and 114 overflowing gcells. R20's figure of
+-179.2 ps for ``noc_clk`` after extraction therefore leaves out the paths that start at the six
+unclocked registers, ``out_valid`` among them: the write side of the NoC FIFO misses by more
+than R20's reports show. Its enables are decoded from the register slice's valid flag, the
+FIFO's full check and the write pointers in the same cycle as the push, and reach gates that
+stand about 400 ps ahead of the entries' registers.
