@@ -147,3 +147,13 @@ unclocked registers, ``out_valid`` among them: the write side of the NoC FIFO mi
 than R20's reports show. Its enables are decoded from the register slice's valid flag, the
 FIFO's full check and the write pointers in the same cycle as the push, and reach gates that
 stand about 400 ps ahead of the entries' registers.
+
+A last run of the clock stage on the same placement, on ``a1ab987``, repaired the scan enable's
+nets with the functional case analysis lifted: the worst copy's test enable
+(``u_noc_port/u_even_beat_gate/icg_leaf_12/SE``) fell to 0.19 ns of slew at SS at global route
+(placement estimate), against 2.629 ns in R20's sign-off. The entry gates missed by 468.1 ps,
+and hold at the register slice's control flops by 74.0 ps at SS and 63.5 ps at FF, which the
+tree's hold repair left; the clone's own input (``clone_1_noc_clock_free_buffer/A``) read
+0.685 ns of slew, as the balance's delay chain stands at the original buffer and the clone
+further off. These flops and the entry gates are the FIFO's write side, which the next run
+takes with a register stage in the RTL.
