@@ -80,15 +80,17 @@ module noc_port (
   );
 
   // Write side
-  logic       packet_start;
-  logic       push;
-  logic       push_odd;
-  logic       push_even;
-  logic       even_full;
-  logic       odd_full;
-  logic       write_full;
-  logic [7:0] entry_write;
-  logic [7:0] entry_clock;
+  logic         packet_start;
+  logic         push;
+  logic         push_odd;
+  logic         push_even;
+  logic         even_full;
+  logic         odd_full;
+  logic         write_full;
+  logic [7:0]   entry_write;
+  logic [7:0]   entry_load;
+  logic [513:0] write_word;
+  logic [7:0]   entry_clock;
 
   assign even_full = 3'(even_written - from_gray(even_read_gray_seen)) >= 3'd4;
   assign odd_full = 3'(odd_written - from_gray(odd_read_gray_seen)) >= 3'd4;
@@ -154,17 +156,26 @@ module noc_port (
     if (!noc_reset_n_local && !core_reset_n_seen) begin
       even_written <= '0;
       odd_written <= '0;
-      even_write_gray <= '0;
-      odd_write_gray <= '0;
     end else if (noc_reset_n_local) begin
       if (push_even) begin
         even_written <= even_written + 3'd1;
-        even_write_gray <= to_gray(even_written + 3'd1);
       end
       if (push_odd) begin
         odd_written <= odd_written + 3'd1;
-        odd_write_gray <= to_gray(odd_written + 3'd1);
       end
+    end
+  end
+
+  // Step the Gray pointers for the clk side a cycle after the push, at the edge that writes the
+  // entry, so that the clk side never sees an entry before its data. They copy the counts above,
+  // which hold through a NoC reset alone, so they clear only with them as well.
+  always_ff @(posedge noc_clk) begin
+    if (!noc_reset_n_local && !core_reset_n_seen) begin
+      even_write_gray <= '0;
+      odd_write_gray <= '0;
+    end else begin
+      even_write_gray <= to_gray(even_written);
+      odd_write_gray <= to_gray(odd_written);
     end
   end
 
@@ -177,34 +188,46 @@ module noc_port (
     end
   end
 
-  // Store the beat with its last and first marks. A pad is an even entry with the first mark.
+  // Decode each entry's write at the push
+  for (genvar e = 0; e < 4; e++) begin : g_write
+    assign entry_write[2 * e] = push_even && even_written[1:0] == 2'(e);
+    assign entry_write[2 * e + 1] = push_odd && odd_written[1:0] == 2'(e);
+  end
+
+  // Register the writes and the word in the write stage
+  // The word register loads in every cycle and has no clock gate, because its gate's enable would
+  // be the push itself, the path that this stage takes off the entry gates.
+  always_ff @(posedge noc_clk) begin
+    entry_load <= entry_write;
+    write_word <= {packet_start, slice_last, slice_beat};
+  end
+
+  // Store the beat with its last and first marks a cycle after the push. A pad is an even entry
+  // with the first mark. Each entry's clock gate takes its enable straight from the write stage.
   for (genvar e = 0; e < 4; e++) begin : g_entry
     logic [513:0] even_word;
     logic [513:0] odd_word;
 
-    assign entry_write[2 * e] = push_even && even_written[1:0] == 2'(e);
-    assign entry_write[2 * e + 1] = push_odd && odd_written[1:0] == 2'(e);
-
     clock_gate u_even_gate (
       .clk         (noc_clk),
-      .enable      (entry_write[2 * e]),
+      .enable      (entry_load[2 * e]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[2 * e])
     );
 
     clock_gate u_odd_gate (
       .clk         (noc_clk),
-      .enable      (entry_write[2 * e + 1]),
+      .enable      (entry_load[2 * e + 1]),
       .test_enable (scan_en),
       .gated_clk   (entry_clock[2 * e + 1])
     );
 
     always_ff @(posedge entry_clock[2 * e]) begin
-      even_word <= {packet_start, slice_last, slice_beat};
+      even_word <= write_word;
     end
 
     always_ff @(posedge entry_clock[2 * e + 1]) begin
-      odd_word <= {packet_start, slice_last, slice_beat};
+      odd_word <= write_word;
     end
 
     assign even_entry[e] = even_word;
