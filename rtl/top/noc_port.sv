@@ -319,9 +319,10 @@ module noc_port (
   assign even_loaded_next = even_loaded + 3'(even_load);
   assign odd_loaded_next = odd_loaded + 3'(odd_load);
 
-  // Free an entry once its beat register holds it, a cycle after its slot loads, so that the slot
-  // and beat registers add to the eight entries. Skip to the write pointer while draining. A core
-  // reset alone holds the pointers and the slots.
+  // Free an entry as its slot loads. Its beat register reads it one cycle later, and the write side
+  // needs three noc_clk cycles from the freed pointer (two synchronizer stages and the write stage)
+  // before it can write the entry again. Skip to the write pointer while draining. A core reset
+  // alone holds the pointers and the slots.
   always_ff @(posedge clk) begin
     if (drain) begin
       even_consumed <= even_written_seen;
@@ -337,8 +338,8 @@ module noc_port (
       odd_consumed <= odd_consumed + 3'(odd_pop);
       even_loaded <= even_loaded_next;
       odd_loaded <= odd_loaded_next;
-      even_read_gray <= to_gray(even_loaded);
-      odd_read_gray <= to_gray(odd_loaded);
+      even_read_gray <= to_gray(even_loaded_next);
+      odd_read_gray <= to_gray(odd_loaded_next);
       even_select <= 4'b0001 << even_loaded_next[1:0];
       odd_select <= 4'b0001 << odd_loaded_next[1:0];
     end
