@@ -91,9 +91,9 @@ NoC weight and KV-fill stream
 The NoC master sends packets of 512-bit beats. The first beat of each packet is its header and
 ``noc_tlast`` marks its last beat. ``noc_rst_n`` resets the NoC master together with the port, so
 the first beat after ``noc_rst_n`` is a header. ``noc_tready`` comes from a register, and the
-port takes one beat in every ``noc_clk`` cycle while its crossing FIFO has room. In some phases of
-the two clocks the FIFO's pointer loop lowers ``noc_tready`` for a cycle even while the engine
-keeps up (the specification, section *Clocks*).
+port takes one beat in every ``noc_clk`` cycle while its crossing FIFO has room. The specification
+(section *Clocks*) gives the FIFO's stages, the cycles from a beat's handshake to its entry, and
+the pointer loop that frees its entries.
 
 Header beat:
 
