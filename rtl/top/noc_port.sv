@@ -319,10 +319,10 @@ module noc_port (
   assign even_loaded_next = even_loaded + 3'(even_load);
   assign odd_loaded_next = odd_loaded + 3'(odd_load);
 
-  // Free an entry as its slot loads. Its beat register reads it one cycle later, and the write side
-  // needs three noc_clk cycles from the freed pointer (two synchronizer stages and the write stage)
-  // before it can write the entry again. Skip to the write pointer while draining. A core reset
-  // alone holds the pointers and the slots.
+  // Free an entry as its slot loads. Its beat register reads it one cycle later, while the write
+  // side writes it again no sooner than three noc_clk cycles after the synchronizer's first stage
+  // takes the freed pointer (the second stage, the push and the write stage). Skip to the write
+  // pointer while draining. A core reset alone holds the pointers and the slots.
   always_ff @(posedge clk) begin
     if (drain) begin
       even_consumed <= even_written_seen;
