@@ -228,8 +228,10 @@ design files and needs no other setting. You run it for each level with::
 
 Both levels are above the specification's 90% on commit ``58f7007`` (record B7). After the NoC
 read side's register stage (commit ``6d2b76e``) the top's runs reach 99.388% of lines (2,759 of
-2,776) and 98.172% of branches (1,074 of 1,094), with the same points unreached. The line numbers
-below are those of that commit.
+2,776) and 98.172% of branches (1,074 of 1,094), with the same points unreached. After the NoC
+FIFO's write stage (commit ``8ee46e3``) they reach 99.389% of lines (2,765 of 2,782) and 98.175%
+of branches (1,076 of 1,096), again with the same points unreached. The line numbers below are
+those of that commit.
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
@@ -281,9 +283,10 @@ The sign-off's mutant check is run with::
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
 On commit ``58f7007`` (record B7) the runs catch 26 of the 30 mutants of the top drawn over all
-modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). On commit
-``6d2b76e`` they catch the same counts, with the same survivors at the lines given below. For the
-slice (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
+modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). On commits
+``6d2b76e`` and ``8ee46e3`` they catch the same counts, with the same survivors, at the lines of
+``8ee46e3`` given below. No mutant was drawn in the NoC FIFO's write stage. For the slice
+(``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
@@ -304,7 +307,7 @@ Survivor                                    Why no port sees it
                                             writes it again from ``count_nonzero``. It is read only
                                             for the first row of a tile, which needs a header in
                                             between, so the inverted value is never read
-``noc_port.sv`` line 295,                   ``odd_load`` then also rises while ``rst_n`` is low or
+``noc_port.sv`` line 318,                   ``odd_load`` then also rises while ``rst_n`` is low or
 ``rst_n && !drain`` stuck at 1 in           the FIFO drains. In a core reset the read pointers hold
 ``odd_load``                                and nothing pops, so the extra load only fills an empty
                                             slot, and a cycle later the beat register, with the
