@@ -157,3 +157,34 @@ tree's hold repair left; the clone's own input (``clone_1_noc_clock_free_buffer/
 0.685 ns of slew, as the balance's delay chain stands at the original buffer and the clone
 further off. These flops and the entry gates are the FIFO's write side, which the next run
 takes with a register stage in the RTL.
+
+Sign-off
+--------
+
+``signoff run signoff/dhe.toml -j 8`` ran on the finished top (``build/signoff/dhe``), with the
+pending rows of R15 in place. Its lines, with the reasons that follow from the layout::
+
+    PASS  lock, size, design, bench, coverage, mutants, placement, grid, parasitics, corners,
+          exceptions, sdc
+    FAIL  structure    one undriven pin, clone_1_noc_clock_free_buffer.A
+    FAIL  equiv        6 of 22435 registers' clocks and edges differ from the synthesised netlist
+    FAIL  crossings    the six registers take no clock of the SDC; 4,096 entry-to-beat crossings
+                       unlisted (the configuration named the beat registers by their RTL names)
+    FAIL  gatesim      workload, stalls and resets: watchdog, no transfer for 30,000 cycles
+    ERROR power        the workload fails on the final netlist
+    OPEN  ir           the workload fails on the final netlist
+    OPEN  rtl          79 of 22513 registers' next states undecided; 6 registers' clocks differ
+    OPEN  slack        setup -179.22 ps func SS (94 of 47,251 endpoints, 2.167 ns in all); hold
+                       -8.1 ps at SS, -6.0 ps at TT, -5.9 ps at FF
+    OPEN  electrical   282 slew pins at SS, worst 2.629 ns on u_even_beat_gate/icg_leaf_12/SE
+    OPEN  clocks       clock-pin slew at TT 85.5 ps on 56 of 22,429 pins (u_ingress/scale_e[24])
+    FAIL  constrained  the six registers have no clock; 16 endpoints unconstrained
+    FAIL  macros       the routed slice's abstract now matches: only the pending row fails
+
+The ``rtl`` check, which found 4,662 registers different in R15, now leaves 79 undecided: the
+synthesis settings of the record *RTL check trace* hold on a laid-out netlist. ``macros``
+passes all its items, so its pending row goes. With the beat registers named as the netlist
+names them (``even_data``, ``odd_data``), a run of ``crossings`` alone (``--only crossings``)
+left only the six registers' items.
+    OPEN  lvs          2 shorts: VDD to noc_tdata[349] to noc_tdata[428], VSS to noc_tdata[104]
+                       to noc_tdata[117] to noc_tdata[413] (R15: 60)
