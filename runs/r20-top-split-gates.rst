@@ -162,7 +162,7 @@ Sign-off
 --------
 
 ``signoff run signoff/dhe.toml -j 8`` ran on the finished top (``build/signoff/dhe``), with the
-pending rows of R15 in place. Its lines, with the reasons that follow from the layout::
+pending rows of R15 in place. Its results, shortened from its report::
 
     PASS  lock, size, design, bench, coverage, mutants, placement, grid, parasitics, corners,
           exceptions, sdc
@@ -180,11 +180,15 @@ pending rows of R15 in place. Its lines, with the reasons that follow from the l
     OPEN  clocks       clock-pin slew at TT 85.5 ps on 56 of 22,429 pins (u_ingress/scale_e[24])
     FAIL  constrained  the six registers have no clock; 16 endpoints unconstrained
     FAIL  macros       the routed slice's abstract now matches: only the pending row fails
+    OPEN  lvs          2 shorts: VDD to noc_tdata[349] to noc_tdata[428], VSS to noc_tdata[104]
+                       to noc_tdata[117] to noc_tdata[413] (R15: 60)
+    OPEN  routing      105 router violations: 32 M5 end-of-line keep-outs at the north slices'
+                       pin edge (y 212.3 um), NoC data shorts to obstructions on M2 to M6 at
+                       x 455 to 520 um, y 235 to 285 um, 5 of them to VDD and VSS on M6 and V6
 
-The ``rtl`` check, which found 4,662 registers different in R15, now leaves 79 undecided: the
-synthesis settings of the record *RTL check trace* hold on a laid-out netlist. ``macros``
+The ``rtl`` check, which found 4,662 registers' next states different in R15, finds none
+different here on the synthesis settings of the record *RTL check trace*; 79 stay undecided, and
+the six registers' clocks differ. ``macros``
 passes all its items, so its pending row goes. With the beat registers named as the netlist
 names them (``even_data``, ``odd_data``), a run of ``crossings`` alone (``--only crossings``)
 left only the six registers' items.
-    OPEN  lvs          2 shorts: VDD to noc_tdata[349] to noc_tdata[428], VSS to noc_tdata[104]
-                       to noc_tdata[117] to noc_tdata[413] (R15: 60)
