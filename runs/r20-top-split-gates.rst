@@ -186,9 +186,26 @@ pending rows of R15 in place. Its results, shortened from its report::
                        pin edge (y 212.3 um), NoC data shorts to obstructions on M2 to M6 at
                        x 455 to 520 um, y 235 to 285 um, 5 of them to VDD and VSS on M6 and V6
 
+``drc``, ``levels``, ``goals``, ``faults`` and ``record`` had not ended when the run was
+stopped after 156 minutes, at the end of the working session (the drc check had written 2,230
+files of its windows), so the run gave no verdict.
+
 The ``rtl`` check, which found 4,662 registers' next states different in R15, finds none
 different here on the synthesis settings of the record *RTL check trace*; 79 stay undecided, and
 the six registers' clocks differ. ``macros``
 passes all its items, so its pending row goes. With the beat registers named as the netlist
 names them (``even_data``, ``odd_data``), a run of ``crossings`` alone (``--only crossings``)
 left only the six registers' items.
+
+What follows
+------------
+
+- The next top run is built from the current RTL, whose NoC FIFO write stage (merge
+  ``47174bb``) gives every entry gate a flop for its enable, and from the clock stage with its
+  clones joined and balanced and the scan enable repaired (``c3a43f7``, ``84f0445``,
+  ``a1ab987``). It is judged at global route on the entry gates, the register slice's control
+  flops and their hold, before a detailed route.
+- The router's NoC violations over the S1 and S2 channel and at the north slices' pin edge are
+  to be read on the layout before that run's detailed route.
+- Flat timing, the IR sum and the scan shift check were not run on R20; ``ir`` and ``power``
+  need a final netlist that runs the workload.
