@@ -52,6 +52,10 @@ module dhe (
   logic [11:0]   hidden;
   logic [13:0]   mlp;
   logic [14:0]   step_groups;
+  logic [12:0]   last_group_o;
+  logic [12:0]   last_group_gu;
+  logic [8:0]    last_owner_o;
+  logic [8:0]    last_owner_gu;
   logic [6:0]    ctx_head;
   logic [6:0]    ctx_count;
   logic [6:0]    window;
@@ -241,6 +245,10 @@ module dhe (
     .hidden        (hidden),
     .mlp           (mlp),
     .step_groups   (step_groups),
+    .last_group_o  (last_group_o),
+    .last_group_gu (last_group_gu),
+    .last_owner_o  (last_owner_o),
+    .last_owner_gu (last_owner_gu),
     .ctx_head      (ctx_head),
     .ctx_count     (ctx_count),
     .window        (window),
@@ -420,6 +428,10 @@ module dhe (
     .scan_en       (scan_en),
     .hidden        (hidden),
     .mlp           (mlp),
+    .last_group_o  (last_group_o),
+    .last_group_gu (last_group_gu),
+    .last_owner_o  (last_owner_o),
+    .last_owner_gu (last_owner_gu),
     .c_q           (c_q),
     .c_k           (c_k),
     .c_v           (c_v),

@@ -38,6 +38,10 @@ module ingress (
   output logic [11:0]  hidden,
   output logic [13:0]  mlp,
   output logic [14:0]  step_groups,
+  output logic [12:0]  last_group_o,
+  output logic [12:0]  last_group_gu,
+  output logic [8:0]   last_owner_o,
+  output logic [8:0]   last_owner_gu,
   output logic [6:0]   ctx_head,
   output logic [6:0]   ctx_count,
   output logic [6:0]   window,
@@ -337,6 +341,10 @@ module ingress (
       hidden <= 12'd256;
       mlp <= 14'd256;
       step_groups <= 15'd352;
+      last_group_o <= 13'd63;
+      last_group_gu <= 13'd127;
+      last_owner_o <= 9'd7;
+      last_owner_gu <= 9'd7;
       ctx_head <= '0;
       ctx_count <= '0;
       window <= '0;
@@ -364,6 +372,13 @@ module ingress (
       // I = 256 i. Count them here from the staged fields, because the spine wire to the lane split
       // leaves no time for the product in the same cycle.
       step_groups <= {10'(stage_hidden[11:8] * (10'd8 + 10'd3 * 10'(stage_mlp[13:8]))), 5'd0};
+      // Give the reduction its last group and owner counts, H/4 - 1 and I/2 - 1 groups and
+      // H/32 - 1 and I/32 - 1 owner groups. Derived from hidden and mlp in the reduction, they
+      // came across the spine into its pass end in the same cycle, 112 ps late after routing.
+      last_group_o <= 13'(stage_hidden >> 2) - 13'd1;
+      last_group_gu <= 13'(stage_mlp >> 1) - 13'd1;
+      last_owner_o <= {2'd0, stage_hidden[11:5]} - 9'd1;
+      last_owner_gu <= stage_mlp[13:5] - 9'd1;
       ctx_head <= stage_ctx_head;
       ctx_count <= stage_ctx_count;
       window <= stage_window;

@@ -13,8 +13,10 @@ module reduction (
 
   // step
   input  logic               step_start,
-  input  logic [11:0]        hidden,
-  input  logic [13:0]        mlp,
+  input  logic [12:0]        last_group_o,
+  input  logic [12:0]        last_group_gu,
+  input  logic [8:0]         last_owner_o,
+  input  logic [8:0]         last_owner_gu,
   input  logic               ready_k,
   input  logic               ready_v,
   input  logic               ready_q,
@@ -62,8 +64,8 @@ module reduction (
   logic [7:0]  pop_lane;
   logic        scales_ready;
   logic        pop;
-  logic [12:0] group_count;
-  logic [8:0]  owner_groups;
+  logic [12:0] last_group;
+  logic [8:0]  last_owner;
   logic        group_end;
   logic        pass_end;
   logic        owner_step;
@@ -169,18 +171,19 @@ module reduction (
   // Count results in the order of the weight stream
   // Q, K, V has 48 groups of 16 results from each lane in turn. O and down have H/4 groups and
   // gate and up I/2, all lanes at once. An owner slice takes H/32 groups of a, or I/32 pairs of
-  // gate and up groups.
+  // gate and up groups. The ingress's configuration registers hold the last group and owner
+  // group of each pass, loaded with H and I.
   always_comb begin
     case (pass)
-      PASS_QKV: group_count = 13'd48;
-      PASS_GU: group_count = 13'(mlp >> 1);
-      default: group_count = 13'(hidden >> 2);
+      PASS_QKV: last_group = 13'd47;
+      PASS_GU: last_group = last_group_gu;
+      default: last_group = last_group_o;
     endcase
   end
 
-  assign owner_groups = pass == PASS_GU ? mlp[13:5] : {2'd0, hidden[11:5]};
+  assign last_owner = pass == PASS_GU ? last_owner_gu : last_owner_o;
   assign group_end = index == 4'd15 && (pass != PASS_QKV || lane == 3'd7);
-  assign pass_end = group_end && group == group_count - 13'd1;
+  assign pass_end = group_end && group == last_group;
   assign owner_step = group_end && (pass != PASS_GU || group[0]);
 
   always_ff @(posedge clk) begin
@@ -205,7 +208,7 @@ module reduction (
       if (pass == PASS_QKV && index == 4'd15)
         lane <= lane + 3'd1;
       if (owner_step) begin
-        if (owner_group == owner_groups - 9'd1) begin
+        if (owner_group == last_owner) begin
           owner_group <= '0;
           owner <= owner + 3'd1;
         end
