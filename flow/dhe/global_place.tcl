@@ -216,6 +216,25 @@ while {[llength $queue] > 0} {
     }
   }
 }
+
+# Gather the ingress's last group and owner counts with them
+# These configuration registers feed only the pass end and the owner step,
+# and their wire across the spine came into the pass end in the same cycle
+# (R21). Their own inputs come from the ingress's staged fields, a whole cycle
+# away.
+set counts 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_ingress/last_(group|owner)_(o|gu)(\\?\[|\$)} [$inst getName]] &&
+      [[$inst getMaster] isSequential]} {
+    dict set control [$inst getName] $inst
+    incr counts
+  }
+}
+if {$counts == 0} {
+  error "found no u_ingress/last_group_* or last_owner_* registers"
+}
+puts "Gathered $counts of the ingress's last count registers with the reduction's control"
+
 set xs {}
 set ys {}
 foreach inst [$block getInsts] {

@@ -67,4 +67,44 @@ dict for {chain flops} $chains {
   $buffer setLocation $x $y
 }
 
+# Buffer each scan input port that reaches a register
+# A chain that starts with the top's own flops took its port's net straight
+# to the first scan input, so repair, which buffers ports only before the
+# stitch, left R21's scan_in[4] unbuffered (hold -76.1 ps at SS and a port
+# without a buffer). The buffer stands at the port, and repair buffers the
+# wire beyond it.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set sinks [$net getITerms]
+  set unbuffered 0
+  foreach iterm $sinks {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_in_buffer$chain]
+  set chain_net [odb::dbNet_create $block scan_in_chain$chain]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  set master [$buffer getMaster]
+  lassign [port_location scan_in\[$chain\]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "Placed $port_buffers buffers at scan input ports that reached a register"
+
 write_db $build/7_stitch.odb

@@ -128,15 +128,18 @@ if {!$hold_miss && [llength $reshaped] == 0} {
   write_swapped $report
 }
 
-# Leave a tree's hold misses to the tree
+# Leave a slice tree's hold misses to the tree
 # An ECO mends the last few endpoints. Hundreds of them come from the clock
-# tree's skew (the top's R15 missed at 487), and buffering them on
-# the routed database would reroute much of the block, so the database is
-# written unchanged and the misses stay listed.
+# tree's skew (the top's R15 missed at 487), and buffering them on the
+# routed database would reroute much of the block, so the database is written
+# unchanged and the misses stay listed. The top repairs at any count: its
+# global route stage leaves repair to this stage, and R21's 607 endpoints
+# missed by 7.6 ps on average after extraction (TNS -4.6 ns at SS), most of
+# them on the NoC inputs and the fill lanes.
 if {[catch {sta::endpoint_violation_count min} hold_endpoints]} {
   set hold_endpoints unknown
 }
-if {$hold_endpoints eq "unknown" || $hold_endpoints > 200} {
+if {$hold_endpoints eq "unknown" || ($level ne "dhe" && $hold_endpoints > 200)} {
   puts $report "hold misses at $hold_endpoints endpoints, more than an ECO mends: the routed wires stand"
   write_swapped $report
 }
@@ -157,6 +160,13 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
+}
+# Repair slew and capacitance at the top first
+# The top's global route stage does not repair, and R21's routed NoC data
+# nets left 207 pins over the slew limit at SS, most at buffers that repair
+# had put on placement estimates.
+if {$level eq "dhe"} {
+  repair_design {*}[design_margins]
 }
 repair_timing -hold -hold_margin 3 -verbose
 detailed_placement
