@@ -41,8 +41,8 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 # crossing between clk and noc_clk.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_noc_port.even_read_gray", "u_noc_port.even_write_gray", "u_noc_port.even_written[2]", "u_noc_port.odd_read_gray", "u_noc_port.odd_write_gray", "u_noc_port.odd_written[2]"]
-reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each write pointer's top Gray bit with the equal top bit of its binary count, so that bit is named by the count"
+from = ["u_noc_port.even_read_gray", "u_noc_port.even_loaded[2]", "u_noc_port.even_write_gray", "u_noc_port.odd_read_gray", "u_noc_port.odd_loaded[2]", "u_noc_port.odd_write_gray"]
+reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each read pointer's top Gray bit with the equal top bit of its loaded count, which steps at the same edge, so that bit is named by the count, while each write pointer is a registered copy of its binary count, a cycle behind it, with flops of its own"
 
 [[crossing]]
 scheme = "reset"
@@ -64,8 +64,8 @@ reason = "each domain's reset state reaches the other through a two-flop synchro
 [[crossing]]
 scheme = "qualified"
 from = ["u_noc_port.g_entry[*].even_word", "u_noc_port.g_entry[*].odd_word"]
-to = ["u_noc_port.even_slot", "u_noc_port.odd_slot", "u_noc_port.even_beat", "u_noc_port.odd_beat"]
-reason = "FIFO words, loaded into a read slot only once the synchronized write pointer shows the entry, and into the bank's beat register by its clock gate in the next cycle, under the slot's registered load"
+to = ["u_noc_port.even_slot", "u_noc_port.odd_slot", "u_noc_port.even_data", "u_noc_port.odd_data"]
+reason = "FIFO words, loaded into a read slot only once the synchronized write pointer shows the entry, and into the bank's beat register by its clock gate in the next cycle, under the slot's registered load; synthesis names each beat register (even_beat, odd_beat in the RTL) after the port it drives, even_data and odd_data"
 
 # The ECO changes the routed base top in place. ECO 2 adds no register, so the
 # clock tree keeps every cell, place and sink.
