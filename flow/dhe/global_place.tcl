@@ -175,8 +175,9 @@ foreach inst $members {
 # lane buffers (x 495 to 520 um), so that the pop path crossed 300 um of
 # spine four times and missed by 256.4 ps after repair at detailed
 # placement. The counters, pointers and their fan-in cones move to the lane
-# buffers' centre at half density, and only registered signals cross.
-set control_registers {pass index lane group owner owner_group drain pop_lane fill read_pointer write_pointer}
+# buffers' centre at half density, and only registered signals cross. The
+# output pipeline's last flag comes along, since it takes the pass end.
+set control_registers {pass index lane group owner owner_group drain pop_lane fill read_pointer write_pointer tree_last}
 set prefix u_back_end/u_reduction/
 set control [dict create]
 set queue {}
@@ -221,19 +222,36 @@ while {[llength $queue] > 0} {
 # These configuration registers feed only the pass end and the owner step,
 # and their wire across the spine came into the pass end in the same cycle
 # (R21). Their own inputs come from the ingress's staged fields, a whole cycle
-# away.
+# away. Each flop drives its output port through an inverter of the ingress,
+# since the scan flop has only QN, and that inverter comes along.
 set counts 0
+set inverters 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_ingress/last_(group|owner)_(o|gu)(\\?\[|\$)} [$inst getName]] &&
-      [[$inst getMaster] isSequential]} {
-    dict set control [$inst getName] $inst
-    incr counts
+  if {![regexp {^u_ingress/last_(group|owner)_(o|gu)(\\?\[|\$)} [$inst getName]] ||
+      ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  dict set control [$inst getName] $inst
+  incr counts
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set driven [$load getInst]
+      if {[$load isInputSignal] && [string match u_ingress/* [$driven getName]] &&
+          [string match INV* [[$driven getMaster] getName]]} {
+        dict set control [$driven getName] $driven
+        incr inverters
+      }
+    }
   }
 }
 if {$counts == 0} {
   error "found no u_ingress/last_group_* or last_owner_* registers"
 }
-puts "Gathered $counts of the ingress's last count registers with the reduction's control"
+puts "Gathered $counts of the ingress's last count registers and $inverters inverters behind them with the reduction's control"
 
 set xs {}
 set ys {}
