@@ -284,8 +284,9 @@ The sign-off's mutant check is run with::
 
 On commit ``58f7007`` (record B7) the runs catch 26 of the 30 mutants of the top drawn over all
 modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). On commits
-``6d2b76e`` and ``8ee46e3`` they catch the same counts, with the same survivors, at the lines of
-``8ee46e3`` given below. No mutant was drawn in the NoC FIFO's write stage. For the slice
+``6d2b76e``, ``8ee46e3`` and ``6c0bf2c`` (the last count registers of the reduction moved to the
+ingress) they catch the same counts, with the same survivors, at the lines of ``8ee46e3`` given
+below. No mutant was drawn in the NoC FIFO's write stage. For the slice
 (``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
