@@ -1,0 +1,90 @@
+R23: the top with the reduction's last counts in configuration registers, on R22's slice
+========================================================================================
+
+R23 takes the top from synthesis to GDS on R22's routed slice, with three changes from R21's open
+items. The slice's abstract and timing views are R22's, each view written in a session of its own.
+Every stage ran with 8 threads. Synthesis and the stages through power ran from commit
+``6c0bf2c``, global placement from ``025acc7``, and stitch through global route from
+``4008424``, which adds only a note to the verification document. The detailed route ran from
+``4008424`` as well.
+
+Synthesis gives 88,840 cells, 22,998 of them flops (R21: 88,708 and 22,957).
+
+What changed against R21
+------------------------
+
+=======================================  =========================================================
+Change                                   Reason
+=======================================  =========================================================
+The ingress loads the reduction's last   R21's routed top missed setup by 112.1 ps at the
+group and owner counts (H/4 - 1, I/2 -   reduction's pass register, on paths from the ingress's
+1, H/32 - 1, I/32 - 1) as configuration  ``hidden`` and ``mlp`` across the spine, through the
+registers beside H and I (RTL,           count derived from them and the compare with the group
+``6c0bf2c``)                             counter in the cycle of the pass end
+The 41 last count registers, the         placed by their staged fields, the registers' wires would
+inverters behind their QN outputs and    cross the spine into the pass end as before
+the reduction's ``tree_last`` join the
+gathered pop control (``025acc7``)
+Each scan input port that reaches a      R21's ``scan_in[4]`` met ``u_noc_port/write_word[179]``'s
+register gets a buffer at the port       scan input with no cell between (hold -76.1 ps at SS,
+after the stitch (``efd6ce1``)           and a port without a buffer in ``electrical``)
+The top's eco stage repairs slew and     R21's eco stage left hold misses at 607 endpoints and 207
+hold on the routed database at any       slew pins standing, since it buffered hold only at 200
+count (``efd6ce1``)                      endpoints or fewer
+The slice is R22's                       R21's 32 end-of-line keep-outs lay at R16's slice pins
+=======================================  =========================================================
+
+The RTL change keeps the engine's function cycle for cycle: the new registers load in the cycle
+that H and I load, from the same staged fields. The bench passes on ``6c0bf2c`` (``signoff run
+signoff/dhe.toml --only lock,design,bench``, 7 of 7 runs), and so do coverage and the mutant draw
+(26 of 30 and 19 of 20 caught, with the five survivors that the verification document gives).
+
+Placement
+---------
+
+The first global placement gathered the 41 registers alone. Detailed placement then read -254.2 ps
+(TNS -12.72 ns, ideal clocks, placement estimates) at ``u_back_end/u_reduction/tree_last`` and
+-110.7 ps at the owner counter: each register's QN drove an inverter that synthesis keeps in the
+ingress, 330 um east, and ``tree_last``, which registers the pass end for the output pipeline,
+stood by the pipeline at x 785 um. Taking both into the gathered control (929 cells, 105
+registers, in 17.6 x 16.2 um at (451.7, 180.8) um) brought detailed placement to -66.4 ps (TNS
+-0.709 ns), at the output pipeline's ``tree_valid``.
+
+The stitch placed 60 buffers at the slices' scan pins and 5 at scan input ports that reached a
+register.
+
+Clock tree and global route
+---------------------------
+
+From ``build/dhe/reports/clock_tree.rpt`` and ``global_route.rpt``::
+
+    legalized            slow clk     registers 17303  arrival mean  943.5 ps  from  897.0 to  981.4 ps
+    legalized            slow noc_clk registers  5695  arrival mean  583.7 ps  from  519.9 to  708.0 ps
+    legalized            slow setup WNS    -66.6 ps  TNS     -1302.4 ps  hold WNS     9.1 ps  TNS       0.0 ps
+    legalized            fast setup WNS     61.1 ps  TNS         0.0 ps  hold WNS    -2.0 ps  TNS      -2.0 ps
+    hold buffers        7819
+    overflowing gcells  17
+    noc_clk chain buffers removed 6
+    overflowing gcells  10 after the trim
+    chains trimmed       slow setup WNS    -86.5 ps  TNS     -6237.1 ps  hold WNS   -24.1 ps  TNS   -1389.0 ps
+    chains trimmed       fast setup WNS     77.8 ps  TNS         0.0 ps  hold WNS   -49.5 ps  TNS    -657.4 ps
+
+==============================  ====================  ====================
+Figure (global route, SS)       R21 (form F)          R23
+==============================  ====================  ====================
+worst ``clk`` setup             -80.3 ps              -60.0 ps
+worst ``noc_clk`` setup         -45.0 ps              -86.5 ps
+hold at SS                      -72.7 ps              -24.1 ps
+hold TNS at SS                  -0.285 ns             -1.389 ns
+hold at FF                      -69.6 ps              -49.5 ps
+hold buffers                    8,038                 7,819
+overflowing gcells              12                    10
+==============================  ====================  ====================
+
+The reduction's counters left the list. ``clk``'s worst paths are now the tree mask's rows
+(``u_tree_mask/row[7]``, -60.0 ps), from the step control's node register through the mask's
+select buffers. ``noc_clk``'s are the register slice's gate copies' enables (``u_skid_gate/
+icg_leaf_8``, -86.5 ps), from the NoC reset synchronizer's output through the NoC port's logic to
+the pin slice at the north edge, where the gate copies are clocked about 240 ps ahead of the
+synchronizer (placement estimates of the same database). Hold misses at FF are on the slices'
+outputs into the edge result registers and the pin slice's output data into the write word.
