@@ -48,13 +48,29 @@ if {$level eq "dhe_slice"} {
 global_route -allow_congestion -congestion_iterations $iterations -critical_nets_percentage 0 -verbose \
   -congestion_report_file $work/reports/eco_congestion.rpt
 
+# Close the slice's pin edge strip while it is routed
+# The base detailed route keeps the 0.24 um strip along the pin edge free of
+# the slice's own wires on M2, M3, M4 and M6, so that each pin leaves the edge
+# by its own M5 stub and the top's router meets no end-of-line keep-out there.
+# Every wire is routed again here, so the strip is closed the same way and
+# taken off before the database is written.
+set keep_outs {}
+if {$level eq "dhe_slice"} {
+  set die [$block getDieArea]
+  set strip_top [expr {[$die yMin] + round(0.24 * [$block getDbUnitsPerMicron])}]
+  foreach layer {M2 M3 M4 M6} {
+    lappend keep_outs [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$die xMin] [$die yMin] [$die xMax] $strip_top]
+  }
+  puts "Closed the pin edge strip on M2, M3, M4 and M6"
+}
+
 # Route in detail up to M7
 # The top's global range ends on an empty M8, as in its base stage, so that
 # the global router keeps M7's tracks over the slices.
 if {$level eq "dhe"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
-
 detailed_route -output_drc $work/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1 \
   -droute_end_iter 24
 set drc [open $work/reports/eco_drc.rpt]
@@ -65,4 +81,9 @@ puts $report "nets cleared        $cleared"
 puts $report "router violations   $violations"
 close $report
 puts "Router violations: $violations"
+
+# Take the strip's keep-outs off
+foreach obstruction $keep_outs {
+  odb::dbObstruction_destroy $obstruction
+}
 write_db $work/11_detail_route.odb
