@@ -42,6 +42,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+set base_nets [dict create]
+foreach net [$block getNets] {
+  dict set base_nets [$net getName] 1
+}
 
 # Read the edits
 set edits [open $work/eco_edits.txt]
@@ -586,6 +590,110 @@ dict for {name net} $old_nets {
 }
 puts $report "new cells           [llength $created], tie cells $ties"
 puts $report "swept cells         $swept"
+
+# Buffer the new loads of slow base nets
+# A new cell stands at the middle of its pins, so a base flop can drive new
+# loads far from it: in R18 the MASK command flop took 13 of them and their
+# inputs read 0.5 ns of slew at SS. Where a base net's slew at a new load is
+# over the base repair's target on placement estimates, one buffer beside the
+# driver takes all its new loads, so that the driver sees its base loads and
+# a short stub again, and the repair below sizes the buffer for the branch.
+estimate_parasitics -placement
+set margins [design_margins]
+set slew_margin [expr {[dict exists $margins -slew_margin] ? [dict get $margins -slew_margin] : 0}]
+set slew_limit [sta::max_slew_check_limit]
+if {!($slew_limit > 0 && $slew_limit < 1e6)} {
+  error "no slew limit to repair to (read $slew_limit)"
+}
+set slew_target [expr {$slew_limit * (100 - $slew_margin) / 100.0}]
+set new_loads [dict create]
+foreach inst $created {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} ||
+        ![dict exists $base_nets [$net getName]]} {
+      continue
+    }
+    dict lappend new_loads [$net getName] [list $inst [[$iterm getMTerm] getName]]
+  }
+}
+set buffered 0
+dict for {name loads} $new_loads {
+  set worst 0
+  set pins {}
+  foreach load $loads {
+    lassign $load inst pin
+    set sta_pin [get_pins [$inst getName]/$pin]
+    set worst [expr {max($worst, [get_property $sta_pin slew_max])}]
+    lappend pins $sta_pin
+  }
+  if {$worst <= $slew_target} {
+    continue
+  }
+  set driver [[$block findNet $name] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "base net $name has no driving cell to buffer beside"
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [new_name [[lindex $loads 0 0] getName]]
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  # Take the names as given, since insert_buffer appends a number to both
+  set made [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pins -location [list $x $y] \
+    -buffer_name $buffer -net_name ${buffer}_net]
+  set inst [$block findInst [get_full_name $made]]
+  if {$inst eq "NULL"} {
+    error "insert_buffer made no buffer on $name"
+  }
+  $inst rename $buffer
+  [[$inst findITerm Y] getNet] rename ${buffer}_net
+  lappend created $inst
+  puts $report [format "buffered %s: %d new loads at %.0f ps, buffer %s at %.1f %.1f um" \
+    $name [llength $loads] $worst $buffer $x $y]
+  incr buffered
+}
+puts $report "buffered base nets  $buffered, slew target [format %.0f $slew_target] ps"
+
+# Repair the new nets alone
+# Every base net is held dont_touch while repair_design sizes and buffers
+# the nets that the new cells drive with the base stage's margins, so that
+# no base driver is resized and no base net is buffered.
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $base_nets [$net getName]] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design {*}$margins
+foreach net $held {
+  $net setDoNotTouch 0
+}
+
+# Name the repair's buffers as new cells and check that no base cell changed
+set known [dict create]
+foreach inst $created {
+  dict set known [$inst getName] 1
+}
+set repaired 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  } elseif {![dict exists $known $name] && ![dict exists $spare_registers $name]} {
+    $inst rename [new_name $name]
+    lappend created $inst
+    incr repaired
+  }
+}
+puts $report "repair buffers      $repaired"
+if {$resized > 0} {
+  error "repair_design changed $resized base cells"
+}
 
 # Legalize the new cells alone
 detailed_placement
