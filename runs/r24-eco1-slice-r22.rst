@@ -232,6 +232,8 @@ What failed or went unchecked
   not run. The top has not been built on R22's slice.
 - The DRC deck ran on 77 of the die's 384 windows, as the check draws them.
 - The revision was not run with ``--record``.
+- A comment of the eco stage was corrected after the run (R18's MASK command flop took 12 new
+  loads, not 13), so a build of the latest commit runs the eco stage and those after it again.
 
 What follows
 ------------

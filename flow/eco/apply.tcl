@@ -593,7 +593,7 @@ puts $report "swept cells         $swept"
 
 # Buffer the new loads of slow base nets
 # A new cell stands at the middle of its pins, so a base flop can drive new
-# loads far from it: in R18 the MASK command flop took 13 of them and their
+# loads far from it: in R18 the MASK command flop took 12 of them and their
 # inputs read 0.5 ns of slew at SS. Where a base net's slew at a new load is
 # over the base repair's target on placement estimates, one buffer beside the
 # driver takes all its new loads, so that the driver sees its base loads and
