@@ -165,10 +165,19 @@ foreach inst [$block getInsts] {
 # The top's global route stage does not repair, and R21's routed NoC data
 # nets left 207 pins over the slew limit at SS, most at buffers that repair
 # had put on placement estimates.
-if {$level eq "dhe"} {
-  repair_design {*}[design_margins]
+# On R23's routed top it stopped at once on RSZ-0074, a net whose global
+# route the resizer could not rebuild, so a stop leaves the slew listed.
+if {$level eq "dhe" && [catch {repair_design {*}[design_margins]} message]} {
+  puts $report "slew repair stopped, slew misses stand: $message"
 }
-repair_timing -hold -hold_margin 3 -verbose
+if {[catch {repair_timing -hold -hold_margin 3 -verbose} message]} {
+  puts $report "hold repair stopped: $message"
+  if {[llength [lindex [changed_cells] 1]] == 0} {
+    puts $report "no cell was added or moved, the routed wires stand"
+    write_swapped $report
+  }
+  error "hold repair stopped after changing cells: $message"
+}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
