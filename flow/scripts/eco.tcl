@@ -51,10 +51,15 @@ if {$level eq "dhe_slice"} {
   set_global_routing_layer_adjustment M4 0.1
   set_global_routing_layer_adjustment M5-M6 0.05
 } else {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 0.25
+  # Derate as the top's global route stage does: with 0.25 on M6 and M7 over
+  # the slices, R23's hold repair stopped on GRT-0232.
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M5 0.25
+  set_global_routing_layer_adjustment M6 0.05
+  set_global_routing_layer_adjustment M7 0.0
+  set_global_routing_layer_adjustment M8 1.0
 }
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 
 # Note each cell's master and place
 set block [ord::get_db_block]
