@@ -88,3 +88,20 @@ icg_leaf_8``, -86.5 ps), from the NoC reset synchronizer's output through the No
 the pin slice at the north edge, where the gate copies are clocked about 240 ps ahead of the
 synchronizer (placement estimates of the same database). Hold misses at FF are on the slices'
 outputs into the edge result registers and the pin slice's output data into the write word.
+
+Detailed route
+--------------
+
+The detailed route ran with 8 threads in 87 minutes (peak 10.9 GB). The violations after each of
+its 24 passes were 39,015, 7,678, 6,270, 1,018, 456, 235, 125, 52, 43, 43, 40, 40, and 27 in each
+of the last twelve (``build/dhe/reports/detail_route_drc.rpt``)::
+
+    router violations   27
+
+All 27 markers lie on four NoC data wires. ``noc_tdata[402]`` and ``noc_tdata[423]`` drop from M7
+to M6 over slice 1 at y 357.3 um, 6.6 um inside the north edge, and meet the slice's VDD strap
+there (5 markers each, V6 and M6 shorts and an M7 end-of-line keep-out). ``noc_tdata[206]`` meets
+the channel keep-outs between slices 1 and 2 on M2 to M6 at x 499.8 and 500.6 um, y 341.4 um (11
+markers), and ``noc_tdata[297]`` the same keep-out on M6 at the channel's west edge (x 490.6 um,
+y 289.9 um), where R21 had ``noc_tdata[294]``. The 32 end-of-line keep-outs at the slices'
+``fill_valid`` and ``scan_en`` pins of R21 are gone with R22's slice.

@@ -133,18 +133,18 @@ if {!$hold_miss && [llength $reshaped] == 0} {
   write_swapped $report
 }
 
-# Leave a slice tree's hold misses to the tree
+# Leave a tree's hold misses to the tree
 # An ECO mends the last few endpoints. Hundreds of them come from the clock
 # tree's skew (the top's R15 missed at 487), and buffering them on the
 # routed database would reroute much of the block, so the database is written
-# unchanged and the misses stay listed. The top repairs at any count: its
-# global route stage leaves repair to this stage, and R21's 607 endpoints
-# missed by 7.6 ps on average after extraction (TNS -4.6 ns at SS), most of
-# them on the NoC inputs and the fill lanes.
+# unchanged and the misses stay listed. R23's top, repaired at its 510
+# endpoints, left one endpoint missing, but its incremental detailed route
+# stood at 1.6 million violations 30% into the first pass, as R14's slice
+# study had, and was stopped.
 if {[catch {sta::endpoint_violation_count min} hold_endpoints]} {
   set hold_endpoints unknown
 }
-if {$hold_endpoints eq "unknown" || ($level ne "dhe" && $hold_endpoints > 200)} {
+if {$hold_endpoints eq "unknown" || $hold_endpoints > 200} {
   puts $report "hold misses at $hold_endpoints endpoints, more than an ECO mends: the routed wires stand"
   write_swapped $report
 }
@@ -212,6 +212,11 @@ global_route -end_incremental
 # The incremental route is bounded as the first one is: a database that
 # left detailed route with violations would otherwise rerun every pass on
 # them.
+# The detailed router keeps to the layers of the detailed route stage, since
+# it routes on every layer of the global route's range, M8 included.
+if {$level eq "dhe"} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+}
 detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
 close $report
 
