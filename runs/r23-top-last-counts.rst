@@ -105,3 +105,49 @@ the channel keep-outs between slices 1 and 2 on M2 to M6 at x 499.8 and 500.6 um
 markers), and ``noc_tdata[297]`` the same keep-out on M6 at the channel's west edge (x 490.6 um,
 y 289.9 um), where R21 had ``noc_tdata[294]``. The 32 end-of-line keep-outs at the slices'
 ``fill_valid`` and ``scan_en`` pins of R21 are gone with R22's slice.
+
+.. image:: ../doc/images/dhe_routed_r23.png
+
+Timing ECO and finish
+---------------------
+
+The eco stage was first run with the slew and hold repair at any count (commits ``efd6ce1`` to
+``e4fb86e``). Its ``repair_design`` stopped at once on RSZ-0074 (a net of the scale unit whose
+global route the resizer could not rebuild), and with the incremental global route on 0.25 on
+M6 and M7 its hold repair stopped on GRT-0232. With the global route stage's layers and derating
+the hold repair ran: it brought hold at SS from -48.6 ps (TNS -5.442 ns) to one endpoint at
+-34.6 ps (``u_noc_port/write_word[128]``'s scan input). The incremental detailed route that
+followed, on the global route's M2 to M8, stood at 1.6 million violations 30% into its first
+pass, and was stopped. The stage as run for R23 (commit ``2968566``) leaves hold misses at more
+than 200 endpoints to the tree again and swaps threshold voltages alone. From
+``build/dhe/reports/eco.rpt`` and ``final.rpt``::
+
+    routed                   slow     setup WNS    -91.9 ps  TNS    -6334.3 ps  hold WNS   -48.6 ps  TNS  -5441.5 ps
+    routed                   fast     setup WNS     41.0 ps  TNS        0.0 ps  hold WNS   -34.6 ps  TNS  -1987.8 ps
+    swapped                  slow     setup WNS    -91.9 ps  TNS    -1218.7 ps  hold WNS   -48.6 ps  TNS  -5441.5 ps
+    swapped cells       150, 0 new, moved or resized
+    hold misses at 424 endpoints, more than an ECO mends: the routed wires stand
+    extracted                slow     setup WNS    -91.9 ps  TNS    -1218.7 ps  hold WNS   -48.6 ps  TNS  -5441.5 ps
+    extracted                fast     setup WNS     45.7 ps  TNS        0.0 ps  hold WNS   -34.6 ps  TNS  -1987.8 ps
+    standard cells 105461, SLVT 19887 (18.9%)
+
+=======================================  ======================  ======================
+Figure (routed and extracted, SS)        R21                     R23
+=======================================  ======================  ======================
+worst ``clk`` setup                      -112.1 ps               -51.8 ps
+worst ``noc_clk`` setup                  -20.0 ps                -91.9 ps
+hold at SS / FF                          -76.1 / -66.2 ps        -48.6 / -34.6 ps
+hold endpoints at SS                     607                     424
+router violations                        34                      27
+standard cells                           105,617                 105,461
+SLVT share                               18.3%                   18.9%
+=======================================  ======================  ======================
+
+``clk``'s worst paths are the reduction's lane selection and owner counters again (-51.8 ps at
+``pop_lane[7]``, -47.5 ps at ``owner_group[2]``), the output pipeline's destination register
+(-42.8 ps) and the step control's state (-41.5 ps). ``noc_clk``'s are the register slice's
+gate copies' enables (-91.9 ps at ``u_skid_gate/icg_leaf_8``, -54.6 ps at ``icg_leaf_7``, -51.8
+ps at the skid gate's own ICG), ``scan_out[4]`` misses its output budget by 9.7 ps, and the hold
+misses lie on the register slice's skid registers from the NoC inputs (-48.6 ps at
+``skid_data[1]``), the FIFO's write words' scan inputs and the slices' outputs into the lane
+registers.
