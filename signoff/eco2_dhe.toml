@@ -41,8 +41,8 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 # crossing between clk and noc_clk.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_noc_port.even_read_gray", "u_noc_port.even_loaded[2]", "u_noc_port.even_write_gray", "u_noc_port.odd_read_gray", "u_noc_port.odd_loaded[2]", "u_noc_port.odd_write_gray"]
-reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; synthesis merges each read pointer's top Gray bit with the equal top bit of its loaded count, which steps at the same edge, so that bit is named by the count, while each write pointer is a registered copy of its binary count, a cycle behind it, with flops of its own"
+from = ["u_noc_port.even_read_gray", "u_noc_port.even_write_gray", "u_noc_port.odd_read_gray", "u_noc_port.odd_write_gray"]
+reason = "the FIFO's Gray pointers, each through a two-flop synchronizer into the other domain; each write pointer is a registered copy of its binary count, a cycle behind it, with flops of its own"
 
 [[crossing]]
 scheme = "reset"
