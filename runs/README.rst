@@ -48,6 +48,10 @@ R21  global route        dhe        -80.3     -13.480   -69.6 (FF)   12        n
 R21  GDS                 dhe        -112.1    -2.559    -66.2 (FF)   12        34       989.3 x 361.8 core, 105,617 cells
 R22  global route        dhe_slice  -14.2     -0.024    +6.2 (FF)    0         not run  237.6 x 148.5 core, 84,624 cells
 R22  GDS                 dhe_slice  +3.9      0.000     -2.6 (FF)    0         1        237.6 x 148.5 core, 84,624 cells
+R23  detailed placement  dhe        -66.4     -0.709    11.2         not run   not run  989.3 x 361.8 core
+R23  global route        dhe        -86.5     -6.237    -49.5 (FF)   10        not run  989.3 x 361.8 core, 105,467 cells at the
+                                                                                        tree
+R23  GDS                 dhe        -91.9     -1.219    -34.6 (FF)   10        27       989.3 x 361.8 core, 105,461 cells
 R24  GDS                 dhe_slice  +7.7      0.000     -12.8 (FF)   0         5        ECO 1 on R22: 36 new cells, 7 new
                                                                                         flops, 12 removed, 0 moved
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
