@@ -151,3 +151,51 @@ ps at the skid gate's own ICG), ``scan_out[4]`` misses its output budget by 9.7 
 misses lie on the register slice's skid registers from the NoC inputs (-48.6 ps at
 ``skid_data[1]``), the FIFO's write words' scan inputs and the slices' outputs into the lane
 registers.
+
+Sign-off
+--------
+
+The checks of ``signoff/dhe.toml`` were run on the finished top in groups, each with its own
+folder: ``--only structure,slack,electrical,sdc,constrained,exceptions,corners,parasitics``
+(``build/signoff/r23_a``, 58 minutes), ``--only clocks`` (``r23_b``, 58 minutes), ``--only
+equiv,rtl,crossings,gatesim`` (``r23_c``), ``--only crossings,power,ir,placement,macros,grid``
+(``r23_d``, with the crossing entry of commit ``fbb022f``), and ``--only lvs,routing,antenna``
+(``r23_e``). Shortened from their reports::
+
+    PASS  structure, parasitics, corners, sdc, exceptions, constrained, equiv, rtl, gatesim,
+          crossings, power, grid, macros, placement
+    OPEN  slack        setup/func/SS: -0.091912 ns, u_noc_port/u_noc_reset_sync/q$_DFF_P_/QN to
+                       u_noc_port/u_pin_slice/u_skid_gate/icg_leaf_8/ENA; 84 of 48395 endpoints
+                       miss, by 1.394 ns in all
+                       hold/func/SS: -0.029498 ns, noc_tdata[1] to
+                       u_noc_port/u_pin_slice/skid_data[1]$_DFF_P_/D; 124 endpoints miss
+                       hold/func/FF: -0.02355 ns, u_noc_port/u_pin_slice/out_data[80]$_DFF_P_/QN
+                       to u_noc_port/write_word[80]$_DFF_P_/D; 158 endpoints miss
+    OPEN  electrical   slew/func/SS: 152 pins over; worst wire10185/A 0.4792 ns (at most 0.32)
+    OPEN  clocks       port_skew/func/SS/noc_clk: 0.058673 ns (at most 0.0357),
+                       u_noc_port/u_pin_slice/out_data[3]$_DFF_P_/CLK; 162 of 1031 port
+                       registers over
+                       slew/func/TT: 143.77 ps (at most 60), u_noc_port/write_word[266]$_DFF_P_/CLK;
+                       88 of 22998 pins over
+    OPEN  ir           drop/VDD: 4.3454 % (at most 1.5), 30.4 mV at u_slice5 (370.728, 95.528)
+                       drop/VSS: 4.5969 % (at most 1.5), 32.2 mV at u_slice7 (870.264, 95.912)
+
+``equiv``, ``rtl``, ``gatesim``, ``crossings``, ``power`` and ``constrained`` pass on R23. R20's
+failed on six NoC registers that its clock tree builder had left
+without a clock, and R21 did not run them. ``rtl`` is not a full proof: 14 of 71,719 compare
+points (the scale unit's ``s0_a[26]`` to ``s0_a[28]`` and 11 more) rest on 20,000 random cycles.
+Their pending rows are removed. The first ``crossings`` run (``r23_c``) found the synchroniser
+entry unmatched, since it named the loaded counts' top bits that R21's synthesis had merged with the read
+pointers' top Gray bits. R23's synthesis keeps those bits in flops of their own, and the entry
+of commit ``fbb022f`` names the Gray pointers alone.
+
+``ir`` is the first top run with the slices' current (78.09 mW a slice, 624.7 mW of the 677.3 mW
+that ``power`` finds): the worst drop lies inside the south row's slices, and the top's grid and
+bump map must carry it. With R22's slice (0.788% and 0.733%), ``checks/ir_sum.sh`` reads 5.134%
+on VDD and 5.330% on VSS against 2.5%.
+
+The electrical check's 152 pins at SS are 72 on the NoC data inputs (the first buffer of
+``noc_tdata[318]``, ``[204]``, ``[213]`` and others, and the ports), at the end of the M7 run
+from the north edge's pins over the slices, 41 in the NoC port (the FIFO's write words and their
+buffers) and 26 in the reduction's gathered control. The eco stage's slew repair did not run
+(RSZ-0074), and the global route stage does not repair.
