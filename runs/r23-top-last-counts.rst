@@ -199,3 +199,26 @@ The electrical check's 152 pins at SS are 72 on the NoC data inputs (the first b
 from the north edge's pins over the slices, 41 in the NoC port (the FIFO's write words and their
 buffers) and 26 in the reduction's gathered control. The eco stage's slew repair did not run
 (RSZ-0074), and the global route stage does not repair.
+
+What follows
+------------
+
+- The register slice's gate copies: one ``AND2x6`` drives the enable of four skid gate copies
+  spread along the pin slice (0.293 ns of slew at ``icg_leaf_8``'s ENA), and the copy is
+  clocked 139 ps ahead of the NoC reset synchronizer that starts the path (sign-off's report). Each copy needs an
+  enable gate of its own beside it, made where the clock stage splits the gate.
+- The reduction's counters: ``pass`` reaches the compare logic through four buffers (0.45 ns
+  from its QN), since the same net also feeds the output pipeline's registers by the
+  requantizer. The output pipeline's other registers (``tree_pass``, ``tree_kind``,
+  ``tree_dest``, ``tree_index``, ``tree_valid``) can join the gathered control, as
+  ``tree_last`` did.
+- Hold: the eco stage's repair reaches every endpoint but one, and it is the incremental
+  detailed route after it that does not converge. Either the hold buffers go in before the
+  detailed route, with a margin for the drift between the global routes and extraction (R21's
+  repair on the global routes pushed the NoC delay chains apart), or the eco stage clears every
+  signal wire and routes again from the new guides, as the ECO route does.
+- Slew: 72 pins on the NoC data inputs lie at the end of the M7 run from the pins over the
+  north slices, and the eco stage's ``repair_design`` stops on RSZ-0074.
+- IR drop with the slices' current: the grid and bump map over the south row's slices.
+- ``drc`` and a whole sign-off run on R23, ECO 2 and the ECO 1 top on R23, and the hand-off
+  views of the base on R22 and R23.
