@@ -200,6 +200,33 @@ from the north edge's pins over the slices, 41 in the NoC port (the FIFO's write
 buffers) and 26 in the reduction's gathered control. The eco stage's slew repair did not run
 (RSZ-0074), and the global route stage does not repair.
 
+``lvs`` (``r23_e``) traces one short in the GDS, VDD to ``noc_tdata[402]`` and
+``noc_tdata[423]``, at the router's violations over slice 1 (R20: 2 shorts). ``antenna`` does
+not apply to the kit. ``routing`` had not ended when this record was written, and ``drc`` was
+started twice and stopped each time, when the machine's free memory fell under 4 GB beside the
+other runs, so neither has a result on R23.
+
+Flat timing and scan
+--------------------
+
+``checks/flat_timing.sh`` on the final netlists of R23 and R22 with both SPEF files, one session
+a mode and corner (``build/flat_timing/``)::
+
+    FAIL flat_timing: func SS: setup WNS -91.9 ps, hold WNS -29.5 ps
+    FAIL flat_timing: func FF: hold WNS -23.6 ps
+    PASS flat_timing: shift SS: no negative setup or hold slack
+    FAIL flat_timing: shift FF: hold WNS -13.2 ps
+    flat_timing: func FF: worst hold path into the slices 1.3 ps, to u_slice7/bus_data_q[123]$_DFF_P_/D
+    flat_timing: func FF: worst hold path out of the slices -10.6 ps, to g_lane[1].u_edge_result/out_data[8]$_DFF_P_/D
+    flat_timing: shift FF: worst hold path into the slices 6.7 ps, to u_slice7/fill_valid_q$_DFF_P_/D
+
+Hold into the slices is met in every session (R15: -37.0 ps at FF). The worst flat paths are the
+top's own, as its slack check reads them, and the paths out of the slices into the lane registers
+miss by up to 15.6 ps at SS. ``checks/scan_shift.py`` on the final database passes: 5 chains,
+121,782 stages, each flop on one chain, and its bad input caught. ``checks/slvt_share.sh`` reads
+18.8% (19,887 of 105,576 cells) and ``checks/lane_stages.sh`` three stages on every lane of
+every slice.
+
 What follows
 ------------
 
