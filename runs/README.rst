@@ -48,13 +48,16 @@ R21  global route        dhe        -80.3     -13.480   -69.6 (FF)   12        n
 R21  GDS                 dhe        -112.1    -2.559    -66.2 (FF)   12        34       989.3 x 361.8 core, 105,617 cells
 R22  global route        dhe_slice  -14.2     -0.024    +6.2 (FF)    0         not run  237.6 x 148.5 core, 84,624 cells
 R22  GDS                 dhe_slice  +3.9      0.000     -2.6 (FF)    0         1        237.6 x 148.5 core, 84,624 cells
+R25  detailed route,     dhe        --        --        --           42 +      57       ECO 2 on R23: 135 new cells, 79
+     pass 16 of 24                                                                      removed, 0 moved
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
 router counts are those of the last pass before the route stopped. The top overflow marked + is
 the global router's total overflow, not a count of gcells. R18's third form of ECO 2 misses by
 124.8 ps at the requantizer, its second form by 845.8 ps; the third form's worst path is the
-base's NoC slot gate.
+base's NoC slot gate. R25's router count is that of its last pass before the route was stopped
+for time.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
