@@ -77,7 +77,7 @@ Once R23's views were written (``views.stamp`` at 02:37 UTC), its ``dhe`` and ``
 builds were copied into the revision's build, and ``make THREADS=6 -o dhe-finish -o dhe-views -o
 dhe_slice-views -o dhe_slice-finish eco2-dhe-views`` ran the revision's stages from commit
 ``9a8b39c``, a dry run first showing that no base stage would run. On R23's final netlist the
-patch found the same 135 gates::
+patch also mapped to 135 gates::
 
     eco patch:   45.6 s 61 pairs proved equal, 0 not
     eco patch:   47.6 s area mapping of the new cone: 135 cells against 183
@@ -100,8 +100,8 @@ The route
 ---------
 
 The route stage cleared the wires of 106,641 nets and routed the top again with the base stages'
-settings. Its global route overflowed in 42 places (M4 23, M6 13, M7 6), where R23's own global
-route left 10 overflowing gcells. The detailed route followed R23's pass for pass:
+settings. Its global route's total overflow was 42 (M4 23, M6 13, M7 6). R23's own global route
+left 10 overflowing gcells, a count of gcells rather than of overflow. The detailed route followed R23's pass for pass:
 
 ==========  ==========  ==========
 Pass        R23         R25
@@ -111,17 +111,17 @@ Pass        R23         R25
 3           6,270       6,972
 4           1,018       1,319
 5           456         669
-6           235         417       
-7           125         265       
-8           52          151       
-9           43          96        
-10          43          87        
-11          40          85        
-12          40          68        
-13          27          68        
-14          27          58        
-15          27          57        
-16          27          57        
+6           235         417
+7           125         265
+8           52          151
+9           43          96
+10          43          87
+11          40          85
+12          40          68
+13          27          68
+14          27          58
+15          27          57
+16          27          57
 ==========  ==========  ==========
 
 The route was stopped by its process number at 04:31 UTC, after its 16th pass with 57
