@@ -54,13 +54,16 @@ R23  global route        dhe        -86.5     -6.237    -49.5 (FF)   10        n
 R23  GDS                 dhe        -91.9     -1.219    -34.6 (FF)   10        27       989.3 x 361.8 core, 105,461 cells
 R24  GDS                 dhe_slice  +7.7      0.000     -12.8 (FF)   0         5        ECO 1 on R22: 36 new cells, 7 new
                                                                                         flops, 12 removed, 0 moved
+R25  detailed route,     dhe        --        --        --           42 +      57       ECO 2 on R23: 135 new cells, 79
+     pass 16 of 24                                                                      removed, 0 moved
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
 router counts are those of the last pass before the route stopped. The top overflow marked + is
 the global router's total overflow, not a count of gcells. R18's third form of ECO 2 misses by
 124.8 ps at the requantizer, its second form by 845.8 ps; the third form's worst path is the
-base's NoC slot gate.
+base's NoC slot gate. R25's router count is that of its last pass before the route was stopped
+for time.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
