@@ -202,9 +202,10 @@ buffers) and 26 in the reduction's gathered control. The eco stage's slew repair
 
 ``lvs`` (``r23_e``) traces one short in the GDS, VDD to ``noc_tdata[402]`` and
 ``noc_tdata[423]``, at the router's violations over slice 1 (R20: 2 shorts). ``antenna`` does
-not apply to the kit. ``routing`` had not ended when this record was written, and ``drc`` was
-started twice and stopped each time, when the machine's free memory fell under 4 GB beside the
-other runs, so neither has a result on R23.
+not apply to the kit. ``routing`` (42 minutes) reads the router's 27 violations on the four NoC
+wires, with the two shorts to VDD among them, and stays open under its row. ``drc`` was started
+twice and stopped each time, when the machine's free memory fell under 4 GB beside the other
+runs, so it has no result on R23.
 
 Flat timing and scan
 --------------------
