@@ -325,6 +325,53 @@ proc hang_gate {iterm input unit_list} {
 # enable, hangs on the leaf of its registers at their centre and drives only
 # them, so that it stands where a narrow gate does. The NoC clock's gates
 # keep their lines, since that clock has no register tree.
+# A NoC gate's copy also gets a copy of the gate that drives its enable.
+# R23's skid gate copies shared one AND2x6 across the pin slice, whose enable
+# net reached the farthest copy at a 0.293 ns slew, 97 ps after the gate's
+# output, and missed setup by 91.9 ps after extraction. Each copy's own
+# enable gate stands beside it, so that the long wires are the enable gate's
+# inputs, which repair buffers. A register or a multi-output cell that drives
+# an enable is not copied.
+proc enable_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master getType] ne "CORE"} {
+        return ""
+      }
+      set outputs 0
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          incr outputs
+        }
+      }
+      return [expr {$outputs == 1 ? $inst : ""}]
+    }
+  }
+  return ""
+}
+set enable_copies 0
+proc copy_enable {driver gate} {
+  global block enable_copies
+  set copy [odb::dbInst_create $block [$driver getMaster] [$gate getName]_enable]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set net [odb::dbNet_create $block [$gate getName]_enable_net]
+  foreach iterm [$copy getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    }
+  }
+  lassign [$gate getLocation] x y
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  incr enable_copies
+  return $net
+}
 proc split_gate {iterm unit_list {clock_net ""}} {
   global block dbu tree_nets leaves attachments
   upvar #0 $unit_list units
@@ -336,6 +383,7 @@ proc split_gate {iterm unit_list {clock_net ""}} {
   if {$enable eq "NULL" || $test_enable eq "NULL"} {
     error "[$inst getName] has an unconnected enable or test enable"
   }
+  set driver [expr {$clock_net eq "" ? "" : [enable_driver $enable]}]
   set copy 0
   dict for {part members} [register_leaves [input_sinks $output]] {
     set input [expr {$clock_net eq "" ? [lindex $leaves $part 0] : $clock_net}]
@@ -357,6 +405,15 @@ proc split_gate {iterm unit_list {clock_net ""}} {
     lassign [register_centre $members] x y
     $gate setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] [expr {round($y * $dbu)}]
     $gate setPlacementStatus PLACED
+    if {$driver ne "" && $copy == 0 && [llength [$enable getITerms]] == 2} {
+      # The first copy keeps the enable gate when it drives nothing else.
+      lassign [$gate getLocation] gate_x gate_y
+      $driver setLocation $gate_x $gate_y
+    } elseif {$driver ne ""} {
+      set enable_pin [$gate findITerm ENA]
+      $enable_pin disconnect
+      $enable_pin connect [copy_enable $driver $gate]
+    }
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $input
@@ -419,7 +476,7 @@ foreach iterm $noc_gates {
     hang_gate $iterm $noc_net noc_units
   }
 }
-puts "Hung [llength $noc_gates] NoC clock gates, $noc_split of them split"
+puts "Hung [llength $noc_gates] NoC clock gates, $noc_split of them split, with $enable_copies enable gate copies"
 # Move each flop that only enables a gate to that gate
 # The FIFO's entry enables are registered, but the placer put their flops by
 # the write pointers at x 184 um, up to 300 um from their gates, which stand

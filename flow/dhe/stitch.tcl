@@ -107,4 +107,85 @@ foreach bterm [$block getBTerms] {
 }
 puts "Placed $port_buffers buffers at scan input ports that reached a register"
 
+# Put the far loads of the reduction's control behind a buffer of their own
+# The gathered control registers also feed the output pipeline by the
+# requantizer, 330 um east. Repair buffered each such net as one tree, and
+# R23's pass[1] reached the pop decision beside it only at the end of a
+# chain that ran to x 734 um and back (four buffers, 0.45 ns from the flop's
+# QN), so the pop lane missed setup by 51.8 ps after extraction. Each net of
+# these registers, and of the inverters on their QN, with loads both within
+# 60 um of its driver and beyond 100 um gets a buffer beside the driver that
+# takes the far loads, so that repair buffers the long wire apart from the
+# near ones.
+set control_registers {pass index lane group owner owner_group drain pop_lane fill read_pointer write_pointer tree_last}
+set prefix u_back_end/u_reduction/
+proc iterm_place {iterm} {
+  lassign [[$iterm getInst] getLocation] x y
+  return [list $x $y]
+}
+set isolated 0
+set far_loads 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $prefix* $name] || ![[$inst getMaster] isSequential] ||
+      ![regexp {^([a-z_]+)(\\?\[|\$)} [string range $name [string length $prefix] end] -> base] ||
+      $base ni $control_registers} {
+    continue
+  }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      lappend nets [list $net $iterm]
+      foreach load [$net getITerms] {
+        set driven [$load getInst]
+        if {[$load isInputSignal] && [string match INV* [[$driven getMaster] getName]]} {
+          foreach output [$driven getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [list [$output getNet] $output]
+            }
+          }
+        }
+      }
+    }
+  }
+  foreach entry $nets {
+    lassign $entry net driver
+    lassign [iterm_place $driver] x y
+    set near 0
+    set far {}
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [iterm_place $load] load_x load_y
+      set distance [expr {(abs($load_x - $x) + abs($load_y - $y)) / double($dbu)}]
+      if {$distance <= 60} {
+        incr near
+      } elseif {$distance > 100} {
+        lappend far $load
+      }
+    }
+    if {$near == 0 || [llength $far] == 0} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] reduction_far_buffer$isolated]
+    set far_net [odb::dbNet_create $block reduction_far_net$isolated]
+    foreach load $far {
+      $load disconnect
+      $load connect $far_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $far_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr isolated
+    incr far_loads [llength $far]
+  }
+}
+if {$isolated == 0} {
+  error "no reduction control net has both near and far loads"
+}
+puts "Put $far_loads far loads of $isolated reduction control nets behind buffers of their own"
+
 write_db $build/7_stitch.odb

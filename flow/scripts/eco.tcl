@@ -133,21 +133,17 @@ if {!$hold_miss && [llength $reshaped] == 0} {
   write_swapped $report
 }
 
-# Leave a tree's hold misses to the tree
-# An ECO mends the last few endpoints. Hundreds of them come from the clock
-# tree's skew (the top's R15 missed at 487), and buffering them on the
-# routed database would reroute much of the block, so the database is written
-# unchanged and the misses stay listed. R23's top, repaired at its 510
-# endpoints, left one endpoint missing, but its incremental detailed route
-# stood at 1.6 million violations 30% into the first pass, as R14's slice
-# study had, and was stopped.
+# Repair the top's hold misses at any count
+# R15's top missed at 487 endpoints, which were left to the tree. R23's top,
+# repaired at its 510 endpoints, left one endpoint missing, but its
+# incremental detailed route stood at 1.6 million violations 30% into the
+# first pass and was stopped. That route ran on the global route's range,
+# M8 included, where the top has only its power straps; the route below
+# keeps to M2 to M7, as the detailed route stage does.
 if {[catch {sta::endpoint_violation_count min} hold_endpoints]} {
   set hold_endpoints unknown
 }
-if {$hold_endpoints eq "unknown" || $hold_endpoints > 200} {
-  puts $report "hold misses at $hold_endpoints endpoints, more than an ECO mends: the routed wires stand"
-  write_swapped $report
-}
+puts $report "hold misses at $hold_endpoints endpoints before repair"
 
 # Leave the slice's hold misses listed
 # Its incremental detailed route has not ended: R6 and R14 stopped on
