@@ -76,11 +76,11 @@ except = ["u_back_end.u_requantize._08714_", "u_back_end.u_requantize._08731_", 
 reason = "ECO 2 changes only the requantizer's rounding logic in the routed base top. The ports, pin shapes, pin order and outline are those of the base top that the chip is assembled with, the clock tree is frozen and gains no sink, and no base cell moves. On R23's top the ECO's sweep removes 79 cells of the requantizer, 61 gates and 18 buffers, that the new cone leaves without loads, as the dumps of its eco_limits check list them"
 
 # Limits of the ECO: under 150 gates, and at most 1% of the routed base top's
-# 115,121 standard cells (run R15) moved
+# 105,584 standard cells (run R23, as the ECO limits check counts them) moved
 [[goal]]
 figure = "cells_added"
 max = 149
 
 [[goal]]
 figure = "cells_moved"
-max = 1151
+max = 1055
