@@ -85,7 +85,7 @@ STAGE_INPUTS_dhe_slice_global_place = flow/scripts/spares.tcl
 
 # The top's placement, its tie cells and report build on the shared scripts.
 STAGE_INPUTS_dhe_global_place = constraints/dhe.func.sdc flow/scripts/ties.tcl flow/dhe/common.tcl
-STAGE_INPUTS_dhe_stitch = flow/scripts/stitch.tcl
+STAGE_INPUTS_dhe_stitch = flow/scripts/stitch.tcl flow/dhe/common.tcl
 STAGE_INPUTS_dhe_detail_place = flow/scripts/detail_place.tcl flow/dhe/common.tcl
 STAGE_INPUTS_dhe_report = flow/scripts/report.tcl
 

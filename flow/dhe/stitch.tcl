@@ -113,10 +113,13 @@ puts "Placed $port_buffers buffers at scan input ports that reached a register"
 # R23's pass[1] reached the pop decision beside it only at the end of a
 # chain that ran to x 734 um and back (four buffers, 0.45 ns from the flop's
 # QN), so the pop lane missed setup by 51.8 ps after extraction. Each net of
-# these registers, and of the inverters on their QN, with loads both within
-# 60 um of its driver and beyond 100 um gets a buffer beside the driver that
-# takes the far loads, so that repair buffers the long wire apart from the
-# near ones.
+# these registers, and of the inverters on their QN, loses the buffers that
+# timing-driven global placement put on it (R26's first form isolated one of
+# them, which drove near and far loads alike, and repair stood at -312.8 ps
+# on the lane buffers' values). If it then has loads both within 60 um of its
+# driver and beyond 100 um, a buffer beside the driver takes the far loads,
+# so that repair buffers the long wire apart from the near ones.
+source flow/dhe/common.tcl
 set control_registers {pass index lane group owner owner_group drain pop_lane fill read_pointer write_pointer tree_last}
 set prefix u_back_end/u_reduction/
 proc iterm_place {iterm} {
@@ -125,6 +128,7 @@ proc iterm_place {iterm} {
 }
 set isolated 0
 set far_loads 0
+set unbuffered 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $prefix* $name] || ![[$inst getMaster] isSequential] ||
@@ -151,6 +155,21 @@ foreach inst [$block getInsts] {
   }
   foreach entry $nets {
     lassign $entry net driver
+    while {1} {
+      set buffers {}
+      foreach load [input_loads $net] {
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+          lappend buffers [$load getInst]
+        }
+      }
+      if {[llength $buffers] == 0} {
+        break
+      }
+      foreach buffer $buffers {
+        unbuffer $buffer
+        incr unbuffered
+      }
+    }
     lassign [iterm_place $driver] x y
     set near 0
     set far {}
@@ -186,6 +205,6 @@ foreach inst [$block getInsts] {
 if {$isolated == 0} {
   error "no reduction control net has both near and far loads"
 }
-puts "Put $far_loads far loads of $isolated reduction control nets behind buffers of their own"
+puts "Took $unbuffered placement buffers off the reduction's control nets and put $far_loads far loads of $isolated nets behind buffers of their own"
 
 write_db $build/7_stitch.odb
