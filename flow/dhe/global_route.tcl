@@ -143,14 +143,19 @@ puts $report "overflowing gcells  $overflows after the trim"
 puts "Overflowing gcells after the trim: $overflows"
 report_corners $report "chains trimmed"
 
-# Leave repair to the eco stage
+# Leave setup repair to the eco stage
 # A repair on the global routes, with the changes routed incrementally, took
 # clk from -99.6 to -51.9 ps, but among its 704 hold buffers the register
 # slice's delay chains were pushed apart, and hold on the NoC inputs went from
-# -73.0 to -137.8 ps at SS (R21's fifth form). With the chains trimmed, the
-# timer's parasitics stopped the repair on EST-0104 in the same session.
+# -73.0 to -137.8 ps at SS (R21's fifth form). Hold alone is repaired below,
+# in a session of its own.
 close $report
 report_checks -path_delay max -group_path_count 20 -format end >> $build/reports/global_route.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/global_route.rpt
 
 write_db $build/10_global_route.odb
+
+# Repair hold in a session of its own
+# After the trim, odb's changes leave this session's parasitics stale, and
+# repair stopped on EST-0104 (R21).
+exec openroad -exit -no_init -threads $::env(THREADS) flow/dhe/hold.tcl >@ stdout 2>@ stderr

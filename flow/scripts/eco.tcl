@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 # resizing stopped on a connectivity break in an untouched net and crashed,
 # as R6's trial had, and did so again when the last gasp's 47 size-ups and
 # two hold buffers within the 3 ps margin sent R14 there, on bus_data[101],
-# a net that neither touched. The wires are touched only when hold misses.
+# a net that neither touched.
 if {$setup_miss} {
   repair_timing -setup -sequence vt_swap -skip_last_gasp -skip_pin_swap -verbose
   report_slack $report "swapped"
@@ -103,12 +103,7 @@ proc changed_cells {} {
 }
 lassign [changed_cells] swapped reshaped
 puts $report "swapped cells       $swapped, [llength $reshaped] new, moved or resized"
-set hold_miss 0
-foreach corner [sta::scenes] {
-  if {[sta::worst_slack_scene [sta::find_scene $corner] min] < 0} {
-    set hold_miss 1
-  }
-}
+
 # Apply swaps alone to the routed database in a session of its own
 # In this session the incremental global route marks every net of a swapped
 # cell dirty and drops its wires: R14's first finish had 186 nets open,
@@ -128,92 +123,19 @@ proc write_swapped {report} {
   exec openroad -exit -no_init -threads 1 flow/scripts/eco_swap.tcl >@ stdout 2>@ stderr
   exit
 }
-if {!$hold_miss && [llength $reshaped] == 0} {
-  puts $report "no hold miss and no cell moved, the routed wires stand"
-  write_swapped $report
-}
 
-# Repair the top's hold misses at any count
-# R15's top missed at 487 endpoints, which were left to the tree. R23's top,
-# repaired at its 510 endpoints, left one endpoint missing, but its
-# incremental detailed route stood at 1.6 million violations 30% into the
-# first pass and was stopped. That route ran on the global route's range,
-# M8 included, where the top has only its power straps; the route below
-# keeps to M2 to M7, as the detailed route stage does.
+# Leave the routed layout's hold misses listed
+# The top's hold is repaired on its global routes. On the routed top, hold
+# buffers need an incremental detailed route that has not converged: R23's,
+# after buffers at 510 endpoints, stood at 1.6 million violations 30% into
+# its first pass on M2 to M8, and a trial on M2 to M7 after 44 buffers stood
+# at 288,104 violations 10% in, where a fresh route of the top had 1,379.
+# The slice's has not ended either: R6 and R14 stopped on connectivity
+# breaks, and R16's, after two hold buffers, stopped with DRT-1231 on an
+# untouched q store scan enable, broke 13,000 nets when run again in the same
+# session and, run once more, was killed at 20 GB.
 if {[catch {sta::endpoint_violation_count min} hold_endpoints]} {
   set hold_endpoints unknown
 }
-puts $report "hold misses at $hold_endpoints endpoints before repair"
-
-# Leave the slice's hold misses listed
-# Its incremental detailed route has not ended: R6 and R14 stopped on
-# connectivity breaks, and R16's, after two hold buffers, stopped with
-# DRT-1231 on an untouched q store scan enable, broke 13,000 nets when run
-# again in the same session and, run once more, was killed at 20 GB.
-if {$level eq "dhe_slice"} {
-  puts $report "hold misses at $hold_endpoints endpoints are left listed: the routed wires stand"
-  write_swapped $report
-}
-
-# Repair hold on the extracted parasitics
-# Placed cells are locked, so that only the new buffers move.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-# Repair slew and capacitance at the top first
-# The top's global route stage does not repair, and R21's routed NoC data
-# nets left 207 pins over the slew limit at SS, most at buffers that repair
-# had put on placement estimates.
-# On R23's routed top it stopped at once on RSZ-0074, a net whose global
-# route the resizer could not rebuild, so a stop leaves the slew listed.
-if {$level eq "dhe" && [catch {repair_design {*}[design_margins]} message]} {
-  puts $report "slew repair stopped, slew misses stand: $message"
-}
-if {[catch {repair_timing -hold -hold_margin 3 -verbose} message]} {
-  puts $report "hold repair stopped: $message"
-  if {[llength [lindex [changed_cells] 1]] == 0} {
-    puts $report "no cell was added or moved, the routed wires stand"
-    write_swapped $report
-  }
-  error "hold repair stopped after changing cells: $message"
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Take the wires off every net of a new, resized or moved cell
-lassign [changed_cells] swapped reshaped
-set touched [dict create]
-foreach inst $reshaped {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts $report "rerouted nets       [dict size $touched]"
-global_route -end_incremental
-
-# The incremental route is bounded as the first one is: a database that
-# left detailed route with violations would otherwise rerun every pass on
-# them.
-# The detailed router keeps to the layers of the detailed route stage, since
-# it routes on every layer of the global route's range, M8 included.
-if {$level eq "dhe"} {
-  set_routing_layers -signal M2-M7 -clock M4-M7
-}
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -droute_end_iter 8
-close $report
-
-write_db $build/12_eco.odb
+puts $report "hold misses at $hold_endpoints endpoints are left listed: the routed wires stand"
+write_swapped $report

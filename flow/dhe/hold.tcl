@@ -1,0 +1,52 @@
+# Top hold repair on the global routes
+
+source flow/scripts/common.tcl
+source flow/dhe/common.tcl
+read_db $build/10_global_route.odb
+read_top_corners
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Route again on the global route stage's layers and margins
+# The keep-outs over the slices and channels are in the database.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6 0.05
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+global_route -allow_congestion -congestion_iterations 3 -critical_nets_percentage 0 -verbose
+estimate_parasitics -global_routing
+set report [open $build/reports/global_route.rpt a]
+report_corners $report "before hold repair"
+
+# Repair hold to a margin
+# The routed layout cannot take hold buffers: on R23's routed top, 44 of them
+# mended 510 endpoints, but the incremental detailed route after them stood
+# at 288,104 violations 10% into its first pass, where a fresh route of the
+# top had 1,379, and was stopped. Hold is therefore repaired here, with a
+# margin for the drift to extraction, which took R23's worst hold at SS from
+# -24.1 ps on the global routes to -48.6 ps.
+global_route -start_incremental
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_timing -hold -hold_margin 25 -verbose
+set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+move_off_slices
+detailed_placement
+file delete $build/reports/congestion_hold.rpt
+global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+set overflows 0
+if {[file exists $build/reports/congestion_hold.rpt]} {
+  set congestion [open $build/reports/congestion_hold.rpt]
+  set overflows [regexp -all {violation type} [read $congestion]]
+  close $congestion
+}
+estimate_parasitics -global_routing
+puts $report "hold buffers        $hold_buffers"
+puts $report "overflowing gcells  $overflows after hold repair"
+report_corners $report "hold repaired"
+close $report
+report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/global_route.rpt
+
+write_db $build/10_global_route.odb
