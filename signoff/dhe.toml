@@ -5,8 +5,8 @@ patience = 4
 
 # Each slice draws its own run's power in the top's IR analysis. The slice's
 # timing model carries no power, so without this the top's drop leaves the
-# slices' current out (78.09 mW at TT on the workload in the slice's run R14).
-power.macro_mw.dhe_slice = 78.09
+# slices' current out (79.02 mW at TT on the workload in the slice's run R22).
+power.macro_mw.dhe_slice = 79.02
 
 [files]
 synth = "build/dhe/1_synth.v"

@@ -3,6 +3,10 @@ include = ["signoff/dhe.limits.toml", "signoff/dhe.bumps.toml"]
 design = "designs/eco1_dhe.json"
 patience = 4
 
+# Each slice draws its run's power in the top's IR analysis, since its timing
+# model carries none (78.99 mW at TT on the workload, the ECO 1 slice in run R24).
+power.macro_mw.dhe_slice = 78.99
+
 [files]
 synth = "build/dhe/1_synth.v"
 odb = "build/eco1/dhe/final/final.odb"

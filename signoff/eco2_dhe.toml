@@ -3,6 +3,10 @@ include = ["signoff/dhe.limits.toml", "signoff/dhe.bumps.toml"]
 design = "designs/eco2_dhe.json"
 patience = 4
 
+# Each slice draws its run's power in the top's IR analysis, since its timing
+# model carries none (79.02 mW at TT on the workload, the base slice in run R22).
+power.macro_mw.dhe_slice = 79.02
+
 [files]
 synth = "build/eco2/dhe/1_synth.v"
 odb = "build/eco2/dhe/final/final.odb"
