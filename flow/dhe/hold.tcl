@@ -25,12 +25,17 @@ report_corners $report "before hold repair"
 # The routed layout cannot take hold buffers: on R23's routed top, 44 of them
 # mended 510 endpoints, but the incremental detailed route after them stood
 # at 288,104 violations 10% into its first pass, where a fresh route of the
-# top had 1,379, and was stopped. Hold is therefore repaired here, with a
-# margin for the drift to extraction, which took R23's worst hold at SS from
-# -24.1 ps on the global routes to -48.6 ps.
-global_route -start_incremental
+# top had 1,379, and was stopped. Hold is therefore repaired here with a
+# margin for the drift to extraction. R23's worst hold at SS went from -24.1
+# ps on the global routes to -48.6 ps, on the NoC inputs, so noc_clk gets 10
+# ps more while repair runs. A margin of 25 ps everywhere took 27,680
+# endpoints, and repair inserted nothing; 5 ps and 10 ps more on noc_clk take
+# about 1,500.
+global_route -start_incremental -allow_congestion
 set cells_before [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold -hold_margin 25 -verbose
+set_clock_uncertainty -hold 18 [get_clocks noc_clk]
+repair_timing -hold -hold_margin 5 -verbose
+read_sdc constraints/$level.func.sdc
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 move_off_slices
 detailed_placement
