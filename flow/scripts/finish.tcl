@@ -8,6 +8,29 @@ set ::clock_tree_built 1
 read_sdc constraints/$level.func.sdc
 file mkdir $build/final
 
+# Give the slices the abstract of the slice build
+# The top is laid out on the base slice's abstract, and an ECO 1 top keeps
+# that layout with the ECO 1 slice, whose abstract differs in its cells'
+# obstructions. Sign-off compares the placed master with the slice's LEF
+# (R23's ECO 1 top: 11 differences). The abstract is read as a library of its
+# own, since one named dhe_slice is in the database already.
+if {$level eq "dhe"} {
+  set lef $build/final/dhe_slice_revision.lef
+  file copy -force build/dhe_slice/views/dhe_slice.lef $lef
+  read_lef -library $lef
+  set master [[[ord::get_db] findLib dhe_slice_revision] findMaster dhe_slice]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dhe_slice"} {
+      if {![$inst swapMaster $master]} {
+        error "[$inst getName] did not take the slice build's abstract"
+      }
+      incr swapped
+    }
+  }
+  puts "Gave $swapped slices the abstract of build/dhe_slice/views/dhe_slice.lef"
+}
+
 # Fill the rows
 # Each gap takes fill of its neighbours' threshold voltage, so all three are given.
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
