@@ -29,18 +29,18 @@ report_corners $report "before hold repair"
 # margin for the drift to extraction. R23's worst hold at SS went from -24.1
 # ps on the global routes to -48.6 ps, on the NoC inputs, so noc_clk gets 10
 # ps more while repair runs. A margin of 25 ps everywhere took 27,680
-# endpoints, and repair inserted nothing; 5 ps and 10 ps more on noc_clk take
-# about 1,500.
+# endpoints, and repair inserted nothing; 5 ps with 10 ps more on noc_clk
+# took 1,524 and 35 minutes. With 2 ps it takes about 600.
 global_route -start_incremental -allow_congestion
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set_clock_uncertainty -hold 18 [get_clocks noc_clk]
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin 2 -verbose
 read_sdc constraints/$level.func.sdc
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 move_off_slices
 detailed_placement
 file delete $build/reports/congestion_hold.rpt
-global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_hold.rpt
 set overflows 0
 if {[file exists $build/reports/congestion_hold.rpt]} {
   set congestion [open $build/reports/congestion_hold.rpt]
