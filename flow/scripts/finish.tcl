@@ -29,6 +29,11 @@ if {$level eq "dhe"} {
     }
   }
   puts "Gave $swapped slices the abstract of build/dhe_slice/views/dhe_slice.lef"
+
+  # Take the first abstract out
+  # Sign-off finds the slice's master by its name, and the first library that
+  # holds one answers (R27's ECO 1 top kept 11 differences with it in place).
+  odb::dbLib_destroy [[ord::get_db] findLib dhe_slice]
 }
 
 # Fill the rows
