@@ -441,9 +441,10 @@ ECO 2        ``eco2_round/ties`` and ``eco2_round/saturation`` (directed ties   
 
 The patched RTL also passed the sign-off's lock, design, bench, coverage and mutants checks of
 ``signoff/eco1_dhe_slice.toml`` and ``signoff/eco2_dhe.toml``: ECO 1 with lines 99.71%, branches
-99.37% and 28 of 30 mutants, ECO 2 (the present form, whose rounding step takes the base stage's
-held value) with lines 99.38%, branches 98.17% and 26 of 30 mutants. No mutant was drawn in the
-new logic of either revision.
+99.37% and 28 of 30 mutants, ECO 2 (the present form, whose rounding step adds to the whole part
+alone and leaves the base saturation to select the result) with lines 99.39%, branches 98.18%,
+26 of 30 mutants and 19 of 20 control mutants (record R25). No mutant was drawn in the new logic
+of either revision.
 
 Checks beside the sign-off
 --------------------------
