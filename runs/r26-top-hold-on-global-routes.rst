@@ -1,0 +1,207 @@
+R26: the top with its hold repaired on the global routes
+=======================================================
+
+R26 takes R23's top from its global placement to GDS again, with three changes from R23's open
+items and one from a trial on R23's routed database. The slice is R22's, and synthesis, scan,
+floorplan, power and global placement are R23's (their stamps match, so they did not run again).
+Every stage ran with 8 threads, the stitch and detailed placement from commit ``c94d15d``, the
+clock tree from ``c94d15d`` as well, the global route from ``cbea297``, and the detailed route,
+eco, finish and views stages from ``cbea297``.
+
+What changed against R23
+------------------------
+
+=======================================  =========================================================
+Change                                   Reason
+=======================================  =========================================================
+The reduction's control nets lose the    R23's ``pass[1]`` reached the pop decision beside it
+placement buffers of timing-driven       only at the end of a buffer chain that ran from x 453 um
+global placement, and each net with      to 734 um and back (four buffers, 0.45 ns from the QN),
+loads both within 60 um and beyond 100   since the same net fed the output pipeline by the
+um of its driver puts the far loads      requantizer; the pop lane missed setup by 51.8 ps after
+behind a buffer of their own, at the     extraction
+stitch (``c94d15d``)
+Each copy of a split NoC clock gate      R23's skid gate copies shared one ``AND2x6`` along the
+gets a copy of the gate that drives      pin slice, whose enable reached the farthest copy at a
+its enable, beside it (``fefc08b``)      0.293 ns slew and missed setup by 91.9 ps
+Hold is repaired on the global routes,   R23's eco stage mended its hold misses, but the
+in a session of its own after the        incremental detailed route after the buffers did not
+chain trim, to 2 ps with 10 ps more on   converge (below)
+``noc_clk`` (``cbea297``)
+The eco stage leaves the routed          as above
+layout's hold misses listed at any
+count and swaps threshold voltages
+alone (``f141764``)
+The finish stage gives the slices the    an ECO 1 top carries the ECO 1 slice's abstract (R27)
+abstract of the slice build
+(``1b40acb``)
+=======================================  =========================================================
+
+The incremental detailed route
+------------------------------
+
+R23's eco stage had repaired hold at its 510 endpoints and then stood at 1.6 million violations
+30% into the first pass of the incremental detailed route, on M2 to M8. The same stage was run
+again on a copy of R23's routed database with 3 threads (commit ``fefc08b``), with the detailed
+router on M2 to M7 as its detailed route stage has it. Its slew repair stopped at once on
+RSZ-0074, as in R23, and its hold repair inserted 44 buffers and left one endpoint within
+margin::
+
+    [INFO RSZ-0046] Found 510 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 44 hold buffers.
+
+The incremental detailed route then read 288,104 violations 10% into its first pass, where R23's
+own detailed route, from no wires, had 1,379, and the trial was stopped. The layer range was not
+the cause, so R26 repairs hold before the detailed route and leaves the routed layout's misses
+listed.
+
+Placement
+---------
+
+The first form of the stitch change isolated far loads without first taking off the placement
+buffers. One such buffer on ``pass[2]``'s net drove near and far loads alike, so the new buffer
+went in series with it, and detailed placement's repair stood at -312.8 ps on the lane buffers'
+values for 600 iterations (R23 reached -257.3 ps at its 30th). It was stopped. The committed form
+took 123 placement buffers off the control's nets and put 31 far loads of 18 nets behind buffers
+of their own::
+
+    Took 123 placement buffers off the reduction's control nets and put 31 far loads of 18 nets behind buffers of their own
+
+=====================================  ====================  ====================
+Figure (ideal clocks, estimates)       R23                   R26
+=====================================  ====================  ====================
+setup before detailed placement's      -522.2 ps             -278.7 ps
+repair
+after its first repair                 -66.4 ps              -57.3 ps
+after the top's repair, legalized      -44.1 ps              -34.5 ps
+=====================================  ====================  ====================
+
+The worst paths after detailed placement are the output pipeline's ``tree_valid`` (-57.3 ps before
+the top's repair) and the egress stall.
+
+Clock tree and global route
+---------------------------
+
+The clock stage split the same six gates and gave the skid and output gates' three new copies each
+an enable gate of its own::
+
+    Hung 10 NoC clock gates, 2 of them split, with 6 enable gate copies
+
+From ``build/dhe/reports/clock_tree.rpt`` and ``global_route.rpt``::
+
+    legalized            slow setup WNS    -67.2 ps  TNS     -1197.2 ps  hold WNS     0.7 ps  TNS       0.0 ps
+    legalized            fast setup WNS     60.9 ps  TNS         0.0 ps  hold WNS    -6.8 ps  TNS     -12.8 ps
+    hold buffers        7844
+    overflowing gcells  15
+    noc_clk chain buffers removed 9
+    overflowing gcells  14 after the trim
+    chains trimmed       slow setup WNS    -62.9 ps  TNS     -5306.1 ps  hold WNS   -20.1 ps  TNS   -1279.4 ps
+    chains trimmed       fast setup WNS     83.3 ps  TNS         0.0 ps  hold WNS   -42.7 ps  TNS   -1186.4 ps
+    before hold repair   slow setup WNS    -62.9 ps  TNS     -5306.1 ps  hold WNS   -24.7 ps  TNS   -1822.9 ps
+    before hold repair   fast setup WNS     79.9 ps  TNS         0.0 ps  hold WNS   -45.5 ps  TNS   -1203.8 ps
+    hold buffers        938
+    overflowing gcells  0 after hold repair
+    hold repaired        slow setup WNS    -57.7 ps  TNS     -7097.2 ps  hold WNS    -4.0 ps  TNS      -4.0 ps
+    hold repaired        fast setup WNS     94.7 ps  TNS         0.0 ps  hold WNS   -31.4 ps  TNS    -875.9 ps
+
+At the clock tree, the skid gate's own ICG is the NoC clock's worst enable (-67.2 ps), and its
+copies read -38.0 and -36.7 ps (R23's copies: -91.9 ps after extraction). ``clk``'s worst is
+the ingress's configuration gate copy ``icg_leaf_7`` (-67.1 ps).
+
+The hold repair runs in a session of its own, since the trim's changes by odb leave the global
+route stage's parasitics stale (EST-0104 in R21). Its margin was chosen from the endpoints that
+each margin takes on these global routes, counted with the uncertainty of one clock raised::
+
+    base: 312
+    noc_clk +5 ps: 399      clk +5 ps: 453
+    noc_clk +10 ps: 533     clk +10 ps: 1073
+    noc_clk +15 ps: 1382    clk +15 ps: 4884
+    noc_clk +20 ps: 5304    clk +20 ps: 16700
+    noc_clk +25 ps: 6397    clk +25 ps: 21594
+
+A first form with 25 ps on every endpoint found 27,680 endpoints and inserted nothing. A second,
+5 ps with 10 ps more on ``noc_clk``, found 1,524 and ran 35 minutes, and the incremental global
+route after it stopped on GRT-0232 without ``-allow_congestion``. The committed form, 2 ps with 10
+ps more on ``noc_clk``, found 781 endpoints and inserted 938 buffers; the incremental route left
+no overflowing gcell. One endpoint stays: ``u_noc_port/write_word[128]``'s scan input at FF
+(-31.4 ps), which every form left, as R23's eco stage had.
+
+Detailed route
+--------------
+
+The detailed route ran with 8 threads in 98 minutes (peak 13.7 GB) beside the ECO revisions'
+stages and sign-off runs of R27. The violations after each of its 25 passes were 32,448, 8,219,
+6,841, 1,600, 911, 714, 445, 373, 320, 279, 173, 40, 34, 33, 33, 33, 9, 9, 9, 8, 8 and 2 in each
+of the last four (``build/dhe/reports/detail_route_drc.rpt``)::
+
+    router violations   2
+
+Both are NoC data wires on M6 at the channel keep-outs between slices 1 and 2:
+``noc_tdata[213]`` at x 500.2 to 500.6 um, y 340.1 um, and ``noc_tdata[298]`` at x 490.6 to
+491.1 um, y 285.4 um. The two wires that R23 dropped to M6 over slice 1 at the north edge route
+clean here.
+
+Timing ECO and finish
+---------------------
+
+The eco stage swapped threshold voltages on 329 cells and, as committed, left the hold misses
+listed. From ``build/dhe/reports/eco.rpt`` and ``final.rpt``::
+
+    routed                   slow     setup WNS   -109.9 ps  TNS    -7776.9 ps  hold WNS   -57.4 ps  TNS  -5167.2 ps
+    routed                   fast     setup WNS     57.0 ps  TNS        0.0 ps  hold WNS   -48.1 ps  TNS  -2320.5 ps
+    swapped                  slow     setup WNS    -59.8 ps  TNS     -675.1 ps  hold WNS   -57.4 ps  TNS  -5167.2 ps
+    swapped cells       329, 0 new, moved or resized
+    hold misses at 473 endpoints are left listed: the routed wires stand
+    extracted                slow     setup WNS    -59.8 ps  TNS     -675.1 ps  hold WNS   -57.4 ps  TNS  -5167.2 ps
+    extracted                fast     setup WNS     60.4 ps  TNS        0.0 ps  hold WNS   -48.1 ps  TNS  -2320.5 ps
+    standard cells 106310, SLVT 19735 (18.6%)
+
+=======================================  ======================  ======================
+Figure (routed and extracted, SS)        R23                     R26
+=======================================  ======================  ======================
+worst ``clk`` setup                      -51.8 ps                -49.1 ps
+worst ``noc_clk`` setup                  -91.9 ps                -59.8 ps
+hold at SS / FF                          -48.6 / -34.6 ps        -57.4 / -48.1 ps
+hold endpoints                           424                     473
+hold buffers (tree, global route)        7,819, none             7,844, 938
+router violations                        27                      2
+standard cells                           105,461                 106,310
+SLVT share                               18.9%                   18.6%
+=======================================  ======================  ======================
+
+``clk``'s worst paths are now the step control's state (-49.1 ps at ``state[1]``, from
+``egr_ready``) and the reduction's ``pop_lane[7]`` (-30.4 ps, R23 -51.8 ps). ``noc_clk``'s are
+the register slice's skid gate itself (-59.8 ps at ``u_skid_gate/icg``), whose copy 0 kept the
+shared enable gate, the output gate's copy ``icg_leaf_8`` (-43.6 ps), a write word (-42.0 ps)
+and the skid gate's copies with enable gates of their own (-34.1 and -33.5 ps, R23 -91.9 and
+-54.6 ps).
+
+The hold repair on the global routes did not carry to extraction. The NoC inputs into the skid
+registers miss by up to 57.4 ps at SS after extraction (``skid_data[86]``), and the slices'
+outputs into the near fill lanes by up to 30.0 ps. ``skid_data[86]``'s path was timed again at
+SS on the stage's database, routed globally in a session of its own (``/tmp`` scripts, not
+committed), and on the final database with its SPEF::
+
+    Figure (ps)                        global routes   extracted
+    port budget's clock reference      539.1           521.2
+    noc_tdata[86] (in)                 62.2            44.8
+    wire9931 (BUFx12f)                 49.1            43.4
+    input758 (BUFx2)                   23.9            23.3
+    data arrival                       674.6           633.0
+    skid register's clock              680.1           678.6
+    slack                              -17.6           -57.4
+
+The data arrives 41.6 ps earlier after extraction: 17.9 ps from the port budget's reference, the
+mean clock arrival of the NoC port registers, which moved with the routed clock tree, and 23.1
+ps from the long input wire over the north slices, which the global routes gave too much delay.
+The skid register is clocked 157 ps after that reference at SS, so an input path of three cells
+is short of its hold time whenever the reference or the wire moves. The path got no hold buffer.
+After the repair, whose session reads the SDC again to take the 10 ps off, the stage's report
+put every NoC input at +3.8 ps or more with the 10 ps added, while the session above, which
+reads the SDC once before it estimates the parasitics, as the repair session does before its
+repair, reads -17.6 ps. The SDC measures the port budgets when it is read, so the budgets that
+the repair worked against were measured without the global routes' parasitics. This was not
+traced further in R26.
+
+ROUTE_PLACEHOLDER
