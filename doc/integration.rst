@@ -10,16 +10,13 @@ the tensor cluster, and its M9 straps to the chip's bumps. Both levels' abstract
 are handed over with their layouts, netlists and parasitics, for timing and checking the engine
 level by level (section *Hand-off views*).
 
-The base revision is not signed off. Every figure below names the run that it comes from, R14
-for the slice and R15 for the top (records in ``runs/``), and the section *Open misses of the
-base revision* lists what fails. Ports, packets and their rules are given in the *Markeb-DHE
-interface* document, and the function, clocks and resets in the *Markeb-DHE specification*.
-
-The top's flow has changed since R15: its own clock distribution, a tie cell for each constant
-load, the channels kept clear below M7, M8 straps every 10 um in place of 40 um, and the routed
-slice's views from the scan stage on. Run R20 routed the top on these, but the clock tree
-builder left six NoC registers without a clock in that layout, so the hand-off and this
-document stay on R15's top until a top is routed with the clock stage's fix.
+The base revision is not signed off. Every figure below names the run that it comes from. The
+present layouts are R22's slice and R23's top, which R23 laid out on R22's routed slice. ECO 1's
+slice is R24's, on R22's slice, and ECO 2 was last routed in R18, on R15's top. The records are in
+``runs/``, and where a figure was not measured again on the present layouts the older run is
+named. The section *Open misses of the base revision* lists what fails. Ports, packets and their
+rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
+*Markeb-DHE specification*.
 
 Outlines
 --------
@@ -29,14 +26,14 @@ Both levels have a margin of 1.08 um between die and core.
 =========  =====================  =====================  ======  ==================================  ====
 Level      Die (um)               Core (um)              Ratio   Contents                            Run
 =========  =====================  =====================  ======  ==================================  ====
-slice      239.760 x 150.660      237.600 x 148.500      1.60:1  8 macros in one row along the       R14
+slice      239.760 x 150.660      237.600 x 148.500      1.60:1  8 macros in one row along the       R22
                                                                  north edge, 45.9% utilization at
                                                                  floorplan
-top        991.440 x 363.960      989.280 x 361.800      2.73:1  8 slices, 10 um channels, spine     R15
+top        991.440 x 363.960      989.280 x 361.800      2.73:1  8 slices, 10 um channels, spine     R23
                                                                  of 60 um between the rows
 =========  =====================  =====================  ======  ==================================  ====
 
-The slices stand in the top at these origins (lower left corner, R15 layout). The north row's
+The slices stand in the top at these origins (lower left corner, R23 layout). The north row's
 pin edges face down and the south row's face up, so every slice's pins face the spine, which
 runs from y = 151.740 um to y = 212.220 um.
 
@@ -51,34 +48,37 @@ S4 to S7   the same                1.080        MX
 Pins
 ----
 
-The top has 1,054 signal pins (R15 layout). The NoC port and the ports of scan chain 4 are on the
+The top has 1,054 signal pins (R23 layout). The NoC port and the ports of scan chain 4 are on the
 north edge over the channel between S1 and S2, and every other signal pin is on the east edge
-beside the spine.
+beside the spine. The NoC pins stand on every fourth M7 track, clear of the M7 supply straps,
+with the clock, reset and controls west of the data bits.
 
 ==================  ========================================  =====  =====  ==================================
 Group               Ports                                     Pins   Edge   Layer and place (um)
 ==================  ========================================  =====  =====  ==================================
-NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 435.7 to 558.0, on every
-                    ``noc_tdata[511:0]``, ``noc_tlast``                     third track
-NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 435.344 and 435.536
+NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 415.824 to 581.840, 0.256
+                    ``noc_tdata[511:0]``, ``noc_tlast``                     apart between the M7 straps
+NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 415.312 and 415.568
 scan chain 4        ``scan_in[4]``, ``scan_out[4]``           2      north  M7, x = 494.992 and 496.272
-core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 200.604
-ingress             ``ing_valid``, ``ing_ready``,             260    east   193 on M4 and 67 on M6,
-                    ``ing_data[255:0]``, ``ing_first``,                     y = 172.9 to 202.5
+core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 178.524
+ingress             ``ing_valid``, ``ing_ready``,             260    east   154 on M4 and 106 on M6,
+                    ``ing_data[255:0]``, ``ing_first``,                     y = 176.0 to 204.5
                     ``ing_last``
-egress              ``egr_valid``, ``egr_ready``,             260    east   133 on M4 and 127 on M6,
-                    ``egr_data[255:0]``, ``egr_first``,                     y = 174.1 to 191.0
+egress              ``egr_valid``, ``egr_ready``,             260    east   183 on M4 and 77 on M6,
+                    ``egr_data[255:0]``, ``egr_first``,                     y = 178.6 to 202.1
                     ``egr_last``
-status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M6, y = 208.0 to 209.0
-scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, at the spine's two edges
-                    ``scan_out[3:0]``
+status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M4, y = 203.3 to 204.5
+scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, the inputs at the spine's
+                    ``scan_out[3:0]``                                       north edge, ``scan_en`` and the
+                                                                            outputs at its south edge
 supplies            ``VDD``, ``VSS``                          49     die    M9, 24 VDD and 25 VSS straps over
                                                                             the whole height
 ==================  ========================================  =====  =====  ==================================
 
-The slice has 355 signal pins, all on M5 along its pin edge (the south edge in its own frame)
-from x = 2.832 um to x = 206.544 um, and its supply pins are its M6 straps (R14 abstract). The
-top drives and samples every slice port from a register.
+The slice has 355 signal pins, all on M5 along its pin edge (the south edge in its own frame),
+with their centers from x = 2.844 um to x = 206.556 um, and its supply pins are its M6 straps
+(R22 layout and abstract, which ECO 1's slice of R24 keeps). The top drives and samples every
+slice port from a register.
 
 ====================  ========================================  =====  ========================
 Group                 Ports                                     Pins   Direction
