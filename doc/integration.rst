@@ -115,37 +115,42 @@ difference out of the budget.
 ===========  ==============  =======  =======  =======  ==============================
 Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
 ===========  ==============  =======  =======  =======  ==============================
-``clk``      534             954.6    752.1    639.3    38.6 ps, at most 44.45 ps
-``noc_clk``  1,029           502.8    393.0    332.8    29.1 ps, at most 35.7 ps
+``clk``      532             964.5    740.6    611.6    17.0 ps, at most 44.45 ps
+``noc_clk``  1,031           568.6    435.2    360.8    58.7 ps, at most 35.7 ps
 ===========  ==============  =======  =======  =======  ==============================
 
-These are the mean arrivals after the clock pin in R15's whole sign-off run. At its clock tree
-stage the top's registers on ``clk`` arrived 888.8 ps to 1,072.1 ps after the pin at SS (R15).
+These are the mean arrivals after the clock pin in R23's sign-off run of the ``clocks`` check.
+``noc_clk``'s port registers miss the skew limit at SS (162 of them, worst
+``u_noc_port/u_pin_slice/out_data[3]``) and at FF (41.8 ps, 2 registers), so that miss stands
+among the open ones. At its clock tree stage the top's own registers on ``clk`` arrived 897.0 ps
+to 981.4 ps after the pin at SS, with a mean of 943.5 ps, and the slices' clock pins 560.4 ps to
+599.2 ps (R23).
 
 The slice's clock pin carries the insertion delay of its tree in each timing model, as the
 shortest and longest clock tree paths. The top's clock tree stage clocks each slice's pin ahead of
-the mean arrival at the top's own registers by the midpoint of the two paths at SS. The views of
-the routed slice (R14) carry:
+the mean arrival at the top's own registers by the midpoint of the two rise paths at SS (380.3 ps
+on R22's model). In R23 this put the slices' registers between 2.9 ps ahead of that mean and
+36.0 ps behind it at SS, by the flow's timing at its clock tree stage. The views of the routed
+slice (R22) carry:
 
 =========================  ======================  ============  ============  =============
 Model                      Corner                  Shortest      Longest       ``clk`` load
                                                    (rise, fall)  (rise, fall)
 =========================  ======================  ============  ============  =============
-``dhe_slice_slow.lib``     SS, 0.63 V, 100 C       263.1, 271.7  454.5, 481.7  9.68 fF
-``dhe_slice_fast.lib``     FF, 0.77 V, 0 C         173.3, 181.1  312.2, 335.8  10.17 fF
-``dhe_slice_typical.lib``  TT, 0.70 V, 25 C        205.6, 214.0  364.1, 388.5  9.87 fF
+``dhe_slice_slow.lib``     SS, 0.63 V, 100 C       290.0, 301.2  470.5, 501.7  9.47 fF
+``dhe_slice_fast.lib``     FF, 0.77 V, 0 C         186.8, 195.1  320.2, 341.2  9.96 fF
+``dhe_slice_typical.lib``  TT, 0.70 V, 25 C        224.4, 233.6  374.3, 398.5  9.66 fF
 =========================  ======================  ============  ============  =============
 
-Delays are in ps. In R14's sign-off run the slice's 357 port registers sit at a mean of 358.1 ps
-after its clock pin at SS, 272.7 ps at TT and 224.6 ps at FF, none of them more than 20.4 ps from
+Delays are in ps. In R22's sign-off run the slice's 357 port registers sit at a mean of 370.8 ps
+after its clock pin at SS, 283.5 ps at TT and 234.2 ps at FF, none of them more than 20.7 ps from
 the mean.
 
-The top of R15 was laid out on the early models of the placed slice, whose insertion delay is
-set to 316 ps at SS and 195 ps at FF with a clock pin load of 4.5 fF. Those values are the mean
-arrival at the port registers of the slice's first tree (R6, as R7's record gives them) and are
-estimates. The routed slice clocks its port registers later than that at both corners. R15's
-record puts the hold misses that flat timing finds across the slices' edges (37.0 ps into the
-slices at FF) down to the top's tree being balanced against these early models.
+R23's top was laid out on these views of the routed slice from its scan stage on, so its tree
+is balanced against the insertion delay that the hand-off models carry. Flat timing of R23 with
+R22's slice meets hold into the slices in every session (+1.3 ps at FF), where R15's top, laid
+out on the early models of the placed slice, missed it by 37.0 ps. Hold out of the slices into
+the top's lane registers misses by 10.6 ps at FF and 15.6 ps at SS (R23).
 
 Resets
 ------
