@@ -217,11 +217,11 @@ top's grid (``flow/dhe/power.tcl``) reaches the slices through its M7 straps, wh
 slices' M6 straps. Sizes are in um.
 
 ======  ==========  =====  =======  =====  ============================================================
-Layer   Direction   Width  Spacing  Pitch  Straps in the top (R15 layout)
+Layer   Direction   Width  Spacing  Pitch  Straps in the top (R23 layout)
 ======  ==========  =====  =======  =====  ============================================================
 M9      vertical    1.6    18.4     40     24 on VDD at x = 31.08 + 40k, 25 on VSS at x = 11.08 + 40k,
                                            from y = 1.071 to 362.889, the engine's supply pins
-M8      horizontal  1.6    1.6      40     9 on VDD at y = 14.28 + 40k, 9 on VSS at y = 11.08 + 40k
+M8      horizontal  1.6    1.6      10     35 on VDD at y = 14.28 + 10k, 36 on VSS at y = 11.08 + 10k
 M7      vertical    0.288  0.192    5.4    183 on VDD and 184 on VSS, from 1.0 past the core's west
                                            edge, so that every channel holds a pair
 M1, M2  rails       0.018           0.54   along the rows of the top's own cells
@@ -231,7 +231,7 @@ The slice's grid (``flow/dhe_slice/power.tcl``) stays on M1 to M6, so you connec
 slice yourself.
 
 ======  ==========  =====  =======  =====  ============================================================
-Layer   Direction   Width  Spacing  Pitch  Straps in the slice (R14 layout)
+Layer   Direction   Width  Spacing  Pitch  Straps in the slice (R22 layout)
 ======  ==========  =====  =======  =====  ============================================================
 M6      horizontal  0.288  0.096    5.4    18 sets across the whole width, 13 in the strip between
                                            the pin edge and the macro row and 5 between and above the
@@ -245,7 +245,8 @@ M1, M2  rails       0.018           0.54   along the rows
 The bump map (``signoff/dhe.bumps.csv``, from ``flow/dhe/bumps.tcl``) sets one 16 um pad on each
 M9 strap every 40 um, with the VSS rows 20 um above the VDD rows. Coordinates count from the
 engine's lower left corner, unrotated. ``signoff/dhe.bumps.toml`` gives the same bumps to the IR
-analysis as power sources, nine points 2 um apart along the strap under each pad.
+analysis as power sources, nine points 2 um apart along the strap under each pad. The map was
+made from the top's M9 straps, which stand in R23's layout where it puts them.
 
 =====  =====  ===========================  ======================  =============
 Rail   Bumps  Strap x (um)                 Row y (um)              Source points
@@ -259,14 +260,17 @@ The static IR drop of 2.5% per rail is shared out between the levels, because th
 =====  =====  =====================  =====================  ===================================  ====
 Level  Share  VDD                    VSS                    Supplies taken as ideal              Run
 =====  =====  =====================  =====================  ===================================  ====
-slice  1.0%   0.635% (4.45 mV)       0.544% (3.81 mV)       at its 18 M6 pin straps a rail       R14
-top    1.5%   2.180% (15.3 mV)       2.327% (16.3 mV)       at the bump map's source points      R15
-sum    2.5%   2.815%                 2.872%                                                      R14,
-                                                                                                 R15
+slice  1.0%   0.788% (5.52 mV)       0.733% (5.13 mV)       at its 18 M6 pin straps a rail       R22
+top    1.5%   4.345% (30.4 mV)       4.597% (32.2 mV)       at the bump map's source points      R23
+sum    2.5%   5.134%                 5.330%                                                      R22,
+                                                                                                 R23
 =====  =====  =====================  =====================  ===================================  ====
 
-The top's worst drop lies by the north edge at (492.21, 362.61) um. Its figure holds only with
-bumps where the map puts them, so a bump grid of yours that differs needs the analysis again.
+R23 is the first top run whose analysis draws the slices' current. Its worst drops lie inside
+the south row's slices, on VDD inside slice 5's outline at (370.7, 95.5) um and on VSS inside
+slice 7's at (870.3, 95.9) um. Both levels' figures come from their own sign-off runs, and the
+sum from ``checks/ir_sum.sh`` on them. The top's figures hold only with bumps where the map puts them, so a bump grid of
+yours that differs needs the analysis again.
 
 Routing layers and the M6 bands
 -------------------------------
