@@ -289,10 +289,10 @@ Band   Distance from the pin edge (um)
 =====  =====================================
 
 The slice's abstract shows its real M6 wires and straps beside the bands and nothing inside them
-(R14 abstract, 555 M6 obstruction shapes). The early abstract of the placed slice shows all of M6
-free but for the straps, so the top's route of R15 took the bands from
-``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, and closed M2 to
-M5 over the slices but for a 3 um strip along the pin edge.
+(R22 abstract, 694 M6 obstruction shapes). The top's route of R23 read the bands from
+``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, M2 to M5 over the
+slices but for a 3 um strip along the pin edge, and M1 to M6 in the channels between the slices.
+No net of R23's top lies above M7 (R23's ``routing`` check).
 
 Test
 ----
@@ -306,24 +306,31 @@ is high. Every flip-flop is a scan flip-flop, and no chain mixes the clocks.
 Chain   Ports              Clock        Stages   Top's own  Output      Pins
                                                  flops
 ======  =================  ===========  =======  =========  ==========  ==================
-0 to 3  ``scan_in[c]``,    ``clk``      28,964   4,300      not         east edge, M4
+0 to 2  ``scan_in[c]``,    ``clk``      29,022   4,326      not         east edge, M4
         ``scan_out[c]``                 each     each       inverted
-4       ``scan_in[4]``,    ``noc_clk``  5,171    5,171      inverted    north edge, M7
+3       ``scan_in[3]``,    ``clk``      29,021   4,325      inverted    east edge, M4
+        ``scan_out[3]``
+4       ``scan_in[4]``,    ``noc_clk``  5,695    5,695      inverted    north edge, M7
         ``scan_out[4]``
 ======  =================  ===========  =======  =========  ==========  ==================
 
 Each of chains 0 to 3 holds a quarter of the top's own ``clk`` flip-flops and then chain c of
-slices 0 to 7 in turn. Each slice has four chains of 3,083 stages (R14), and the figures above come
-from the top's chain report of R15. Every stage drives the next one from its inverted output, so a
-chain with an odd number of stages gives its input back inverted. The flow orders each chain by
+slices 0 to 7 in turn. Each slice has four chains of 3,087 stages (R22, and the same in R24's
+ECO 1 slice, whose seven new flip-flops replace spare ones on the chains), and the figures above come
+from the top's chain report of R23. Every stage drives the next one from its inverted output, so
+a chain with an odd number of stages gives its input back inverted. The flow orders each chain by
 placement and writes its order and polarity to ``reports/scan_chains.rpt`` in each level's build
 folder, where you find every stage in shift order. The interface document gives the chain rules
 (section *Scan chains*).
 
 You clock ``noc_clk`` in shift as well, since chain 4 holds the NoC port's flip-flops. The
-shift mode of R15's sign-off run meets setup by 245.1 ps at SS but misses hold by 101.8 ps at SS
-and by 74.1 ps at FF, on the path from ``scan_in[1]`` to the egress status registers' scan
-inputs. ``checks/scan_shift.py`` on the routed slice shifted all four chains correctly (R14).
+shift mode of R23's sign-off run meets setup by 346.5 ps at SS but misses hold by 29.5 ps at SS,
+from ``noc_tdata[1]`` into the register slice's skid register, and by 23.6 ps at FF, from the
+pin slice's output data into the FIFO's write words. These are the functional mode's hold
+misses, which shift shares. Flat timing of R23 with R22's slice misses hold in shift by 13.2 ps
+at FF and meets it at SS. ``checks/scan_shift.py`` shifted all five chains of R23's final
+database (121,782 stages) and all four of R22's final slice correctly, and those of R24's ECO 1
+slice with its chain report.
 
 Estimates
 ---------
