@@ -338,17 +338,18 @@ Estimates
 The following figures rest on estimates:
 
 - The kit gives ``fakeram_256x128`` only a typical timing view. Its timing at SS and FF is the
-  typical view with a 10% derate, so the slice's slack at SS and FF, and every figure of the
-  slice's models that rests on the macros' timing, is an estimate.
-- Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 78.1 mW at the
-  workload (R14's sign-off run) are estimates, and the activity leaves glitch power out.
-- The top's IR analysis (R15) gives each slice no current, because the slice's model carries no
-  power. The top's 2.180% and 2.327% count only the top's own 56.5 mW, and the drop across the
-  top's grid with the slices' current in it has not been analysed.
-- The top was placed, clocked and routed on the slice's early abstract and models, whose clock
-  insertion delays of 316 ps and 195 ps are estimates (section *Clocks*).
-- The top's DRC deck ran on 740 of the die's 3,700 windows (R15), so its marker count is that
-  sample's.
+  typical view with a 10% derate, so the slice's slack at SS and FF, every figure of the slice's
+  models that rests on the macros' timing, and the top's and flat timing's figures that rest on
+  those models are estimates.
+- Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 79.0 mW at the
+  workload (R22's sign-off run) are estimates, and the activity leaves glitch power out.
+- The top's IR analysis (R23) gives each slice 78.09 mW, the power of R14's slice that
+  ``signoff/dhe.toml`` sets, since the slice's model carries no power. R22's slice draws 79.0 mW
+  on the same workload, and the top's analysis has not been run with that figure. The top's own
+  cells draw 52.5 mW of R23's 677.3 mW.
+- The DRC deck runs on a sample of each die's windows. It found no judged marker on 77 of the
+  slice's 384 windows (R22, and R24 for ECO 1's slice). The top's drc has no result on R23, and
+  its last figure is R15's, on 740 of 3,700 windows.
 
 Hand-off views
 --------------
