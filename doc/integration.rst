@@ -394,20 +394,22 @@ ECO 2 leaves the slice alone, so its slice folder holds the base slice's files, 
 in both manifests are equal. ECO 1 leaves the top's layout alone, but the top's GDS holds the
 slice's layout and the top's models time the slices by the slice's models. Every top view of
 ECO 1 is therefore written again from the base top streamed with the ECO 1 slice, on that
-slice's models (``make eco1-dhe-views``). Its abstract, netlist and SPEF should equal the base
-top's, and you compare the digests in the two manifests to see which files changed.
+slice's models (``make eco1-dhe-views``). In the ECO 1 top built from R23's top and R24's slice,
+the abstract, netlist, DEF and views SDC equal R23's byte for byte, the SPEF differs only in its
+date line, and the GDS and the three models differ. You compare the digests in the two manifests
+to see which files changed.
 
 The GDS leaves the macro cells empty, since the kit gives ``fakeram_256x128`` no layout. The
 kit has one set of extraction rules and the finish extracts once, so one SPEF serves every
 corner and no SPEF is written a corner. The netlists are written from the filled database before
-extraction. The DEF and database of each level stay in ``final/`` of its build, and the slice's
-early abstract and models, which the top was laid out with (``build/dhe_slice/dhe_slice.lef``,
-``dhe_slice.lib`` at SS, ``dhe_slice_fast.lib`` at FF and ``dhe_slice_bands.txt``), stay in
-``build/dhe_slice``. ``signoff/dhe.bumps.toml`` gives the same bumps to the sign-off's IR
-analysis. None of these is part of the hand-off.
+extraction. The DEF and database of each level stay in ``final/`` of its build. The placed
+slice's early abstract and models (``build/dhe_slice/dhe_slice.lef``, ``dhe_slice.lib`` at SS and
+``dhe_slice_fast.lib`` at FF) and its band list (``dhe_slice_bands.txt``, which the top's global
+route reads) stay in ``build/dhe_slice``. ``signoff/dhe.bumps.toml`` gives the same bumps to the
+sign-off's IR analysis. None of these is part of the hand-off.
 
-The top's abstract holds 1,180,475 obstruction rectangles on M1 to M9 and the threshold-voltage
-implant layers, and takes 50.8 MB (R15). The slice's takes 4.1 MB (R16).
+The top's abstract holds 881,801 obstruction rectangles on M1 to M9 and the threshold-voltage
+implant layers, and takes 38.0 MB (R23). The slice's takes 4.2 MB (R22).
 
 Both levels' models are written from the routed, extracted level, one corner a session, from the
 functional SDC without its driving cells (``LEVEL.views.sdc``), and the top's models time the
@@ -417,34 +419,33 @@ have no arc on ``scan_en``. The SDC files source the sign-off command's ``sdc.tc
 you read both final netlists, link the top, and read the slice's SPEF on each of its eight
 instances, as ``checks/flat_timing.sh`` does.
 
-The top's models of the base revision (R15's top on R16's slice models) give its clock pins
+The top's models of the base revision (R23's top on R22's slice models) give its clock pins
 these shortest and longest clock tree paths and loads. ``write_timing_model`` sets the SDC's
 derates aside, so the paths are not derated.
 
-=====================  =======  ============  ================  ============  =========
-Model                  Clock    Shortest      Longest           Longest to    Load (fF)
+=====================  =======  ============  ================  =========
+Model                  Clock    Shortest      Longest           Load (fF)
                                 (rise, fall)  (rise, fall)
-=====================  =======  ============  ================  ============  =========
-``dhe_slow.lib``       clk      803.4, 868.5  1,085.2, 1,166.0  ``u_slice2``  6.23
-``dhe_slow.lib``       noc_clk  398.2, 422.9  551.2, 580.9      a register    39.06
-``dhe_fast.lib``       clk      575.0, 610.9  728.7, 785.6      ``u_slice6``  6.72
-``dhe_fast.lib``       noc_clk  273.0, 291.3  385.0, 415.9      a register    39.55
-``dhe_typical.lib``    clk      661.7, 712.6  854.9, 911.3      ``u_slice2``  6.42
-``dhe_typical.lib``    noc_clk  318.2, 338.7  442.3, 474.5      a register    39.26
-=====================  =======  ============  ================  ============  =========
+=====================  =======  ============  ================  =========
+``dhe_slow.lib``       clk      850.5, 898.8  1,088.1, 1,154.9  6.31
+``dhe_slow.lib``       noc_clk  462.0, 497.1  633.9, 682.0      26.43
+``dhe_fast.lib``       clk      564.0, 594.7  728.3, 784.7      6.77
+``dhe_fast.lib``       noc_clk  310.9, 334.3  444.9, 481.9      26.92
+``dhe_typical.lib``    clk      671.9, 714.2  847.7, 908.1      6.49
+``dhe_typical.lib``    noc_clk  366.2, 392.6  513.6, 554.6      26.62
+=====================  =======  ============  ================  =========
 
-Delays are in ps. The longest ``clk`` path ends at a slice's clock pin and holds the slice's own
-insertion delay from the slice's model of the corner, 407.0 ps at SS, 259.3 ps at FF and 312.7 ps
-at TT (rise). ``write_timing_model`` leaves that delay out, which gave a longest ``clk`` path of
-678.2 ps at SS, shorter than the shortest. ``flow/dhe/views.tcl`` therefore writes both clocks'
-paths again from the clock latency report of the same session, with the derates at 1. The
-report's shortest paths and its ``noc_clk`` paths are those that ``write_timing_model`` wrote.
-The longest path to a register of the top's own is 1,030.4 ps at SS, 677.5 ps at FF and
-804.1 ps at TT (rise).
+Delays are in ps. A ``clk`` path that ends at a slice's clock pin holds the slice's own insertion
+delay from the slice's model of the corner, which ``write_timing_model`` leaves out, so that R15's
+longest ``clk`` path at SS came out at 678.2 ps, shorter than the shortest. ``flow/dhe/views.tcl``
+therefore writes both clocks' paths again from the clock latency report of the same session, with
+the slices' internal latency included and the derates at 1. The models of the ECO 1 top (R23's
+top on R24's slice models) give ``clk`` 849.6 ps to 1,096.3 ps at SS, 561.5 ps to 737.4 ps at FF
+and 670.0 ps to 856.4 ps at TT (rise), and the same ``noc_clk`` paths and loads as the base.
 
-The base hand-off pairs R15's top with R16's slice. R15's top was streamed with R14's slice, so
-until ``make dhe-finish`` runs again on R16's slice, the top's GDS holds R14's slice layout while
-the top's models time the slices by R16's models.
+R23's top was streamed with R22's slice, so the top's GDS and models agree on the slice. The
+views of both levels are written, but ``make handoff-base`` has not been run on them, so the last
+base hand-off collected (at commit ``d05a774``, during R18) holds R15's top and R16's slice.
 
 The present make targets:
 
@@ -457,7 +458,8 @@ Target                             Builds
 ``make dhe_slice-abstract``        the early abstract, slow model and band list of the placed slice
 ``make dhe_slice-abstract_fast``   the early fast model
 ``make dhe_slice-views``           the routed slice's abstract and its slow, fast and typical models
-``make dhe``                       the top through placement and its reports, on the early views
+``make dhe``                       the top through placement and its reports, on the routed
+                                   slice's views
 ``make dhe-finish``                the top to GDS, with the routed slice's abstract and layout,
                                    which ``make dhe_slice-views`` must have built first
 ``make dhe-views``                 the routed top's abstract and its slow, fast and typical models,
@@ -486,7 +488,11 @@ Target                             Builds
 ``make handoff-eco2``
 ``make handoff-cases``             the hand-off on its bad inputs in ``tests/cases/handoff``, each
                                    of which must fail
-``make signoff``                   both levels to GDS, then the sign-off and the own checks
+``make signoff``                   the base and both revisions to GDS at both levels, then their
+                                   sign-off runs and the own checks
+``make signoff-base``,             the sign-off runs of one revision on its built databases
+``make signoff-eco1``,
+``make signoff-eco2``
 ``make checks``                    every own check on the latest build product it needs
 ``make ci``                        the checks that CI runs
 ``make clean``                     removes ``build/dhe_slice``, ``build/dhe`` and
