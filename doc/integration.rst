@@ -527,74 +527,111 @@ views are the base slice's, and ECO 1's top views are written again on the ECO 1
 Open misses of the base revision
 --------------------------------
 
-Each miss stands in ``signoff/pending`` with its figure. ``make signoff`` has not been run from a
-clean checkout, and only a dry run of a clean clone has been made.
+The base revision is R22's slice under R23's top. Each miss stands in ``signoff/pending`` with
+its figure. ``make signoff`` has not been run from a clean checkout. R22's slice had a whole
+sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R23's top had its checks run in
+groups, all but ``drc``, which was stopped twice before it ended.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
 =====  ==================  ======================================================================  ====
-slice  setup, hold         setup +0.8 ps at SS after extraction; hold -5.4 ps at FF at one         R16
-                           endpoint (``u_array/u_block_scale/sequence_release``)
-slice  routing, lvs, drc   the router's 24 violations after 24 passes in the q store's east        R16
-                           part (x = 109 to 121 um, y = 47 to 55 um), which lvs finds as 2 shorts
-                           and drc as 6 markers
-slice  electrical          50 pins over the slew limit at SS, worst 0.352 ns against 0.32 ns on    R16
-                           q store nets
-top    setup               -273.2 ps at SS after extraction (60 endpoints, 2.785 ns) on the NoC    R15
-                           slot gates' enables, which need an RTL change
-top    port setup          ``scan_out[4]`` -27.1 ps at SS, ``noc_tdata[174]`` into the NoC pin     R15
-                           register slice -64.1 ps at TT and -23.9 ps at FF
-top    hold                -101.8 ps at SS (109 endpoints) and -74.1 ps at FF (430 endpoints)      R15
-                           after 19,901 hold buffers, worst from ``scan_in[1]``
-top    routing, lvs, drc   the router's 20 violations at the S1 and S2 channel (x = 489 to 510     R15
-                           um, y = 205 to 235 um), NoC data wires shorted to the slices' M6
-                           straps, which lvs finds as 60 shorts, and 1,704 drc markers in 10
-                           rules on 740 of the die's 3,700 windows
-top    electrical          242 pins over the slew limit at SS, worst 1.898 ns on the constant      R15
-                           net of a single tie cell
-top    clocks              clock-pin slew at TT of 125.34 ps against 60 ps on 41 of 22,371 pins    R15
-top    ir                  2.180% on VDD and 2.327% on VSS against 1.5%                            R15
-top    macros              the routed slice's abstract differs in 11 items from the early one      R15
-                           that the top was laid out with
-top    rtl                 4,662 of 22,269 registers' next states differ from the RTL, traced to   R15
-                           register arrays that synthesis widened into memories (record *RTL
-                           check trace*); the top's synthesis now maps them first
-both   ir sum              2.815% on VDD and 2.872% on VSS against 2.5%                            R14,
-                                                                                                   R15
-both   flat timing         func setup -273.2 ps at SS and -23.9 ps at FF, func hold -86.0 ps at    R15
-                           SS and -66.5 ps at FF, shift hold -89.4 ps at SS and -55.7 ps at FF,
-                           hold across the slices' edges -37.0 ps into them and -17.1 ps out of
-                           them at FF
-both   levels, record      open until each level has a signed-off run of its own                   R14,
-                                                                                                   R15
+slice  hold                -2.6 ps at FF after extraction at one endpoint                          R22
+                           (``u_array/u_block_scale/sequence_release``), and 17 more endpoints
+                           with 1.6 ps to 6.0 ps against the 6 ps that flat timing asks inside
+                           the slice; setup is met by 3.9 ps at SS
+slice  routing, lvs        the router's one violation after 24 passes, a short on M4 between       R22
+                           ``u_attention/u_value_accumulate/_11889_`` and VDD at (195.97, 21.33)
+                           um beside an M5 strap pair, which lvs finds as one short
+slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
+                           the q store's read data and a query register
+top    setup               -91.9 ps at SS after extraction on ``noc_clk`` (84 endpoints, 1.394     R23
+                           ns), at the enables of the register slice's skid gate copies, which
+                           one ``AND2x6`` drives; -51.8 ps on ``clk`` at the reduction's lane
+                           selection and owner counters
+top    hold                -29.5 ps at SS (124 endpoints) and -23.6 ps at FF (158 endpoints),      R23
+                           worst from ``noc_tdata[1]`` into the skid registers and from the pin
+                           slice's output data into the FIFO's write words, which the eco stage
+                           leaves at more than 200 endpoints
+top    routing, lvs        the router's 27 violations after 24 passes, all on four NoC data        R23
+                           wires: ``noc_tdata[402]`` and ``noc_tdata[423]`` drop to M6 over
+                           slice 1 at y = 357.3 um onto its VDD strap, which lvs finds as one
+                           short, and ``noc_tdata[206]`` and ``noc_tdata[297]`` meet the channel
+                           keep-outs between slices 1 and 2
+top    drc                 no result on R23; R15's deck found 1,704 markers in 10 rules on 740     R15
+                           of the die's 3,700 windows
+top    electrical          152 pins over the slew limit at SS (15 at TT, 7 at FF), worst 0.479     R23
+                           ns against 0.32 ns: 72 on the NoC data inputs, 41 in the NoC port
+                           and 26 in the reduction's gathered control
+top    clocks              clock-pin slew at TT of 143.8 ps against 60 ps on 88 of 22,998 pins,    R23
+                           at the FIFO's write words; ``noc_clk`` port registers up to 58.7 ps
+                           from their mean at SS against 35.7 ps (162 of 1,031), and 41.8 ps at
+                           FF (2)
+top    ir                  4.345% on VDD and 4.597% on VSS against 1.5%, with the slices'          R23
+                           current
+both   ir sum              5.134% on VDD and 5.330% on VSS against 2.5%                            R22,
+                                                                                                   R23
+both   flat timing         func setup -91.9 ps at SS, func hold -29.5 ps at SS and -23.6 ps at     R23
+                           FF, shift hold -13.2 ps at FF, hold out of the slices -15.6 ps at SS
+                           and -10.6 ps at FF; hold into the slices is met (+1.3 ps at FF)
+both   levels, record      open until each level has a signed-off run of its own                   R22,
+                                                                                                   R23
 =====  ==================  ======================================================================  ====
 
 Open misses of the revisions
 ----------------------------
 
-Both revisions were routed to GDS on the routed bases in run R18: ECO 1 on the R16 slice, ECO 2
-on the R15 top. Each misses what its base misses, and the misses below come on top of them.
-Each stands in ``signoff/pending`` with its figure.
+ECO 1 is routed to GDS on R22's slice in run R24. Its top, R23's top streamed with R24's slice,
+has been finished and its views written, but no sign-off check and no flat timing have run on
+it. Its flow report reads R23's figures (setup -91.9 ps at SS, hold -48.6 ps at SS and -34.6 ps
+at FF), and the rows of ``signoff/pending`` for ECO 1's top still give R18's figures, from R15's
+top streamed with the ECO 1 slice of that run. ECO 2 was taken onto R23's top in run R25, but its
+detailed route was stopped after 16 of 24 passes with 57 violations, so ECO 2 has no routed
+layout on R23, and no timing, GDS or sign-off there. Its last routed form is R18's, on R15's top,
+and its rows give R18's figures. Each revision misses what its base misses, and the misses below
+come on top of them. Each stands in ``signoff/pending`` with its figure.
 
-========  ==================  ==============================================================
-Revision  Check               Figure
-========  ==================  ==============================================================
-ECO 1     setup, hold         setup -22.0 ps at SS and hold -7.8 ps at FF on base paths whose
-                              wires the ECO's full reroute moved
-ECO 1     routing, lvs, drc   67 router violations, 6 shorts and 4 drc markers, all in the
-                              base's q store spot
-ECO 1     electrical          89 pins over the slew limit at SS, the worst (0.5 ns) on the
-                              ECO's own new gates, which the ECO stage places unbuffered
-ECO 1     flat timing         hold into the new slices -45.2 ps at FF; the base top's tree
-                              was balanced to R14's early slice model, whose clock tree path
-                              is 316 ps at SS, where the routed ECO 1 slice's model gives
-                              305 to 410 ps
-ECO 2     setup               the requantizer's output register -124.8 ps at SS, beside the
-                              base's NoC slot gates at -277.3 ps
-========  ==================  ==============================================================
+========  ==================  ==============================================================  ====
+Revision  Check               Figure                                                          Run
+========  ==================  ==============================================================  ====
+ECO 1     slice hold          -9.8 ps at FF at 4 endpoints (18.3 ps in all), on base paths    R24
+                              whose wires the ECO's full reroute moved; setup is met by
+                              7.7 ps at SS
+ECO 1     slice routing       3 router violations on M4 at the FB0 and K1 macros' pins,       R24
+                              none beside the ECO's cells
+ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, on base       R24
+                              nets of the q store's read data; no new cell's pin is over
+ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
+                              (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
+                              clock wires again
+ECO 1     top slack           the base top's misses on R15's top: setup -273.2 ps at SS at    R18
+                              the NoC slot gates, hold -101.5 ps at SS and -74.1 ps at FF
+                              (427 endpoints), ``scan_out[4]`` output setup -27.1 ps
+ECO 1     top electrical      242 pins over the slew limit at SS, worst 1.948 ns on R15's     R18
+                              single tie cell's net
+ECO 1     top clocks          clock-pin slew at TT of 125.34 ps on 41 of 22,371 pins          R18
+ECO 1     flat timing         hold into the ECO 1 slices -50.1 ps at SS and -45.2 ps at FF;   R18
+                              R15's top was balanced to the early slice model (316 ps at
+                              SS), where the routed ECO 1 slice's model gives 305 to 410 ps
+ECO 2     slack               setup -277.3 ps at SS at the base top's NoC slot gates, the     R18
+                              requantizer's output register -124.8 ps among them; hold
+                              -102.5 ps at SS and -75.2 ps at FF (364 endpoints)
+ECO 2     electrical          272 pins over the slew limit at SS, worst 2.083 ns on R15's     R18
+                              single tie cell's net
+ECO 2     lvs                 50 shorts, NoC data and fill lane wires at the S1 and S2        R18
+                              channel
+ECO 2     clocks              clock-pin slew at TT of 108.57 ps on 28 of 22,371 pins          R18
+ECO 2     flat timing         func setup -277.3 ps at SS, hold into the slices -60.3 ps at    R18
+                              SS and -51.4 ps at FF; both shift sessions were stopped
+ECO 2     route on R23        stopped after 16 of 24 passes with 57 violations, with no       R25
+                              routed database written
+========  ==================  ==============================================================  ====
 
-The ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and the ECO 2 top passes
-``frozen``, ``equiv`` and ``gatesim``. The top of the ECO 2 revision carries R15's chain report,
-which counts R14's slices: its scan shift passes against R14's slice chains and fails against
-R16's (3,083 against 3,087 stages a slice chain), so the top's next run stitches the chains on
-the slice it is laid out with.
+R24's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and its ``lvs`` found
+no short and its DRC deck no marker on 77 of 384 windows. Its sign-off run was not repeated
+after their pending rows were removed. In R25 the ECO 2 patch, written again for R23's
+synthesis, passes the function checks and its five directed cases, and maps to 135 new gates
+with 79 base cells removed and none moved, within the ECO limits before its route. The top of
+the ECO 2 revision of R18 passes ``frozen``, ``equiv`` and ``gatesim``. It carries R15's chain
+report, which counts R14's slices: its scan shift passes against R14's slice chains and fails
+against R16's (3,083 against 3,087 stages a slice chain). R23's top is stitched on R22's slice,
+whose chains have 3,087 stages.
