@@ -12,9 +12,9 @@ level by level (section *Hand-off views*).
 
 The base revision is not signed off. Every figure below names the run that it comes from. The
 present layouts are R22's slice and R23's top, which R23 laid out on R22's routed slice. ECO 1's
-slice is R24's, on R22's slice, and ECO 2 was last routed in R18, on R15's top. The records are in
-``runs/``, and where a figure was not measured again on the present layouts the older run is
-named. The section *Open misses of the base revision* lists what fails. Ports, packets and their
+slice is R24's, on R22's slice. ECO 2 has no routed layout on R23's top, since R25's route did not
+end, and was last routed in R18, on R15's top. The records are in ``runs/``, and where a figure
+was not measured again on the present layouts the older run is named. The section *Open misses of the base revision* lists what fails. Ports, packets and their
 rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
 *Markeb-DHE specification*.
 
@@ -108,9 +108,9 @@ the only crossing between them. Both run at 10 ns in scan shift. The budgets ass
 ``BUFx4_ASAP7_75t_L`` driving each clock pin.
 
 The top's models give the shortest and longest clock tree path of each clock pin (section
-*Hand-off views*). The port budgets (section *Port budgets*) count from the mean clock arrival at the engine's port
-registers, so you clock your registers on those ports with the same latency, or take the
-difference out of the budget.
+*Hand-off views*). The port budgets (section *Port budgets*) count from the mean clock arrival
+at the engine's port registers, so you clock your registers on those ports with the same
+latency, or take the difference out of the budget.
 
 ===========  ==============  =======  =======  =======  ==============================
 Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
@@ -204,6 +204,15 @@ Clock        Input (ps)  Output (ps)  Ports of the top, functional mode
 ``rst_n`` and ``noc_rst_n`` have no port delay. Their paths to the first synchronizer stage are
 bounded by ``set_max_delay`` of 714 ps, and they have no hold check. ``scan_en`` is held at 0 in
 the functional mode and at 1 in the shift mode.
+
+R23's layout does not yet meet every input budget. In its sign-off timing the outputs meet theirs
+at every corner, with the least margin at ``scan_out[4]`` (10.5 ps at SS). Among the endpoints
+whose worst path starts at an input, setup misses at SS from ``egr_ready`` into the step
+control's state (-46.4 ps), from ``noc_tdata[323]`` into the NoC pin register slice (-17.4 ps)
+and from ``ing_data[100]`` into the ingress beat register (-4.4 ps). Hold misses from
+``noc_tdata[1]`` into the pin slice's skid register (-29.5 ps at SS, -1.9 ps at FF) and from
+``scan_in[4]`` into a FIFO write word's scan input (-19.1 ps at FF). These paths are among the
+top's open setup and hold misses.
 
 Every port of the slice but ``clk`` has 350 ps on each side in the functional mode, with the
 same drivers and loads, because the top drives and samples each slice port from a
