@@ -298,7 +298,8 @@ Band   Distance from the pin edge (um)
 =====  =====================================
 
 The slice's abstract shows its real M6 wires and straps beside the bands and nothing inside them
-(R22 abstract, 694 M6 obstruction shapes). The top's route of R23 read the bands from
+(R22 abstract, 694 M6 obstruction shapes, none in a band, and R24's ECO 1 slice abstract, 673
+shapes, none in a band). The bands above are R22's band list. The top's route of R23 read the bands from
 ``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, M2 to M5 over the
 slices but for a 3 um strip along the pin edge, and M1 to M6 in the channels between the slices.
 No net of R23's top lies above M7 (R23's ``routing`` check).
@@ -325,8 +326,8 @@ Chain   Ports              Clock        Stages   Top's own  Output      Pins
 
 Each of chains 0 to 3 holds a quarter of the top's own ``clk`` flip-flops and then chain c of
 slices 0 to 7 in turn. Each slice has four chains of 3,087 stages (R22, and the same in R24's
-ECO 1 slice, whose seven new flip-flops replace spare ones on the chains), and the figures above come
-from the top's chain report of R23. Every stage drives the next one from its inverted output, so
+ECO 1 slice, whose seven new flip-flops replace spare ones on the chains), and the figures above
+come from the top's chain report of R23. Every stage drives the next one from its inverted output, so
 a chain with an odd number of stages gives its input back inverted. The flow orders each chain by
 placement and writes its order and polarity to ``reports/scan_chains.rpt`` in each level's build
 folder, where you find every stage in shift order. The interface document gives the chain rules
