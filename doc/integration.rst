@@ -532,7 +532,20 @@ ECO 2       top    Requantize rounds half to even instead of dropping the fracti
 
 Each revision's level that the ECO does not touch keeps the base level's layout. ECO 2's slice
 views are the base slice's, and ECO 1's top views are written again on the ECO 1 slice (section
-*Hand-off views*). The records in ``runs/`` say which revisions have been built and signed off.
+*Hand-off views*). The layouts of each revision stand as follows, and none is signed off.
+
+==========  ===========================  ===========================  ==========================
+Revision    Slice                        Top                          Sign-off run
+==========  ===========================  ===========================  ==========================
+base        R22, routed to GDS           R23 on R22's slice, routed   slice whole (R22), top in
+                                         to GDS                       groups but ``drc`` (R23)
+ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice (R24), top none
+            to GDS                       R24's slice, finished with
+                                         views, no run record
+ECO 2       the base slice               R25 on R23 stopped in its    none on R23; part of the
+                                         detailed route, last routed  checks on R18's top
+                                         in R18 on R15's top
+==========  ===========================  ===========================  ==========================
 
 Open misses of the base revision
 --------------------------------
