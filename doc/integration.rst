@@ -542,7 +542,7 @@ base        R22, routed to GDS           R23 on R22's slice, routed   slice whol
 ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice (R24), top none
             to GDS                       R24's slice, finished with
                                          views, no run record
-ECO 2       the base slice               R25 on R23 stopped in its    none on R23; part of the
+ECO 2       the base slice               R25 on R23 stopped in its    none on R23, part of the
                                          detailed route, last routed  checks on R18's top
                                          in R18 on R15's top
 ==========  ===========================  ===========================  ==========================
@@ -561,7 +561,7 @@ Level  Check               Figure                                               
 slice  hold                -2.6 ps at FF after extraction at one endpoint                          R22
                            (``u_array/u_block_scale/sequence_release``), and 17 more endpoints
                            with 1.6 ps to 6.0 ps against the 6 ps that flat timing asks inside
-                           the slice; setup is met by 3.9 ps at SS
+                           the slice, with setup met by 3.9 ps at SS
 slice  routing, lvs        the router's one violation after 24 passes, a short on M4 between       R22
                            ``u_attention/u_value_accumulate/_11889_`` and VDD at (195.97, 21.33)
                            um beside an M5 strap pair, which lvs finds as one short
@@ -569,8 +569,8 @@ slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns agai
                            the q store's read data and a query register
 top    setup               -91.9 ps at SS after extraction on ``noc_clk`` (84 endpoints, 1.394     R23
                            ns), at the enables of the register slice's skid gate copies, which
-                           one ``AND2x6`` drives; -51.8 ps on ``clk`` at the reduction's lane
-                           selection and owner counters
+                           one ``AND2x6`` drives, and -51.8 ps on ``clk`` at the reduction's
+                           lane selection and owner counters
 top    hold                -29.5 ps at SS (124 endpoints) and -23.6 ps at FF (158 endpoints),      R23
                            worst from ``noc_tdata[1]`` into the skid registers and from the pin
                            slice's output data into the FIFO's write words, which the eco stage
@@ -580,22 +580,22 @@ top    routing, lvs        the router's 27 violations after 24 passes, all on fo
                            slice 1 at y = 357.3 um onto its VDD strap, which lvs finds as one
                            short, and ``noc_tdata[206]`` and ``noc_tdata[297]`` meet the channel
                            keep-outs between slices 1 and 2
-top    drc                 no result on R23; R15's deck found 1,704 markers in 10 rules on 740     R15
-                           of the die's 3,700 windows
+top    drc                 no result on R23, where it was stopped twice. R15's deck found 1,704    R15
+                           markers in 10 rules on 740 of the die's 3,700 windows
 top    electrical          152 pins over the slew limit at SS (15 at TT, 7 at FF), worst 0.479     R23
                            ns against 0.32 ns: 72 on the NoC data inputs, 41 in the NoC port
                            and 26 in the reduction's gathered control
 top    clocks              clock-pin slew at TT of 143.8 ps against 60 ps on 88 of 22,998 pins,    R23
-                           at the FIFO's write words; ``noc_clk`` port registers up to 58.7 ps
-                           from their mean at SS against 35.7 ps (162 of 1,031), and 41.8 ps at
-                           FF (2)
+                           at the FIFO's write words, and ``noc_clk`` port registers up to 58.7
+                           ps from their mean at SS against 35.7 ps (162 of 1,031) and 41.8 ps
+                           at FF (2)
 top    ir                  4.345% on VDD and 4.597% on VSS against 1.5%, with the slices'          R23
                            current
 both   ir sum              5.134% on VDD and 5.330% on VSS against 2.5%                            R22,
                                                                                                    R23
 both   flat timing         func setup -91.9 ps at SS, func hold -29.5 ps at SS and -23.6 ps at     R23
                            FF, shift hold -13.2 ps at FF, hold out of the slices -15.6 ps at SS
-                           and -10.6 ps at FF; hold into the slices is met (+1.3 ps at FF)
+                           and -10.6 ps at FF, with hold into the slices met (+1.3 ps at FF)
 both   levels, record      open until each level has a signed-off run of its own                   R22,
                                                                                                    R23
 =====  ==================  ======================================================================  ====
@@ -617,12 +617,12 @@ come on top of them. Each stands in ``signoff/pending`` with its figure.
 Revision  Check               Figure                                                          Run
 ========  ==================  ==============================================================  ====
 ECO 1     slice hold          -9.8 ps at FF at 4 endpoints (18.3 ps in all), on base paths    R24
-                              whose wires the ECO's full reroute moved; setup is met by
+                              whose wires the ECO's full reroute moved, with setup met by
                               7.7 ps at SS
 ECO 1     slice routing       3 router violations on M4 at the FB0 and K1 macros' pins,       R24
                               none beside the ECO's cells
 ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, on base       R24
-                              nets of the q store's read data; no new cell's pin is over
+                              nets of the q store's read data, none on a new cell's pin
 ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
                               (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
                               clock wires again
@@ -632,19 +632,19 @@ ECO 1     top slack           the base top's misses on R15's top: setup -273.2 p
 ECO 1     top electrical      242 pins over the slew limit at SS, worst 1.948 ns on R15's     R18
                               single tie cell's net
 ECO 1     top clocks          clock-pin slew at TT of 125.34 ps on 41 of 22,371 pins          R18
-ECO 1     flat timing         hold into the ECO 1 slices -50.1 ps at SS and -45.2 ps at FF;   R18
+ECO 1     flat timing         hold into the ECO 1 slices -50.1 ps at SS and -45.2 ps at FF.   R18
                               R15's top was balanced to the early slice model (316 ps at
                               SS), where the routed ECO 1 slice's model gives 305 to 410 ps
 ECO 2     slack               setup -277.3 ps at SS at the base top's NoC slot gates, the     R18
-                              requantizer's output register -124.8 ps among them; hold
-                              -102.5 ps at SS and -75.2 ps at FF (364 endpoints)
+                              requantizer's output register -124.8 ps among them, and
+                              hold -102.5 ps at SS and -75.2 ps at FF (364 endpoints)
 ECO 2     electrical          272 pins over the slew limit at SS, worst 2.083 ns on R15's     R18
                               single tie cell's net
 ECO 2     lvs                 50 shorts, NoC data and fill lane wires at the S1 and S2        R18
                               channel
 ECO 2     clocks              clock-pin slew at TT of 108.57 ps on 28 of 22,371 pins          R18
 ECO 2     flat timing         func setup -277.3 ps at SS, hold into the slices -60.3 ps at    R18
-                              SS and -51.4 ps at FF; both shift sessions were stopped
+                              SS and -51.4 ps at FF, and both shift sessions were stopped
 ECO 2     route on R23        stopped after 16 of 24 passes with 57 violations, with no       R25
                               routed database written
 ========  ==================  ==============================================================  ====
