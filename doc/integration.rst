@@ -10,16 +10,13 @@ the tensor cluster, and its M9 straps to the chip's bumps. Both levels' abstract
 are handed over with their layouts, netlists and parasitics, for timing and checking the engine
 level by level (section *Hand-off views*).
 
-The base revision is not signed off. Every figure below names the run that it comes from, R14
-for the slice and R15 for the top (records in ``runs/``), and the section *Open misses of the
-base revision* lists what fails. Ports, packets and their rules are given in the *Markeb-DHE
-interface* document, and the function, clocks and resets in the *Markeb-DHE specification*.
-
-The top's flow has changed since R15: its own clock distribution, a tie cell for each constant
-load, the channels kept clear below M7, M8 straps every 10 um in place of 40 um, and the routed
-slice's views from the scan stage on. Run R20 routed the top on these, but the clock tree
-builder left six NoC registers without a clock in that layout, so the hand-off and this
-document stay on R15's top until a top is routed with the clock stage's fix.
+The base revision is not signed off. Every figure below names the run that it comes from. The
+present layouts are R22's slice and R23's top, which R23 laid out on R22's routed slice. ECO 1's
+slice is R24's, on R22's slice. ECO 2 has no routed layout on R23's top, since R25's route did not
+end, and was last routed in R18, on R15's top. The records are in ``runs/``, and where a figure
+was not measured again on the present layouts the older run is named. The section *Open misses of the base revision* lists what fails. Ports, packets and their
+rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
+*Markeb-DHE specification*.
 
 Outlines
 --------
@@ -29,14 +26,14 @@ Both levels have a margin of 1.08 um between die and core.
 =========  =====================  =====================  ======  ==================================  ====
 Level      Die (um)               Core (um)              Ratio   Contents                            Run
 =========  =====================  =====================  ======  ==================================  ====
-slice      239.760 x 150.660      237.600 x 148.500      1.60:1  8 macros in one row along the       R14
+slice      239.760 x 150.660      237.600 x 148.500      1.60:1  8 macros in one row along the       R22
                                                                  north edge, 45.9% utilization at
                                                                  floorplan
-top        991.440 x 363.960      989.280 x 361.800      2.73:1  8 slices, 10 um channels, spine     R15
+top        991.440 x 363.960      989.280 x 361.800      2.73:1  8 slices, 10 um channels, spine     R23
                                                                  of 60 um between the rows
 =========  =====================  =====================  ======  ==================================  ====
 
-The slices stand in the top at these origins (lower left corner, R15 layout). The north row's
+The slices stand in the top at these origins (lower left corner, R23 layout). The north row's
 pin edges face down and the south row's face up, so every slice's pins face the spine, which
 runs from y = 151.740 um to y = 212.220 um.
 
@@ -51,34 +48,37 @@ S4 to S7   the same                1.080        MX
 Pins
 ----
 
-The top has 1,054 signal pins (R15 layout). The NoC port and the ports of scan chain 4 are on the
+The top has 1,054 signal pins (R23 layout). The NoC port and the ports of scan chain 4 are on the
 north edge over the channel between S1 and S2, and every other signal pin is on the east edge
-beside the spine.
+beside the spine. The NoC pins stand on every fourth M7 track, clear of the M7 supply straps,
+with the clock, reset and controls west of the data bits.
 
 ==================  ========================================  =====  =====  ==================================
 Group               Ports                                     Pins   Edge   Layer and place (um)
 ==================  ========================================  =====  =====  ==================================
-NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 435.7 to 558.0, on every
-                    ``noc_tdata[511:0]``, ``noc_tlast``                     third track
-NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 435.344 and 435.536
+NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 415.824 to 581.840, 0.256
+                    ``noc_tdata[511:0]``, ``noc_tlast``                     apart between the M7 straps
+NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 415.312 and 415.568
 scan chain 4        ``scan_in[4]``, ``scan_out[4]``           2      north  M7, x = 494.992 and 496.272
-core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 200.604
-ingress             ``ing_valid``, ``ing_ready``,             260    east   193 on M4 and 67 on M6,
-                    ``ing_data[255:0]``, ``ing_first``,                     y = 172.9 to 202.5
+core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 178.524
+ingress             ``ing_valid``, ``ing_ready``,             260    east   154 on M4 and 106 on M6,
+                    ``ing_data[255:0]``, ``ing_first``,                     y = 176.0 to 204.5
                     ``ing_last``
-egress              ``egr_valid``, ``egr_ready``,             260    east   133 on M4 and 127 on M6,
-                    ``egr_data[255:0]``, ``egr_first``,                     y = 174.1 to 191.0
+egress              ``egr_valid``, ``egr_ready``,             260    east   183 on M4 and 77 on M6,
+                    ``egr_data[255:0]``, ``egr_first``,                     y = 178.6 to 202.1
                     ``egr_last``
-status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M6, y = 208.0 to 209.0
-scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, at the spine's two edges
-                    ``scan_out[3:0]``
+status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M4, y = 203.3 to 204.5
+scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, the inputs at the spine's
+                    ``scan_out[3:0]``                                       north edge, ``scan_en`` and the
+                                                                            outputs at its south edge
 supplies            ``VDD``, ``VSS``                          49     die    M9, 24 VDD and 25 VSS straps over
                                                                             the whole height
 ==================  ========================================  =====  =====  ==================================
 
-The slice has 355 signal pins, all on M5 along its pin edge (the south edge in its own frame)
-from x = 2.832 um to x = 206.544 um, and its supply pins are its M6 straps (R14 abstract). The
-top drives and samples every slice port from a register.
+The slice has 355 signal pins, all on M5 along its pin edge (the south edge in its own frame),
+with their centers from x = 2.844 um to x = 206.556 um, and its supply pins are its M6 straps
+(R22 layout and abstract, which ECO 1's slice of R24 keeps). The top drives and samples every
+slice port from a register.
 
 ====================  ========================================  =====  ========================
 Group                 Ports                                     Pins   Direction
@@ -108,44 +108,49 @@ the only crossing between them. Both run at 10 ns in scan shift. The budgets ass
 ``BUFx4_ASAP7_75t_L`` driving each clock pin.
 
 The top's models give the shortest and longest clock tree path of each clock pin (section
-*Hand-off views*). The port budgets (section *Port budgets*) count from the mean clock arrival at the engine's port
-registers, so you clock your registers on those ports with the same latency, or take the
-difference out of the budget.
+*Hand-off views*). The port budgets (section *Port budgets*) count from the mean clock arrival
+at the engine's port registers, so you clock your registers on those ports with the same
+latency, or take the difference out of the budget.
 
 ===========  ==============  =======  =======  =======  ==============================
 Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
 ===========  ==============  =======  =======  =======  ==============================
-``clk``      534             954.6    752.1    639.3    38.6 ps, at most 44.45 ps
-``noc_clk``  1,029           502.8    393.0    332.8    29.1 ps, at most 35.7 ps
+``clk``      532             964.5    740.6    611.6    17.0 ps, at most 44.45 ps
+``noc_clk``  1,031           568.6    435.2    360.8    58.7 ps, at most 35.7 ps
 ===========  ==============  =======  =======  =======  ==============================
 
-These are the mean arrivals after the clock pin in R15's whole sign-off run. At its clock tree
-stage the top's registers on ``clk`` arrived 888.8 ps to 1,072.1 ps after the pin at SS (R15).
+These are the mean arrivals after the clock pin in R23's sign-off run of the ``clocks`` check.
+``noc_clk``'s port registers miss the skew limit at SS (162 of them, worst
+``u_noc_port/u_pin_slice/out_data[3]``) and at FF (41.8 ps, 2 registers), so that miss stands
+among the open ones. At its clock tree stage the top's own registers on ``clk`` arrived 897.0 ps
+to 981.4 ps after the pin at SS, with a mean of 943.5 ps, and the slices' clock pins 560.4 ps to
+599.2 ps (R23).
 
 The slice's clock pin carries the insertion delay of its tree in each timing model, as the
 shortest and longest clock tree paths. The top's clock tree stage clocks each slice's pin ahead of
-the mean arrival at the top's own registers by the midpoint of the two paths at SS. The views of
-the routed slice (R14) carry:
+the mean arrival at the top's own registers by the midpoint of the two rise paths at SS (380.3 ps
+on R22's model). In R23 this put the slices' registers between 2.9 ps ahead of that mean and
+36.0 ps behind it at SS, by the flow's timing at its clock tree stage. The views of the routed
+slice (R22) carry:
 
 =========================  ======================  ============  ============  =============
 Model                      Corner                  Shortest      Longest       ``clk`` load
                                                    (rise, fall)  (rise, fall)
 =========================  ======================  ============  ============  =============
-``dhe_slice_slow.lib``     SS, 0.63 V, 100 C       263.1, 271.7  454.5, 481.7  9.68 fF
-``dhe_slice_fast.lib``     FF, 0.77 V, 0 C         173.3, 181.1  312.2, 335.8  10.17 fF
-``dhe_slice_typical.lib``  TT, 0.70 V, 25 C        205.6, 214.0  364.1, 388.5  9.87 fF
+``dhe_slice_slow.lib``     SS, 0.63 V, 100 C       290.0, 301.2  470.5, 501.7  9.47 fF
+``dhe_slice_fast.lib``     FF, 0.77 V, 0 C         186.8, 195.1  320.2, 341.2  9.96 fF
+``dhe_slice_typical.lib``  TT, 0.70 V, 25 C        224.4, 233.6  374.3, 398.5  9.66 fF
 =========================  ======================  ============  ============  =============
 
-Delays are in ps. In R14's sign-off run the slice's 357 port registers sit at a mean of 358.1 ps
-after its clock pin at SS, 272.7 ps at TT and 224.6 ps at FF, none of them more than 20.4 ps from
+Delays are in ps. In R22's sign-off run the slice's 357 port registers sit at a mean of 370.8 ps
+after its clock pin at SS, 283.5 ps at TT and 234.2 ps at FF, none of them more than 20.7 ps from
 the mean.
 
-The top of R15 was laid out on the early models of the placed slice, whose insertion delay is
-set to 316 ps at SS and 195 ps at FF with a clock pin load of 4.5 fF. Those values are the mean
-arrival at the port registers of the slice's first tree (R6, as R7's record gives them) and are
-estimates. The routed slice clocks its port registers later than that at both corners. R15's
-record puts the hold misses that flat timing finds across the slices' edges (37.0 ps into the
-slices at FF) down to the top's tree being balanced against these early models.
+R23's top was laid out on these views of the routed slice from its scan stage on, so its tree
+is balanced against the insertion delay that the hand-off models carry. Flat timing of R23 with
+R22's slice meets hold into the slices in every session (+1.3 ps at FF), where R15's top, laid
+out on the early models of the placed slice, missed it by 37.0 ps. Hold out of the slices into
+the top's lane registers misses by 10.6 ps at FF and 15.6 ps at SS (R23).
 
 Resets
 ------
@@ -200,6 +205,15 @@ Clock        Input (ps)  Output (ps)  Ports of the top, functional mode
 bounded by ``set_max_delay`` of 714 ps, and they have no hold check. ``scan_en`` is held at 0 in
 the functional mode and at 1 in the shift mode.
 
+R23's layout does not yet meet every input budget. In its sign-off timing the outputs meet theirs
+at every corner, with the least margin at ``scan_out[4]`` (10.5 ps at SS). Among the endpoints
+whose worst path starts at an input, setup misses at SS from ``egr_ready`` into the step
+control's state (-46.4 ps), from ``noc_tdata[323]`` into the NoC pin register slice (-17.4 ps)
+and from ``ing_data[100]`` into the ingress beat register (-4.4 ps). Hold misses from
+``noc_tdata[1]`` into the pin slice's skid register (-29.5 ps at SS, -1.9 ps at FF) and from
+``scan_in[4]`` into a FIFO write word's scan input (-19.1 ps at FF). These paths are among the
+top's open setup and hold misses.
+
 Every port of the slice but ``clk`` has 350 ps on each side in the functional mode, with the
 same drivers and loads, because the top drives and samples each slice port from a
 register within 20 um of the slice's edge.
@@ -212,11 +226,11 @@ top's grid (``flow/dhe/power.tcl``) reaches the slices through its M7 straps, wh
 slices' M6 straps. Sizes are in um.
 
 ======  ==========  =====  =======  =====  ============================================================
-Layer   Direction   Width  Spacing  Pitch  Straps in the top (R15 layout)
+Layer   Direction   Width  Spacing  Pitch  Straps in the top (R23 layout)
 ======  ==========  =====  =======  =====  ============================================================
 M9      vertical    1.6    18.4     40     24 on VDD at x = 31.08 + 40k, 25 on VSS at x = 11.08 + 40k,
                                            from y = 1.071 to 362.889, the engine's supply pins
-M8      horizontal  1.6    1.6      40     9 on VDD at y = 14.28 + 40k, 9 on VSS at y = 11.08 + 40k
+M8      horizontal  1.6    1.6      10     35 on VDD at y = 14.28 + 10k, 36 on VSS at y = 11.08 + 10k
 M7      vertical    0.288  0.192    5.4    183 on VDD and 184 on VSS, from 1.0 past the core's west
                                            edge, so that every channel holds a pair
 M1, M2  rails       0.018           0.54   along the rows of the top's own cells
@@ -226,7 +240,7 @@ The slice's grid (``flow/dhe_slice/power.tcl``) stays on M1 to M6, so you connec
 slice yourself.
 
 ======  ==========  =====  =======  =====  ============================================================
-Layer   Direction   Width  Spacing  Pitch  Straps in the slice (R14 layout)
+Layer   Direction   Width  Spacing  Pitch  Straps in the slice (R22 layout)
 ======  ==========  =====  =======  =====  ============================================================
 M6      horizontal  0.288  0.096    5.4    18 sets across the whole width, 13 in the strip between
                                            the pin edge and the macro row and 5 between and above the
@@ -240,7 +254,8 @@ M1, M2  rails       0.018           0.54   along the rows
 The bump map (``signoff/dhe.bumps.csv``, from ``flow/dhe/bumps.tcl``) sets one 16 um pad on each
 M9 strap every 40 um, with the VSS rows 20 um above the VDD rows. Coordinates count from the
 engine's lower left corner, unrotated. ``signoff/dhe.bumps.toml`` gives the same bumps to the IR
-analysis as power sources, nine points 2 um apart along the strap under each pad.
+analysis as power sources, nine points 2 um apart along the strap under each pad. The map was
+made from the top's M9 straps, which stand in R23's layout where it puts them.
 
 =====  =====  ===========================  ======================  =============
 Rail   Bumps  Strap x (um)                 Row y (um)              Source points
@@ -254,14 +269,17 @@ The static IR drop of 2.5% per rail is shared out between the levels, because th
 =====  =====  =====================  =====================  ===================================  ====
 Level  Share  VDD                    VSS                    Supplies taken as ideal              Run
 =====  =====  =====================  =====================  ===================================  ====
-slice  1.0%   0.635% (4.45 mV)       0.544% (3.81 mV)       at its 18 M6 pin straps a rail       R14
-top    1.5%   2.180% (15.3 mV)       2.327% (16.3 mV)       at the bump map's source points      R15
-sum    2.5%   2.815%                 2.872%                                                      R14,
-                                                                                                 R15
+slice  1.0%   0.788% (5.52 mV)       0.733% (5.13 mV)       at its 18 M6 pin straps a rail       R22
+top    1.5%   4.345% (30.4 mV)       4.597% (32.2 mV)       at the bump map's source points      R23
+sum    2.5%   5.134%                 5.330%                                                      R22,
+                                                                                                 R23
 =====  =====  =====================  =====================  ===================================  ====
 
-The top's worst drop lies by the north edge at (492.21, 362.61) um. Its figure holds only with
-bumps where the map puts them, so a bump grid of yours that differs needs the analysis again.
+R23 is the first top run whose analysis draws the slices' current. Its worst drops lie inside
+the south row's slices, on VDD inside slice 5's outline at (370.7, 95.5) um and on VSS inside
+slice 7's at (870.3, 95.9) um. Both levels' figures come from their own sign-off runs, and the
+sum from ``checks/ir_sum.sh`` on them. The top's figures hold only with bumps where the map puts them, so a bump grid of
+yours that differs needs the analysis again.
 
 Routing layers and the M6 bands
 -------------------------------
@@ -280,10 +298,11 @@ Band   Distance from the pin edge (um)
 =====  =====================================
 
 The slice's abstract shows its real M6 wires and straps beside the bands and nothing inside them
-(R14 abstract, 555 M6 obstruction shapes). The early abstract of the placed slice shows all of M6
-free but for the straps, so the top's route of R15 took the bands from
-``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, and closed M2 to
-M5 over the slices but for a 3 um strip along the pin edge.
+(R22 abstract, 694 M6 obstruction shapes, none in a band, and R24's ECO 1 slice abstract, 673
+shapes, none in a band). The bands above are R22's band list. The top's route of R23 read the bands from
+``build/dhe_slice/dhe_slice_bands.txt``, closed M6 over the slices outside them, M2 to M5 over the
+slices but for a 3 um strip along the pin edge, and M1 to M6 in the channels between the slices.
+No net of R23's top lies above M7 (R23's ``routing`` check).
 
 Test
 ----
@@ -297,24 +316,31 @@ is high. Every flip-flop is a scan flip-flop, and no chain mixes the clocks.
 Chain   Ports              Clock        Stages   Top's own  Output      Pins
                                                  flops
 ======  =================  ===========  =======  =========  ==========  ==================
-0 to 3  ``scan_in[c]``,    ``clk``      28,964   4,300      not         east edge, M4
+0 to 2  ``scan_in[c]``,    ``clk``      29,022   4,326      not         east edge, M4
         ``scan_out[c]``                 each     each       inverted
-4       ``scan_in[4]``,    ``noc_clk``  5,171    5,171      inverted    north edge, M7
+3       ``scan_in[3]``,    ``clk``      29,021   4,325      inverted    east edge, M4
+        ``scan_out[3]``
+4       ``scan_in[4]``,    ``noc_clk``  5,695    5,695      inverted    north edge, M7
         ``scan_out[4]``
 ======  =================  ===========  =======  =========  ==========  ==================
 
 Each of chains 0 to 3 holds a quarter of the top's own ``clk`` flip-flops and then chain c of
-slices 0 to 7 in turn. Each slice has four chains of 3,083 stages (R14), and the figures above come
-from the top's chain report of R15. Every stage drives the next one from its inverted output, so a
-chain with an odd number of stages gives its input back inverted. The flow orders each chain by
+slices 0 to 7 in turn. Each slice has four chains of 3,087 stages (R22, and the same in R24's
+ECO 1 slice, whose seven new flip-flops replace spare ones on the chains), and the figures above
+come from the top's chain report of R23. Every stage drives the next one from its inverted output, so
+a chain with an odd number of stages gives its input back inverted. The flow orders each chain by
 placement and writes its order and polarity to ``reports/scan_chains.rpt`` in each level's build
 folder, where you find every stage in shift order. The interface document gives the chain rules
 (section *Scan chains*).
 
 You clock ``noc_clk`` in shift as well, since chain 4 holds the NoC port's flip-flops. The
-shift mode of R15's sign-off run meets setup by 245.1 ps at SS but misses hold by 101.8 ps at SS
-and by 74.1 ps at FF, on the path from ``scan_in[1]`` to the egress status registers' scan
-inputs. ``checks/scan_shift.py`` on the routed slice shifted all four chains correctly (R14).
+shift mode of R23's sign-off run meets setup by 346.5 ps at SS but misses hold by 29.5 ps at SS,
+from ``noc_tdata[1]`` into the register slice's skid register, and by 23.6 ps at FF, from the
+pin slice's output data into the FIFO's write words. These are the functional mode's hold
+misses, which shift shares. Flat timing of R23 with R22's slice misses hold in shift by 13.2 ps
+at FF and meets it at SS. ``checks/scan_shift.py`` shifted all five chains of R23's final
+database (121,782 stages) and all four of R22's final slice correctly, and those of R24's ECO 1
+slice with its chain report.
 
 Estimates
 ---------
@@ -322,17 +348,18 @@ Estimates
 The following figures rest on estimates:
 
 - The kit gives ``fakeram_256x128`` only a typical timing view. Its timing at SS and FF is the
-  typical view with a 10% derate, so the slice's slack at SS and FF, and every figure of the
-  slice's models that rests on the macros' timing, is an estimate.
-- Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 78.1 mW at the
-  workload (R14's sign-off run) are estimates, and the activity leaves glitch power out.
-- The top's IR analysis (R15) gives each slice no current, because the slice's model carries no
-  power. The top's 2.180% and 2.327% count only the top's own 56.5 mW, and the drop across the
-  top's grid with the slices' current in it has not been analysed.
-- The top was placed, clocked and routed on the slice's early abstract and models, whose clock
-  insertion delays of 316 ps and 195 ps are estimates (section *Clocks*).
-- The top's DRC deck ran on 740 of the die's 3,700 windows (R15), so its marker count is that
-  sample's.
+  typical view with a 10% derate, so the slice's slack at SS and FF, every figure of the slice's
+  models that rests on the macros' timing, and the top's and flat timing's figures that rest on
+  those models are estimates.
+- Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 79.0 mW at the
+  workload (R22's sign-off run) are estimates, and the activity leaves glitch power out.
+- The top's IR analysis (R23) gives each slice 78.09 mW, the power of R14's slice that
+  ``signoff/dhe.toml`` sets, since the slice's model carries no power. R22's slice draws 79.0 mW
+  on the same workload, and the top's analysis has not been run with that figure. The top's own
+  cells draw 52.5 mW of R23's 677.3 mW.
+- The DRC deck runs on a sample of each die's windows. It found no judged marker on 77 of the
+  slice's 384 windows (R22, and R24 for ECO 1's slice). The top's drc has no result on R23, and
+  its last figure is R15's, on 740 of 3,700 windows.
 
 Hand-off views
 --------------
@@ -377,20 +404,22 @@ ECO 2 leaves the slice alone, so its slice folder holds the base slice's files, 
 in both manifests are equal. ECO 1 leaves the top's layout alone, but the top's GDS holds the
 slice's layout and the top's models time the slices by the slice's models. Every top view of
 ECO 1 is therefore written again from the base top streamed with the ECO 1 slice, on that
-slice's models (``make eco1-dhe-views``). Its abstract, netlist and SPEF should equal the base
-top's, and you compare the digests in the two manifests to see which files changed.
+slice's models (``make eco1-dhe-views``). In the ECO 1 top built from R23's top and R24's slice,
+the abstract, netlist, DEF and views SDC equal R23's byte for byte, the SPEF differs only in its
+date line, and the GDS and the three models differ. You compare the digests in the two manifests
+to see which files changed.
 
 The GDS leaves the macro cells empty, since the kit gives ``fakeram_256x128`` no layout. The
 kit has one set of extraction rules and the finish extracts once, so one SPEF serves every
 corner and no SPEF is written a corner. The netlists are written from the filled database before
-extraction. The DEF and database of each level stay in ``final/`` of its build, and the slice's
-early abstract and models, which the top was laid out with (``build/dhe_slice/dhe_slice.lef``,
-``dhe_slice.lib`` at SS, ``dhe_slice_fast.lib`` at FF and ``dhe_slice_bands.txt``), stay in
-``build/dhe_slice``. ``signoff/dhe.bumps.toml`` gives the same bumps to the sign-off's IR
-analysis. None of these is part of the hand-off.
+extraction. The DEF and database of each level stay in ``final/`` of its build. The placed
+slice's early abstract and models (``build/dhe_slice/dhe_slice.lef``, ``dhe_slice.lib`` at SS and
+``dhe_slice_fast.lib`` at FF) and its band list (``dhe_slice_bands.txt``, which the top's global
+route reads) stay in ``build/dhe_slice``. ``signoff/dhe.bumps.toml`` gives the same bumps to the
+sign-off's IR analysis. None of these is part of the hand-off.
 
-The top's abstract holds 1,180,475 obstruction rectangles on M1 to M9 and the threshold-voltage
-implant layers, and takes 50.8 MB (R15). The slice's takes 4.1 MB (R16).
+The top's abstract holds 881,801 obstruction rectangles on M1 to M9 and the threshold-voltage
+implant layers, and takes 38.0 MB (R23). The slice's takes 4.2 MB (R22).
 
 Both levels' models are written from the routed, extracted level, one corner a session, from the
 functional SDC without its driving cells (``LEVEL.views.sdc``), and the top's models time the
@@ -400,34 +429,33 @@ have no arc on ``scan_en``. The SDC files source the sign-off command's ``sdc.tc
 you read both final netlists, link the top, and read the slice's SPEF on each of its eight
 instances, as ``checks/flat_timing.sh`` does.
 
-The top's models of the base revision (R15's top on R16's slice models) give its clock pins
+The top's models of the base revision (R23's top on R22's slice models) give its clock pins
 these shortest and longest clock tree paths and loads. ``write_timing_model`` sets the SDC's
 derates aside, so the paths are not derated.
 
-=====================  =======  ============  ================  ============  =========
-Model                  Clock    Shortest      Longest           Longest to    Load (fF)
+=====================  =======  ============  ================  =========
+Model                  Clock    Shortest      Longest           Load (fF)
                                 (rise, fall)  (rise, fall)
-=====================  =======  ============  ================  ============  =========
-``dhe_slow.lib``       clk      803.4, 868.5  1,085.2, 1,166.0  ``u_slice2``  6.23
-``dhe_slow.lib``       noc_clk  398.2, 422.9  551.2, 580.9      a register    39.06
-``dhe_fast.lib``       clk      575.0, 610.9  728.7, 785.6      ``u_slice6``  6.72
-``dhe_fast.lib``       noc_clk  273.0, 291.3  385.0, 415.9      a register    39.55
-``dhe_typical.lib``    clk      661.7, 712.6  854.9, 911.3      ``u_slice2``  6.42
-``dhe_typical.lib``    noc_clk  318.2, 338.7  442.3, 474.5      a register    39.26
-=====================  =======  ============  ================  ============  =========
+=====================  =======  ============  ================  =========
+``dhe_slow.lib``       clk      850.5, 898.8  1,088.1, 1,154.9  6.31
+``dhe_slow.lib``       noc_clk  462.0, 497.1  633.9, 682.0      26.43
+``dhe_fast.lib``       clk      564.0, 594.7  728.3, 784.7      6.77
+``dhe_fast.lib``       noc_clk  310.9, 334.3  444.9, 481.9      26.92
+``dhe_typical.lib``    clk      671.9, 714.2  847.7, 908.1      6.49
+``dhe_typical.lib``    noc_clk  366.2, 392.6  513.6, 554.6      26.62
+=====================  =======  ============  ================  =========
 
-Delays are in ps. The longest ``clk`` path ends at a slice's clock pin and holds the slice's own
-insertion delay from the slice's model of the corner, 407.0 ps at SS, 259.3 ps at FF and 312.7 ps
-at TT (rise). ``write_timing_model`` leaves that delay out, which gave a longest ``clk`` path of
-678.2 ps at SS, shorter than the shortest. ``flow/dhe/views.tcl`` therefore writes both clocks'
-paths again from the clock latency report of the same session, with the derates at 1. The
-report's shortest paths and its ``noc_clk`` paths are those that ``write_timing_model`` wrote.
-The longest path to a register of the top's own is 1,030.4 ps at SS, 677.5 ps at FF and
-804.1 ps at TT (rise).
+Delays are in ps. A ``clk`` path that ends at a slice's clock pin holds the slice's own insertion
+delay from the slice's model of the corner, which ``write_timing_model`` leaves out, so that R15's
+longest ``clk`` path at SS came out at 678.2 ps, shorter than the shortest. ``flow/dhe/views.tcl``
+therefore writes both clocks' paths again from the clock latency report of the same session, with
+the slices' internal latency included and the derates at 1. The models of the ECO 1 top (R23's
+top on R24's slice models) give ``clk`` 849.6 ps to 1,096.3 ps at SS, 561.5 ps to 737.4 ps at FF
+and 670.0 ps to 856.4 ps at TT (rise), and the same ``noc_clk`` paths and loads as the base.
 
-The base hand-off pairs R15's top with R16's slice. R15's top was streamed with R14's slice, so
-until ``make dhe-finish`` runs again on R16's slice, the top's GDS holds R14's slice layout while
-the top's models time the slices by R16's models.
+R23's top was streamed with R22's slice, so the top's GDS and models agree on the slice. The
+views of both levels are written, but ``make handoff-base`` has not been run on them, so the last
+base hand-off collected (at commit ``d05a774``, during R18) holds R15's top and R16's slice.
 
 The present make targets:
 
@@ -440,7 +468,8 @@ Target                             Builds
 ``make dhe_slice-abstract``        the early abstract, slow model and band list of the placed slice
 ``make dhe_slice-abstract_fast``   the early fast model
 ``make dhe_slice-views``           the routed slice's abstract and its slow, fast and typical models
-``make dhe``                       the top through placement and its reports, on the early views
+``make dhe``                       the top through placement and its reports, on the routed
+                                   slice's views
 ``make dhe-finish``                the top to GDS, with the routed slice's abstract and layout,
                                    which ``make dhe_slice-views`` must have built first
 ``make dhe-views``                 the routed top's abstract and its slow, fast and typical models,
@@ -469,7 +498,11 @@ Target                             Builds
 ``make handoff-eco2``
 ``make handoff-cases``             the hand-off on its bad inputs in ``tests/cases/handoff``, each
                                    of which must fail
-``make signoff``                   both levels to GDS, then the sign-off and the own checks
+``make signoff``                   the base and both revisions to GDS at both levels, then their
+                                   sign-off runs and the own checks
+``make signoff-base``,             the sign-off runs of one revision on its built databases
+``make signoff-eco1``,
+``make signoff-eco2``
 ``make checks``                    every own check on the latest build product it needs
 ``make ci``                        the checks that CI runs
 ``make clean``                     removes ``build/dhe_slice``, ``build/dhe`` and
@@ -499,79 +532,129 @@ ECO 2       top    Requantize rounds half to even instead of dropping the fracti
 
 Each revision's level that the ECO does not touch keeps the base level's layout. ECO 2's slice
 views are the base slice's, and ECO 1's top views are written again on the ECO 1 slice (section
-*Hand-off views*). The records in ``runs/`` say which revisions have been built and signed off.
+*Hand-off views*). The layouts of each revision stand as follows, and none is signed off.
+
+==========  ===========================  ===========================  ==========================
+Revision    Slice                        Top                          Sign-off run
+==========  ===========================  ===========================  ==========================
+base        R22, routed to GDS           R23 on R22's slice, routed   slice whole (R22), top in
+                                         to GDS                       groups but ``drc`` (R23)
+ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice (R24), top none
+            to GDS                       R24's slice, finished with
+                                         views, no run record
+ECO 2       the base slice               R25 on R23 stopped in its    none on R23, part of the
+                                         detailed route, last routed  checks on R18's top
+                                         in R18 on R15's top
+==========  ===========================  ===========================  ==========================
 
 Open misses of the base revision
 --------------------------------
 
-Each miss stands in ``signoff/pending`` with its figure. ``make signoff`` has not been run from a
-clean checkout, and only a dry run of a clean clone has been made.
+The base revision is R22's slice under R23's top. Each miss stands in ``signoff/pending`` with
+its figure. ``make signoff`` has not been run from a clean checkout. R22's slice had a whole
+sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R23's top had its checks run in
+groups, all but ``drc``, which was stopped twice before it ended.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
 =====  ==================  ======================================================================  ====
-slice  setup, hold         setup +0.8 ps at SS after extraction; hold -5.4 ps at FF at one         R16
-                           endpoint (``u_array/u_block_scale/sequence_release``)
-slice  routing, lvs, drc   the router's 24 violations after 24 passes in the q store's east        R16
-                           part (x = 109 to 121 um, y = 47 to 55 um), which lvs finds as 2 shorts
-                           and drc as 6 markers
-slice  electrical          50 pins over the slew limit at SS, worst 0.352 ns against 0.32 ns on    R16
-                           q store nets
-top    setup               -273.2 ps at SS after extraction (60 endpoints, 2.785 ns) on the NoC    R15
-                           slot gates' enables, which need an RTL change
-top    port setup          ``scan_out[4]`` -27.1 ps at SS, ``noc_tdata[174]`` into the NoC pin     R15
-                           register slice -64.1 ps at TT and -23.9 ps at FF
-top    hold                -101.8 ps at SS (109 endpoints) and -74.1 ps at FF (430 endpoints)      R15
-                           after 19,901 hold buffers, worst from ``scan_in[1]``
-top    routing, lvs, drc   the router's 20 violations at the S1 and S2 channel (x = 489 to 510     R15
-                           um, y = 205 to 235 um), NoC data wires shorted to the slices' M6
-                           straps, which lvs finds as 60 shorts, and 1,704 drc markers in 10
-                           rules on 740 of the die's 3,700 windows
-top    electrical          242 pins over the slew limit at SS, worst 1.898 ns on the constant      R15
-                           net of a single tie cell
-top    clocks              clock-pin slew at TT of 125.34 ps against 60 ps on 41 of 22,371 pins    R15
-top    ir                  2.180% on VDD and 2.327% on VSS against 1.5%                            R15
-top    macros              the routed slice's abstract differs in 11 items from the early one      R15
-                           that the top was laid out with
-top    rtl                 4,662 of 22,269 registers' next states differ from the RTL, traced to   R15
-                           register arrays that synthesis widened into memories (record *RTL
-                           check trace*); the top's synthesis now maps them first
-both   ir sum              2.815% on VDD and 2.872% on VSS against 2.5%                            R14,
-                                                                                                   R15
-both   flat timing         func setup -273.2 ps at SS and -23.9 ps at FF, func hold -86.0 ps at    R15
-                           SS and -66.5 ps at FF, shift hold -89.4 ps at SS and -55.7 ps at FF,
-                           hold across the slices' edges -37.0 ps into them and -17.1 ps out of
-                           them at FF
-both   levels, record      open until each level has a signed-off run of its own                   R14,
-                                                                                                   R15
+slice  hold                -2.6 ps at FF after extraction at one endpoint                          R22
+                           (``u_array/u_block_scale/sequence_release``), and 17 more endpoints
+                           with 1.6 ps to 6.0 ps against the 6 ps that flat timing asks inside
+                           the slice, with setup met by 3.9 ps at SS
+slice  routing, lvs        the router's one violation after 24 passes, a short on M4 between       R22
+                           ``u_attention/u_value_accumulate/_11889_`` and VDD at (195.97, 21.33)
+                           um beside an M5 strap pair, which lvs finds as one short
+slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
+                           the q store's read data and a query register
+top    setup               -91.9 ps at SS after extraction on ``noc_clk`` (84 endpoints, 1.394     R23
+                           ns), at the enables of the register slice's skid gate copies, which
+                           one ``AND2x6`` drives, and -51.8 ps on ``clk`` at the reduction's
+                           lane selection and owner counters
+top    hold                -29.5 ps at SS (124 endpoints) and -23.6 ps at FF (158 endpoints),      R23
+                           worst from ``noc_tdata[1]`` into the skid registers and from the pin
+                           slice's output data into the FIFO's write words, which the eco stage
+                           leaves at more than 200 endpoints
+top    routing, lvs        the router's 27 violations after 24 passes, all on four NoC data        R23
+                           wires: ``noc_tdata[402]`` and ``noc_tdata[423]`` drop to M6 over
+                           slice 1 at y = 357.3 um onto its VDD strap, which lvs finds as one
+                           short, and ``noc_tdata[206]`` and ``noc_tdata[297]`` meet the channel
+                           keep-outs between slices 1 and 2
+top    drc                 no result on R23, where it was stopped twice. R15's deck found 1,704    R15
+                           markers in 10 rules on 740 of the die's 3,700 windows
+top    electrical          152 pins over the slew limit at SS (15 at TT, 7 at FF), worst 0.479     R23
+                           ns against 0.32 ns: 72 on the NoC data inputs, 41 in the NoC port
+                           and 26 in the reduction's gathered control
+top    clocks              clock-pin slew at TT of 143.8 ps against 60 ps on 88 of 22,998 pins,    R23
+                           at the FIFO's write words, and ``noc_clk`` port registers up to 58.7
+                           ps from their mean at SS against 35.7 ps (162 of 1,031) and 41.8 ps
+                           at FF (2)
+top    ir                  4.345% on VDD and 4.597% on VSS against 1.5%, with the slices'          R23
+                           current
+both   ir sum              5.134% on VDD and 5.330% on VSS against 2.5%                            R22,
+                                                                                                   R23
+both   flat timing         func setup -91.9 ps at SS, func hold -29.5 ps at SS and -23.6 ps at     R23
+                           FF, shift hold -13.2 ps at FF, hold out of the slices -15.6 ps at SS
+                           and -10.6 ps at FF, with hold into the slices met (+1.3 ps at FF)
+both   levels, record      open until each level has a signed-off run of its own                   R22,
+                                                                                                   R23
 =====  ==================  ======================================================================  ====
 
 Open misses of the revisions
 ----------------------------
 
-Both revisions were routed to GDS on the routed bases in run R18: ECO 1 on the R16 slice, ECO 2
-on the R15 top. Each misses what its base misses, and the misses below come on top of them.
-Each stands in ``signoff/pending`` with its figure.
+ECO 1 is routed to GDS on R22's slice in run R24. Its top, R23's top streamed with R24's slice,
+has been finished and its views written, but no sign-off check and no flat timing have run on
+it. Its flow report reads R23's figures (setup -91.9 ps at SS, hold -48.6 ps at SS and -34.6 ps
+at FF), and the rows of ``signoff/pending`` for ECO 1's top still give R18's figures, from R15's
+top streamed with the ECO 1 slice of that run. ECO 2 was taken onto R23's top in run R25, but its
+detailed route was stopped after 16 of 24 passes with 57 violations, so ECO 2 has no routed
+layout on R23, and no timing, GDS or sign-off there. Its last routed form is R18's, on R15's top,
+and its rows give R18's figures. Each revision misses what its base misses, and the misses below
+come on top of them. Each stands in ``signoff/pending`` with its figure.
 
-========  ==================  ==============================================================
-Revision  Check               Figure
-========  ==================  ==============================================================
-ECO 1     setup, hold         setup -22.0 ps at SS and hold -7.8 ps at FF on base paths whose
-                              wires the ECO's full reroute moved
-ECO 1     routing, lvs, drc   67 router violations, 6 shorts and 4 drc markers, all in the
-                              base's q store spot
-ECO 1     electrical          89 pins over the slew limit at SS, the worst (0.5 ns) on the
-                              ECO's own new gates, which the ECO stage places unbuffered
-ECO 1     flat timing         hold into the new slices -45.2 ps at FF; the base top's tree
-                              was balanced to R14's early slice model, whose clock tree path
-                              is 316 ps at SS, where the routed ECO 1 slice's model gives
-                              305 to 410 ps
-ECO 2     setup               the requantizer's output register -124.8 ps at SS, beside the
-                              base's NoC slot gates at -277.3 ps
-========  ==================  ==============================================================
+========  ==================  ==============================================================  ====
+Revision  Check               Figure                                                          Run
+========  ==================  ==============================================================  ====
+ECO 1     slice hold          -9.8 ps at FF at 4 endpoints (18.3 ps in all), on base paths    R24
+                              whose wires the ECO's full reroute moved, with setup met by
+                              7.7 ps at SS
+ECO 1     slice routing       3 router violations on M4 at the FB0 and K1 macros' pins,       R24
+                              none beside the ECO's cells
+ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, on base       R24
+                              nets of the q store's read data, none on a new cell's pin
+ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
+                              (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
+                              clock wires again
+ECO 1     top slack           the base top's misses on R15's top: setup -273.2 ps at SS at    R18
+                              the NoC slot gates, hold -101.5 ps at SS and -74.1 ps at FF
+                              (427 endpoints), ``scan_out[4]`` output setup -27.1 ps
+ECO 1     top electrical      242 pins over the slew limit at SS, worst 1.948 ns on R15's     R18
+                              single tie cell's net
+ECO 1     top clocks          clock-pin slew at TT of 125.34 ps on 41 of 22,371 pins          R18
+ECO 1     flat timing         hold into the ECO 1 slices -50.1 ps at SS and -45.2 ps at FF.   R18
+                              R15's top was balanced to the early slice model (316 ps at
+                              SS), where the routed ECO 1 slice's model gives 305 to 410 ps
+ECO 2     slack               setup -277.3 ps at SS at the base top's NoC slot gates, the     R18
+                              requantizer's output register -124.8 ps among them, and
+                              hold -102.5 ps at SS and -75.2 ps at FF (364 endpoints)
+ECO 2     electrical          272 pins over the slew limit at SS, worst 2.083 ns on R15's     R18
+                              single tie cell's net
+ECO 2     lvs                 50 shorts, NoC data and fill lane wires at the S1 and S2        R18
+                              channel
+ECO 2     clocks              clock-pin slew at TT of 108.57 ps on 28 of 22,371 pins          R18
+ECO 2     flat timing         func setup -277.3 ps at SS, hold into the slices -60.3 ps at    R18
+                              SS and -51.4 ps at FF, and both shift sessions were stopped
+ECO 2     route on R23        stopped after 16 of 24 passes with 57 violations, with no       R25
+                              routed database written
+========  ==================  ==============================================================  ====
 
-The ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and the ECO 2 top passes
-``frozen``, ``equiv`` and ``gatesim``. The top of the ECO 2 revision carries R15's chain report,
-which counts R14's slices: its scan shift passes against R14's slice chains and fails against
-R16's (3,083 against 3,087 stages a slice chain), so the top's next run stitches the chains on
-the slice it is laid out with.
+R24's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and its ``lvs`` found
+no short and its DRC deck no marker on 77 of 384 windows. Its sign-off run was not repeated
+after their pending rows were removed. In R25 the ECO 2 patch, written again for R23's
+synthesis, passes the function checks and its five directed cases, and maps to 135 new gates
+with 79 base cells removed and none moved, within the ECO limits before its route. The top of
+the ECO 2 revision of R18 passes ``frozen``, ``equiv`` and ``gatesim``. It carries R15's chain
+report, which counts R14's slices: its scan shift passes against R14's slice chains and fails
+against R16's (3,083 against 3,087 stages a slice chain). R23's top is stitched on R22's slice,
+whose chains have 3,087 stages.
