@@ -45,10 +45,12 @@ its 24 passes were 28,003, 7,763, 6,145, 1,251, 619, 388, 250, 144, 87, 87, 75, 
     nets cleared        106641
     router violations   52
 
-All 52 markers lie on NoC data wires, in the places of R23's 27: ``noc_tdata[205]``,
-``[217]`` and ``[202]`` at the channel keep-outs between slices 1 and 2 (x 500.6 um, y 345.6 to
-353.3 um, M2 to M6), and ``noc_tdata[50]`` and ``[451]`` on M6 and M7 at y 357.3 um over slice 2,
-where they meet its VDD strap.
+All but one of the 52 markers lie on NoC data wires, in the places of R23's 27:
+``noc_tdata[205]``, ``[217]`` and ``[202]`` at the channel keep-outs between slices 1 and 2 (x
+500.6 um, y 345.6 to 353.3 um, M2 to M6), ``noc_tdata[427]``, ``[50]`` and ``[451]`` at the ends
+of the top's M7 VDD straps over the north slices (y 357.3 um), ``noc_tdata[119]`` against VSS at
+y 334.2 um and ``noc_tdata[295]``. The other is a short of VDD to the reduction's ``net17862`` on
+M3 in the spine, at (456.0, 181.7) um.
 
 The swap, finish and views stages then ran from commit ``cbea297``, whose eco stage leaves the
 routed layout's hold misses listed at any count (``make THREADS=6 ... eco2-dhe-views``; finish
