@@ -10,11 +10,14 @@ the tensor cluster, and its M9 straps to the chip's bumps. Both levels' abstract
 are handed over with their layouts, netlists and parasitics, for timing and checking the engine
 level by level (section *Hand-off views*).
 
-The base revision is not signed off. Every figure below names the run that it comes from. The
-present layouts are R22's slice and R23's top, which R23 laid out on R22's routed slice. ECO 1's
-slice is R24's, on R22's slice. ECO 2 has no routed layout on R23's top, since R25's route did not
-end, and was last routed in R18, on R15's top. The records are in ``runs/``, and where a figure
-was not measured again on the present layouts the older run is named. The section *Open misses of the base revision* lists what fails. Ports, packets and their
+The base revision is not signed off, and neither ECO revision is. Every figure below names the
+run that it comes from. The layouts described here are R22's slice and R23's top, which R23 laid
+out on R22's routed slice. R26 is a later layout of the base top whose figures are in its record
+and the README, and these notes describe R23, on which both revisions stand. ECO 1's slice is
+R24's, on R22's slice, and its top is R23's top streamed with that slice in R27. ECO 2's top is
+R23's top with the ECO, routed to GDS in R27. The records are in ``runs/``, and where a figure
+was not measured again on these layouts the older run is named. The sections *Open misses of the
+base revision* and *Open misses of the revisions* list what fails. Ports, packets and their
 rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
 *Markeb-DHE specification*.
 
@@ -353,10 +356,12 @@ The following figures rest on estimates:
   those models are estimates.
 - Each macro counts 3.5 mW for IR analysis. The slice's IR drop and its power of 79.0 mW at the
   workload (R22's sign-off run) are estimates, and the activity leaves glitch power out.
-- The top's IR analysis (R23) gives each slice 78.09 mW, the power of R14's slice that
-  ``signoff/dhe.toml`` sets, since the slice's model carries no power. R22's slice draws 79.0 mW
-  on the same workload, and the top's analysis has not been run with that figure. The top's own
-  cells draw 52.5 mW of R23's 677.3 mW.
+- The top's IR analysis gives each slice the power that its sign-off configuration sets, since
+  the slice's model carries no power. ``signoff/dhe.toml`` and ``signoff/eco2_dhe.toml`` now set
+  79.02 mW, R22's slice on the workload, and ``signoff/eco1_dhe.toml`` sets 78.99 mW, R24's ECO 1
+  slice. R27's IR runs of both revisions used these figures. R23's own IR run used 78.09 mW, the
+  power of R14's slice that ``signoff/dhe.toml`` set then, so R23's top figures of 4.345% and
+  4.597% rest on it. The top's own cells draw 52.5 mW of R23's 677.3 mW.
 - The DRC deck runs on a sample of each die's windows. It found no judged marker on 77 of the
   slice's 384 windows (R22, and R24 for ECO 1's slice). The top's drc has no result on R23, and
   its last figure is R15's, on 740 of 3,700 windows.
@@ -539,12 +544,12 @@ Revision    Slice                        Top                          Sign-off r
 ==========  ===========================  ===========================  ==========================
 base        R22, routed to GDS           R23 on R22's slice, routed   slice whole (R22), top in
                                          to GDS                       groups but ``drc`` (R23)
-ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice (R24), top none
-            to GDS                       R24's slice, finished with
-                                         views, no run record
-ECO 2       the base slice               R25 on R23 stopped in its    none on R23, part of the
-                                         detailed route, last routed  checks on R18's top
-                                         in R18 on R15's top
+ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice whole (R24), top in
+            to GDS                       R24's slice, finished with   groups but ``clocks`` and
+                                         views (R27)                  ``drc`` (R27)
+ECO 2       the base slice               R27 on R23's top, routed to  top in groups but
+                                         GDS                          ``clocks`` and ``drc``
+                                                                      (R27)
 ==========  ===========================  ===========================  ==========================
 
 Open misses of the base revision
@@ -603,15 +608,14 @@ both   levels, record      open until each level has a signed-off run of its own
 Open misses of the revisions
 ----------------------------
 
-ECO 1 is routed to GDS on R22's slice in run R24. Its top, R23's top streamed with R24's slice,
-has been finished and its views written, but no sign-off check and no flat timing have run on
-it. Its flow report reads R23's figures (setup -91.9 ps at SS, hold -48.6 ps at SS and -34.6 ps
-at FF), and the rows of ``signoff/pending`` for ECO 1's top still give R18's figures, from R15's
-top streamed with the ECO 1 slice of that run. ECO 2 was taken onto R23's top in run R25, but its
-detailed route was stopped after 16 of 24 passes with 57 violations, so ECO 2 has no routed
-layout on R23, and no timing, GDS or sign-off there. Its last routed form is R18's, on R15's top,
-and its rows give R18's figures. Each revision misses what its base misses, and the misses below
-come on top of them. Each stands in ``signoff/pending`` with its figure.
+ECO 1's slice is routed to GDS on R22's slice in run R24, and its top, R23's top streamed with
+R24's slice, was finished with its views in R27. ECO 2 is R25's edited database of R23's top,
+whose ECO route R27 ran again to its end and took to GDS and views. R27 ran both tops' sign-off
+checks in groups, all but ``clocks`` and ``drc``, and flat timing in part. Each revision misses
+what its base misses. The ECO 1 top's layout is R23's, so its slack, electrical and lvs rows
+repeat R23's misses under the revision's own configuration. Each miss below stands in
+``signoff/pending``, where the revisions' ``clocks`` rows and the flat timing rows
+``flat_timing_eco1`` and ``flat_timing_eco2`` still give R18's figures on R15's top.
 
 ========  ==================  ==============================================================  ====
 Revision  Check               Figure                                                          Run
@@ -626,35 +630,82 @@ ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, 
 ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
                               (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
                               clock wires again
-ECO 1     top slack           the base top's misses on R15's top: setup -273.2 ps at SS at    R18
-                              the NoC slot gates, hold -101.5 ps at SS and -74.1 ps at FF
-                              (427 endpoints), ``scan_out[4]`` output setup -27.1 ps
-ECO 1     top electrical      242 pins over the slew limit at SS, worst 1.948 ns on R15's     R18
-                              single tie cell's net
-ECO 1     top clocks          clock-pin slew at TT of 125.34 ps on 41 of 22,371 pins          R18
-ECO 1     flat timing         hold into the ECO 1 slices -50.1 ps at SS and -45.2 ps at FF.   R18
-                              R15's top was balanced to the early slice model (316 ps at
-                              SS), where the routed ECO 1 slice's model gives 305 to 410 ps
-ECO 2     slack               setup -277.3 ps at SS at the base top's NoC slot gates, the     R18
-                              requantizer's output register -124.8 ps among them, and
-                              hold -102.5 ps at SS and -75.2 ps at FF (364 endpoints)
-ECO 2     electrical          272 pins over the slew limit at SS, worst 2.083 ns on R15's     R18
-                              single tie cell's net
-ECO 2     lvs                 50 shorts, NoC data and fill lane wires at the S1 and S2        R18
-                              channel
-ECO 2     clocks              clock-pin slew at TT of 108.57 ps on 28 of 22,371 pins          R18
-ECO 2     flat timing         func setup -277.3 ps at SS, hold into the slices -60.3 ps at    R18
-                              SS and -51.4 ps at FF, and both shift sessions were stopped
-ECO 2     route on R23        stopped after 16 of 24 passes with 57 violations, with no       R25
-                              routed database written
+ECO 1     top slack           the base top's misses: setup -91.9 ps at SS at the register     R27
+                              slice's skid gate copy, hold -29.5 ps at SS (124 endpoints)
+                              and -23.6 ps at FF (162 endpoints) on the NoC inputs and the
+                              FIFO's write words
+ECO 1     top electrical      152 pins over the slew limit at SS, worst 0.479 ns against      R27
+                              0.32 ns, on the base top's NoC data input wires
+ECO 1     top ir              4.395% on VDD and 4.650% on VSS against 1.5%, with the          R27
+                              slices at 78.99 mW, worst inside the south row's slices
+ECO 1     top lvs             1 short, VDD to ``noc_tdata[402]`` and ``noc_tdata[423]``       R27
+                              where they drop to M6 over slice 1 at y = 357.3 um, the base
+                              top's own
+ECO 1     top routing         73 markers. 50 lie within 1 um of the north slices' pin edges   R27
+                              (y = 212.5 to 213.2 um, M3 and M4, at slices 1, 2 and 3),
+                              where the top's fill lane wires meet obstructions of the ECO 1
+                              slice's abstract that R22's abstract, on which the top was
+                              routed, does not have. ``lvs`` traces no short there. The
+                              rest are the base top's NoC wires
+ECO 1     top clocks, drc     not run                                                         R27
+ECO 1     flat timing         func at SS setup -91.9 ps and hold -29.5 ps, hold into the      R27
+                              slices +49.8 ps and out of them -24.6 ps. The run was stopped
+                              in its second session (func at FF), so func at FF and both
+                              shift sessions have no result
+ECO 2     slack               setup -123.8 ps at SS (60 endpoints) at the requantizer's       R27
+                              output register (``u_back_end/u_requantize/out_value[3]``),
+                              which takes the new rounding logic, after 168
+                              threshold-voltage swaps. Hold -33.8 ps at SS (151 endpoints)
+                              from the NoC inputs into the register slice and -18.4 ps at
+                              FF (75 endpoints) at the FIFO's write words, the base top's
+                              classes, left listed because the routed layout takes no hold
+                              buffer
+ECO 2     electrical          162 pins over the slew limit at SS (16 at TT, 5 at FF), worst   R27
+                              0.483 ns against 0.32 ns, on the base top's NoC data input
+                              wires and an ingress clock gate's enable
+                              (``u_ingress/u_config_gate/icg_leaf_7``)
+ECO 2     ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the          R27
+                              slices at 79.02 mW, worst inside slices 5 and 7 of the south
+                              row
+ECO 2     lvs                 2 shorts, VDD to ``noc_tdata[427]``, ``noc_tdata[50]`` and      R27
+                              the reduction's ``net17862`` (M3 at (456.0, 181.7) um), and
+                              VSS to ``noc_tdata[119]``. The NoC wires' shorts lie at the
+                              ECO route's violations, where they drop to M6 over the north
+                              slices
+ECO 2     routing             the ECO route's 52 violations after 24 passes, all on NoC data  R27
+                              wires: ``noc_tdata[205]``, ``[217]`` and ``[202]`` at the
+                              channel keep-outs between slices 1 and 2 (x = 500.6 um, M2 to
+                              M6), and ``noc_tdata[427]``, ``[50]`` and ``[451]`` on M6 and
+                              M7 at y = 357.3 um over the north slices, where they meet VDD
+                              straps
+ECO 2     clocks, drc         not run                                                         R27
+ECO 2     flat timing         func at SS setup -123.8 ps and hold -33.8 ps, func at FF hold   R27
+                              -18.4 ps, shift at SS met. Hold into the slices +54.8 ps at SS
+                              and -9.6 ps at FF (``u_slice4/fill_data_q[32]``, R23: +1.3
+                              ps), because the ECO route moved the fill lane wires, and out
+                              of them -15.6 ps at SS and -5.3 ps at FF. The shift session at
+                              FF was stopped, so it has no result
 ========  ==================  ==============================================================  ====
 
 R24's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and its ``lvs`` found
 no short and its DRC deck no marker on 77 of 384 windows. Its sign-off run was not repeated
-after their pending rows were removed. In R25 the ECO 2 patch, written again for R23's
-synthesis, passes the function checks and its five directed cases, and maps to 135 new gates
-with 79 base cells removed and none moved, within the ECO limits before its route. The top of
-the ECO 2 revision of R18 passes ``frozen``, ``equiv`` and ``gatesim``. It carries R15's chain
-report, which counts R14's slices: its scan shift passes against R14's slice chains and fails
-against R16's (3,083 against 3,087 stages a slice chain). R23's top is stitched on R22's slice,
-whose chains have 3,087 stages.
+after their pending rows were removed. In R27 both tops pass ``structure``, ``equiv``, ``rtl``,
+``gatesim`` (8 of 8 runs on ECO 1's top, 10 of 10 on ECO 2's), ``crossings``, ``placement``,
+``grid``, ``macros``, ``power``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and
+``exceptions``, and ECO 2's top also passes ``frozen``. The power check gives 684.46 mW for ECO
+1's top and 684.74 mW for ECO 2's.
+
+ECO 1's top passed ``macros`` on its third finish. Its database had kept R22's abstract as the
+slices' master, and sign-off finds the master by name in the first library that holds it, so the
+finish stage now gives the slices the abstract of the slice build and then removes R22's abstract
+library. The timing, function and power groups ran on the first finish, whose netlist, parasitics
+and placement the later finishes leave as they were. To clear the top's 50 routing markers at the
+north slices' pin edges, either the slice's ECO route is kept inside the base abstract's
+obstructions within about 1 um of the pin edge, or the top's wires there are routed again against
+the ECO 1 abstract. ``checks/scan_shift.py`` was not run on ECO 1's top, whose netlist is R23's.
+
+The ECO 2 patch was written again for R23's synthesis in R25, where it passes the function checks
+and its five directed cases. On R27's final database ECO 2 stays within the ECO limits with 135
+new gates, no new flip-flop, 79 base cells removed, none of the 105,584 existing cells moved and
+no change to the clock tree of 4,056 cells. Its scan shift passes on that database (5 chains,
+121,782 stages, R27).
