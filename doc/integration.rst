@@ -614,8 +614,7 @@ whose ECO route R27 ran again to its end and took to GDS and views. R27 ran both
 checks in groups, all but ``clocks`` and ``drc``, and flat timing in part. Each revision misses
 what its base misses. The ECO 1 top's layout is R23's, so its slack, electrical and lvs rows
 repeat R23's misses under the revision's own configuration. Each miss below stands in
-``signoff/pending``, where the revisions' ``clocks`` rows and the flat timing rows
-``flat_timing_eco1`` and ``flat_timing_eco2`` still give R18's figures on R15's top.
+``signoff/pending``.
 
 ========  ==================  ==============================================================  ====
 Revision  Check               Figure                                                          Run
