@@ -204,4 +204,67 @@ repair, reads -17.6 ps. The SDC measures the port budgets when it is read, so th
 the repair worked against were measured without the global routes' parasitics. This was not
 traced further in R26.
 
-ROUTE_PLACEHOLDER
+Sign-off
+--------
+
+The checks of ``signoff/dhe.toml`` were run on the finished top in groups, each with its own
+folder, beside R27's runs: ``--only structure,slack,electrical,parasitics,corners``
+(``build/signoff/r26_a``), ``--only equiv,rtl,gatesim,crossings`` (``r26_c``), ``--only
+lvs,routing,antenna`` (``r26_e``), ``--only grid,placement,macros,power,ir`` (``r26_d``),
+``--only clocks`` (``r26_b``) and ``--only sdc,constrained,exceptions`` (``r26_s``). ``drc`` was
+not run. Shortened from their reports::
+
+    PASS  structure, equiv, rtl, gatesim, crossings, parasitics, corners, grid, placement,
+          macros, power (685.3 mW)
+    OPEN  slack        setup/func/SS: -0.05982 ns, u_noc_port/u_noc_reset_sync/q$_DFF_P_/QN to
+                       u_noc_port/u_pin_slice/u_skid_gate/icg/ENA; 51 of 48395 endpoints miss,
+                       by 0.7547 ns in all
+                       hold/func/SS: -0.045212 ns, noc_tdata[86] to
+                       u_noc_port/u_pin_slice/skid_data[86]$_DFF_P_/D; 139 endpoints miss
+                       hold/func/FF: -0.03919 ns, scan_in[4] to
+                       u_noc_port/write_word[128]$_DFF_P_/SI; 208 endpoints miss
+    OPEN  electrical   slew/func/SS: 140 pins over; worst u_noc_port/place15437/A 0.4847 ns
+                       (at most 0.32)
+    OPEN  ir           drop/VDD: 4.3971 % (at most 1.5), 30.8 mV at u_slice5 (370.728, 95.528)
+                       drop/VSS: 4.6516 % (at most 1.5), 32.6 mV at u_slice7 (870.264, 95.912)
+SIGNOFF_PLACEHOLDER
+
+=======================================  ======================  ======================
+Figure (sign-off)                        R23                     R26
+=======================================  ======================  ======================
+setup at SS                              -91.9 ps, 84 endpoints  -59.8 ps, 51 endpoints
+hold at SS                               -29.5 ps, 124           -45.2 ps, 139
+hold at FF                               -23.6 ps, 158           -39.2 ps, 208
+slew pins at SS                          152                     140
+static IR, VDD and VSS                   4.345%, 4.597%          4.397%, 4.652%
+=======================================  ======================  ======================
+
+``ir`` now gives each slice R22's 79.02 mW (R23: 78.09 mW, R14's figure), on R23's grid and bump
+map, and ``checks/ir_sum.sh`` with R22's whole slice run reads 5.186% on VDD and 5.384% on VSS
+against 2.5%.
+
+Flat timing and scan
+--------------------
+
+FLAT26_PLACEHOLDER
+
+``checks/scan_shift.py`` on the final database passes, and its bad input is caught::
+
+    scan_shift: dhe: 5 chains, 121782 stages, 192 s
+    scan_shift: PASS on build/dhe/final/final.odb
+    scan_shift: bad input top_chain_faults caught: 5 failures, as expected
+
+What follows
+------------
+
+- Hold on the NoC inputs: repair against the port budgets of the parasitics that it works on
+  (read the SDC after the global routes are estimated), with the margin that the drift of the
+  long input wires over the north slices needs (23 ps on ``noc_tdata[86]``), or move the skid
+  registers' clock toward the port budget's reference, which they follow by 157 ps at SS.
+- The skid gate's first copy: give it an enable gate of its own as the other copies have, since
+  it now reads worst (-59.8 ps).
+- ``clk``'s step control state from ``egr_ready`` (-49.1 ps) and the output pipeline's
+  ``tree_valid``, which detailed placement left worst.
+- The NoC data wires at the S1 and S2 channel keep-outs (2 router violations), slew on the NoC
+  inputs, IR over the south row's slices, and ``drc`` and a whole sign-off run on the top.
+- The ECO revisions onto R26's top.
