@@ -1,5 +1,5 @@
 R26: the top with its hold repaired on the global routes
-=======================================================
+========================================================
 
 R26 takes R23's top from its global placement to GDS again, with three changes from R23's open
 items and one from a trial on R23's routed database. The slice is R22's, and synthesis, scan,
@@ -227,7 +227,15 @@ not run. Shortened from their reports::
                        (at most 0.32)
     OPEN  ir           drop/VDD: 4.3971 % (at most 1.5), 30.8 mV at u_slice5 (370.728, 95.528)
                        drop/VSS: 4.6516 % (at most 1.5), 32.6 mV at u_slice7 (870.264, 95.912)
-SIGNOFF_PLACEHOLDER
+    OPEN  clocks       port_skew/func/SS/noc_clk: 0.095371 ns (at most 0.0357),
+                       u_noc_port/u_pin_slice/out_data[1]$_DFF_P_/CLK at 0.6705, mean 0.5752;
+                       538 of 1031 port registers over
+                       slew/func/TT: 150.88 ps (at most 60), u_noc_port/write_word[266]$_DFF_P_/CLK;
+                       73 of 22998 pins over
+    PASS  sdc, constrained, exceptions (64 minutes)
+
+``lvs`` and ``routing`` (``r26_e``) had not ended when the run record was written, so R26 has no
+result from them; the router's report gives the 2 violations above.
 
 =======================================  ======================  ======================
 Figure (sign-off)                        R23                     R26
@@ -236,6 +244,8 @@ setup at SS                              -91.9 ps, 84 endpoints  -59.8 ps, 51 en
 hold at SS                               -29.5 ps, 124           -45.2 ps, 139
 hold at FF                               -23.6 ps, 158           -39.2 ps, 208
 slew pins at SS                          152                     140
+noc_clk port skew at SS                  58.7 ps                 95.4 ps
+clock-pin slew at TT                     143.8 ps, 88 pins       150.9 ps, 73 pins
 static IR, VDD and VSS                   4.345%, 4.597%          4.397%, 4.652%
 =======================================  ======================  ======================
 
@@ -246,7 +256,26 @@ against 2.5%.
 Flat timing and scan
 --------------------
 
-FLAT26_PLACEHOLDER
+``checks/flat_timing.sh`` on the final netlists of R26 and R22 with both SPEF files, one session
+a mode and corner (``build/flat_timing/``)::
+
+    FAIL flat_timing: func SS: setup WNS -59.8 ps, hold WNS -45.2 ps
+    flat_timing: func SS: worst hold path into the slices 51.9 ps, to u_slice5/fill_kind_kv[1]$_DFF_P_/D
+    flat_timing: func SS: worst hold path out of the slices -35.3 ps, to g_lane[6].u_edge_result/out_data[18]$_DFF_P_/D
+    FAIL flat_timing: func FF: hold WNS -39.2 ps
+    flat_timing: func FF: worst hold path into the slices 7.9 ps, to u_slice4/fill_data_q[119]$_DFF_P_/D
+    flat_timing: func FF: worst hold path out of the slices -18.1 ps, to g_lane[6].u_edge_result/out_data[18]$_DFF_P_/D
+    FAIL flat_timing: shift SS: hold WNS -25.2 ps
+    flat_timing: shift SS: worst hold path out of the slices 0.1 ps, to g_lane[6].u_edge_result/out_valid$_SDFF_PN0_/D
+
+    FAIL flat_timing: shift FF: hold WNS -23.8 ps
+    flat_timing: shift FF: worst hold path into the slices 16.5 ps, to u_slice7/fill_valid_q$_DFF_P_/D
+    flat_timing: shift FF: worst hold path out of the slices -1.3 ps, to g_lane[6].u_edge_result/out_valid$_SDFF_PN0_/D
+    FAIL flat_timing: 4 of 4 sessions failed (func SS func FF shift SS shift FF)
+
+Hold into the slices is met in every session (+7.9 ps at FF). The paths out of the
+slices into the lane registers miss by up to 35.3 ps at SS (R23: 15.6 ps), and shift at SS now
+misses at one endpoint (TNS equal to WNS), where R23's passed.
 
 ``checks/scan_shift.py`` on the final database passes, and its bad input is caught::
 
