@@ -56,6 +56,14 @@ R24  GDS                 dhe_slice  +7.7      0.000     -12.8 (FF)   0         5
                                                                                         flops, 12 removed, 0 moved
 R25  detailed route,     dhe        --        --        --           42 +      57       ECO 2 on R23: 135 new cells, 79
      pass 16 of 24                                                                      removed, 0 moved
+R26  detailed placement  dhe        -34.5     -0.068    11.2         not run   not run  989.3 x 361.8 core
+R26  global route        dhe        -57.7     -7.097    -31.4 (FF)   0         not run  989.3 x 361.8 core, 938 hold buffers
+                                                                                        after the tree's 7,844
+R26  GDS                 dhe        -59.8     -0.675    -48.1 (FF)   0         2        989.3 x 361.8 core, 106,310 cells
+R27  GDS                 dhe        -123.8    -1.697    -18.4 (FF)   42 +      52       ECO 2 on R23: 135 new cells, 79
+                                                                                        removed, 0 moved
+R27  GDS                 dhe        -91.9     -1.219    -34.6 (FF)   10        27       ECO 1's top: R23's top with R24's
+                                                                                        slice
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
