@@ -530,9 +530,26 @@ foreach iterm $noc_gates {
 }
 puts "Moved the enable flops of $moved_enables NoC clock gates beside them"
 
-set net [add_group_buffer noc_clock_free $noc_net $noc_free]
-lappend tree_nets noc_clk [$net getName]
-dict set noc_units noc_clock_free_buffer/A [register_names $noc_free]
+# Hang noc_clk's free registers on a line along the spine
+# Each leaf's share gets a buffer at its centre, as a wide gate's registers
+# do. R26 hung all 5,700 on one buffer, the tree builder's leaf clusters of
+# the FIFO's write words spread up to 70 um, and their clock pins saw up to
+# 150.9 ps of slew at TT, against 60 ps.
+lassign [register_centre $noc_free] x y
+set free_root [add_buffer noc_clock_free_line $trunk_master $x $spine_middle $noc_net]
+set free_parts [register_leaves $noc_free]
+set taps {}
+dict for {part members} $free_parts {
+  lappend taps [lindex [register_centre $members] 0]
+}
+set tap_nets [add_line $free_root $x $taps noc_clock_free_line]
+foreach {part members} $free_parts tap $taps {
+  set net [add_group_buffer noc_clock_free_$part [dict get $tap_nets $tap] $members]
+  lappend tree_nets [$net getName]
+  dict set noc_units noc_clock_free_${part}_buffer/A [register_names $members]
+}
+lappend tree_nets noc_clk
+puts "Hung [llength $noc_free] free NoC registers on [dict size $free_parts] leaf buffers"
 
 # Legalize the trunk and the moved gates
 detailed_placement
@@ -643,8 +660,14 @@ set trim_count 0
 # estimate (R20's second clock stage run). Each clone gets a chain of its own
 # beside it, since one chain at the original drove the distant clone's input
 # at 0.685 ns of slew (the run on a1ab987).
+# A chain for a pin near the spine's edge goes 8 um from its middle, on the
+# pin's side. R26's chains in the NoC register slice's rows along the north
+# edge were legalized apart, up to 50 ps a buffer where the stage counted 17,
+# and its units stood 22 to 94 ps behind the NoC registers' mean after
+# extraction (sign-off's port skew limit is 35.7 ps). The chains of the FIFO
+# entries, inside the spine, stayed within 24 ps a buffer.
 proc add_delay {pin count} {
-  global block dbu trim_cell trim_count clones
+  global block dbu trim_cell trim_count clones spine_bottom spine_top spine_middle
   set inst [file dirname $pin]
   set insts [list $inst]
   if {[dict exists $clones $inst]} {
@@ -652,9 +675,15 @@ proc add_delay {pin count} {
   }
   foreach cell $insts {
     lassign [[$block findInst $cell] getLocation] x y
+    set y_um [expr {double($y) / $dbu}]
+    if {$y_um > $spine_top - 12.0} {
+      set y_um [expr {$spine_middle + 8.0}]
+    } elseif {$y_um < $spine_bottom + 12.0} {
+      set y_um [expr {$spine_middle - 8.0}]
+    }
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell $trim_cell -load_pins [list $cell/[file tail $pin]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -location [list [expr {double($x) / $dbu}] $y_um] \
         -buffer_name clock_delay_$trim_count -net_name clock_delay_net_$trim_count
       incr trim_count
     }

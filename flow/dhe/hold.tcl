@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
 global_route -allow_congestion -congestion_iterations 3 -critical_nets_percentage 0 -verbose
 estimate_parasitics -global_routing
+
+# Read the constraints again on the global routes
+# The port budgets count from the register nearest the clock's mean, chosen
+# when the SDC is read, so the choice is made on these parasitics.
+read_sdc constraints/$level.func.sdc
 set report [open $build/reports/global_route.rpt a]
 report_corners $report "before hold repair"
 
