@@ -530,26 +530,123 @@ foreach iterm $noc_gates {
 }
 puts "Moved the enable flops of $moved_enables NoC clock gates beside them"
 
-# Hang noc_clk's free registers on a line along the spine
-# Each leaf's share gets a buffer at its centre, as a wide gate's registers
-# do. R26 hung all 5,700 on one buffer, the tree builder's leaf clusters of
-# the FIFO's write words spread up to 70 um, and their clock pins saw up to
-# 150.9 ps of slew at TT, against 60 ps.
-lassign [register_centre $noc_free] x y
-set free_root [add_buffer noc_clock_free_line $trunk_master $x $spine_middle $noc_net]
-set free_parts [register_leaves $noc_free]
-set taps {}
-dict for {part members} $free_parts {
-  lappend taps [lindex [register_centre $members] 0]
+# Find the free NoC registers that launch a gate's enable
+# The register slice's gates take their enables from the FIFO's take, which
+# its reset and pointer synchronizers launch. Balanced with the gates'
+# registers (R28), the skid gate's enable missed setup by 138.2 ps after the
+# clock stage's repair, since a gate is clocked ahead of its registers by its
+# own delay and the tree below it. These registers are clocked 100 ps ahead
+# of the NoC registers' mean. A register on a port's path keeps the mean, for
+# the port budgets, and so does a gated one.
+proc cone_registers {iterm direction depth} {
+  set found {}
+  set seen {}
+  set frontier [list [$iterm getNet]]
+  for {set level 0} {$level < $depth && [llength $frontier] > 0} {incr level} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      if {[llength [$net getBTerms]] > 0} {
+        dict set found PORT 1
+      }
+      foreach pin [$net getITerms] {
+        if {($direction eq "back") != [$pin isOutputSignal]} {
+          continue
+        }
+        set inst [$pin getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] || [$master getType] ne "CORE"} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "back") ? [$other isInputSignal] : [$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
 }
-set tap_nets [add_line $free_root $x $taps noc_clock_free_line]
-foreach {part members} $free_parts tap $taps {
-  set net [add_group_buffer noc_clock_free_$part [dict get $tap_nets $tap] $members]
-  lappend tree_nets [$net getName]
-  dict set noc_units noc_clock_free_${part}_buffer/A [register_names $members]
+# Only the data input and the outputs count, since the scan pins reach the
+# scan ports in every register.
+proc port_register {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin getNet] eq "NULL"} {
+      continue
+    }
+    if {[$pin isOutputSignal]} {
+      set direction forward
+    } elseif {[[$pin getMTerm] getName] eq "D"} {
+      set direction back
+    } else {
+      continue
+    }
+    if {[dict exists [cone_registers $pin $direction 16] PORT]} {
+      return 1
+    }
+  }
+  return 0
+}
+set free_names {}
+foreach iterm $noc_free {
+  dict set free_names [[$iterm getInst] getName] $iterm
+}
+set lead_names {}
+foreach unit [dict keys $noc_units] {
+  set gate [$block findInst [file dirname $unit]]
+  if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  dict for {name inst} [cone_registers [$gate findITerm ENA] back 24] {
+    if {$name ne "PORT" && [dict exists $free_names $name] && ![dict exists $lead_names $name] && ![port_register $inst]} {
+      dict set lead_names $name [dict get $free_names $name]
+    }
+  }
+}
+set noc_lead [dict values $lead_names]
+set noc_free [lmap iterm $noc_free {
+  if {[dict exists $lead_names [[$iterm getInst] getName]]} {
+    continue
+  }
+  set iterm
+}]
+puts "Clocking [llength $noc_lead] free NoC registers that launch gate enables ahead: [lsort [dict keys $lead_names]]"
+
+# Hang noc_clk's free registers on lines along the spine
+# Each leaf's share gets a buffer at its centre, as a wide gate's registers
+# do. R26 hung the 557 free NoC registers on one buffer, the tree builder's
+# leaf clusters of the FIFO's write words spread up to 70 um, and their clock
+# pins saw up to 150.9 ps of slew at TT, against 60 ps.
+set noc_leads {}
+foreach {kind registers lead} [list free $noc_free 0.0 lead $noc_lead 100.0] {
+  if {[llength $registers] == 0} {
+    continue
+  }
+  lassign [register_centre $registers] x y
+  set line_root [add_buffer noc_clock_${kind}_line $trunk_master $x $spine_middle $noc_net]
+  set parts [register_leaves $registers]
+  set taps {}
+  dict for {part members} $parts {
+    lappend taps [lindex [register_centre $members] 0]
+  }
+  set tap_nets [add_line $line_root $x $taps noc_clock_${kind}_line]
+  foreach {part members} $parts tap $taps {
+    set net [add_group_buffer noc_clock_${kind}_$part [dict get $tap_nets $tap] $members]
+    lappend tree_nets [$net getName]
+    dict set noc_units noc_clock_${kind}_${part}_buffer/A [register_names $members]
+    if {$lead > 0.0} {
+      dict set noc_leads noc_clock_${kind}_${part}_buffer/A $lead
+    }
+  }
+  puts "Hung [llength $registers] $kind NoC registers on [dict size $parts] leaf buffers"
 }
 lappend tree_nets noc_clk
-puts "Hung [llength $noc_free] free NoC registers on [dict size $free_parts] leaf buffers"
 
 # Legalize the trunk and the moved gates
 detailed_placement
@@ -699,16 +796,18 @@ proc add_delay {pin count} {
 # point where two registers' clocks part against hold between them. That
 # round fills nine tenths of each gap, since the buffer's delay is only
 # learnt from its result.
-proc balance {clock units} {
+# A unit given a lead is balanced that far ahead of the target.
+proc balance {clock units {leads {}}} {
   global trim_delay attachments parents
   set means [unit_means $clock $units]
-  set target [tcl::mathfunc::max {*}[dict values $means]]
+  set target [tcl::mathfunc::max {*}[dict values [dict filter $means script {unit mean} {expr {![dict exists $leads $unit]}}]]]
   set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $means] 0]
-  puts [format "%s balance: latest unit %s at %.1f ps" $clock $latest $target]
+  puts [format "%s balance: latest unit %s at %.1f ps, target %.1f ps" $clock $latest [dict get $means $latest] $target]
   for {set round 1} {$round <= 4} {incr round} {
     set gaps {}
     dict for {unit mean} $means {
-      dict set gaps $unit [expr {$round == 1 ? 0.9 * ($target - $mean) : $target - $mean}]
+      set lead [expr {[dict exists $leads $unit] ? [dict get $leads $unit] : 0.0}]
+      dict set gaps $unit [expr {$round == 1 ? 0.9 * ($target - $lead - $mean) : $target - $lead - $mean}]
     }
     set applied {}
     set inserted 0
@@ -838,7 +937,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Balance the NoC clock's units
-balance noc_clk $noc_units
+balance noc_clk $noc_units $noc_leads
 
 # Hold the clock network as built
 # Setup repair otherwise swaps clock buffers to SLVT: it took the registers'
