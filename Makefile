@@ -153,9 +153,6 @@ $(foreach revision,eco1 eco2,$(eval $(call eco_tree,$(revision))))
 # finish and views in a project root of its own (flow/eco/root.sh).
 ECO_LEFS_dhe = --lef build/dhe_slice/views/dhe_slice.lef
 
-# A slice's ECO route keeps the pin edge strip as the base abstract shows it.
-ECO_ROUTE_INPUTS_dhe_slice = build/dhe_slice/views/dhe_slice.lef
-
 # $(1) revision, $(2) level
 define eco_level
 .PHONY: $(1)-$(2)-synth
@@ -179,7 +176,7 @@ $(1)-$(2)-eco: $(1)-$(2)-patch
 .PHONY: $(1)-$(2)-route
 $(1)-$(2)-route: $(1)-$(2)-eco
 	@$(STAGE) $(1)/$(2) route build/$(1)/$(2)/eco.stamp flow/eco/route.tcl flow/eco/route.sh \
-	  flow/scripts/common.tcl $(ECO_ROUTE_INPUTS_$(2)) \
+	  flow/scripts/common.tcl \
 	  -- flow/eco/route.sh $(1) $(2) env LEVEL=$(2) REVISION=$(1) $(OPENROAD) flow/eco/route.tcl
 
 # The base's timing ECO swaps threshold voltages on the revision's route, whose
