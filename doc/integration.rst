@@ -11,11 +11,13 @@ are handed over with their layouts, netlists and parasitics, for timing and chec
 level by level (section *Hand-off views*).
 
 The base revision is not signed off, and neither ECO revision is. Every figure below names the
-run that it comes from. The layouts described here are R22's slice and R23's top, which R23 laid
-out on R22's routed slice. R26 is a later layout of the base top whose figures are in its record
-and the README, and these notes describe R23, on which both revisions stand. ECO 1's slice is
-R24's, on R22's slice, and its top is R23's top streamed with that slice in R27. ECO 2's top is
-R23's top with the ECO, routed to GDS in R27. The records are in ``runs/``, and where a figure
+run that it comes from. The base revision is R22's slice under R29's top, which R29 laid out on
+R22's routed slice from R23's floorplan, pins, power grid and global placement, so its outline, pins,
+bands, grid and bump map are R23's. Its clocks, timing models, hand-off and open misses are
+given for R29 (sections *Clocks*, *Hand-off views* and *Open misses of the base revision*). Both
+ECO revisions stand on R23's top, which the other figures describe. ECO 1's slice is R24's, on
+R22's slice, and its top is R23's top streamed with that slice in R27. ECO 2's top is R23's top
+with the ECO, routed to GDS in R27. The records are in ``runs/``, and where a figure
 was not measured again on these layouts the older run is named. The sections *Open misses of the
 base revision* and *Open misses of the revisions* list what fails. Ports, packets and their
 rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
@@ -434,7 +436,7 @@ have no arc on ``scan_en``. The SDC files source the sign-off command's ``sdc.tc
 you read both final netlists, link the top, and read the slice's SPEF on each of its eight
 instances, as ``checks/flat_timing.sh`` does.
 
-The top's models of the base revision (R23's top on R22's slice models) give its clock pins
+The top's models of the base revision (R29's top on R22's slice models) give its clock pins
 these shortest and longest clock tree paths and loads. ``write_timing_model`` sets the SDC's
 derates aside, so the paths are not derated.
 
@@ -442,13 +444,16 @@ derates aside, so the paths are not derated.
 Model                  Clock    Shortest      Longest           Load (fF)
                                 (rise, fall)  (rise, fall)
 =====================  =======  ============  ================  =========
-``dhe_slow.lib``       clk      850.5, 898.8  1,088.1, 1,154.9  6.31
-``dhe_slow.lib``       noc_clk  462.0, 497.1  633.9, 682.0      26.43
-``dhe_fast.lib``       clk      564.0, 594.7  728.3, 784.7      6.77
-``dhe_fast.lib``       noc_clk  310.9, 334.3  444.9, 481.9      26.92
-``dhe_typical.lib``    clk      671.9, 714.2  847.7, 908.1      6.49
-``dhe_typical.lib``    noc_clk  366.2, 392.6  513.6, 554.6      26.62
+``dhe_slow.lib``       clk      846.4, 893.2  1,083.4, 1,148.0  6.01
+``dhe_slow.lib``       noc_clk  468.6, 508.9  619.7, 661.4      33.07
+``dhe_fast.lib``       clk      556.0, 586.9  729.5, 786.2      6.47
+``dhe_fast.lib``       noc_clk  309.6, 334.0  418.1, 455.5      33.57
+``dhe_typical.lib``    clk      662.2, 701.1  848.8, 909.6      6.19
+``dhe_typical.lib``    noc_clk  367.3, 396.7  486.7, 525.0      33.26
 =====================  =======  ============  ================  =========
+
+R23's models, on which both revisions' tops stand, gave ``clk`` 850.5 ps to 1,088.1 ps and
+``noc_clk`` 462.0 ps to 633.9 ps at SS (rise), with loads of 6.31 fF and 26.43 fF.
 
 Delays are in ps. A ``clk`` path that ends at a slice's clock pin holds the slice's own insertion
 delay from the slice's model of the corner, which ``write_timing_model`` leaves out, so that R15's
@@ -458,9 +463,12 @@ the slices' internal latency included and the derates at 1. The models of the EC
 top on R24's slice models) give ``clk`` 849.6 ps to 1,096.3 ps at SS, 561.5 ps to 737.4 ps at FF
 and 670.0 ps to 856.4 ps at TT (rise), and the same ``noc_clk`` paths and loads as the base.
 
-R23's top was streamed with R22's slice, so the top's GDS and models agree on the slice. The
-views of both levels are written, but ``make handoff-base`` has not been run on them, so the last
-base hand-off collected (at commit ``d05a774``, during R18) holds R15's top and R16's slice.
+R29's top was streamed with R22's slice, so the top's GDS and models agree on the slice. Each
+revision's hand-off was collected from its latest layouts: ``make handoff-base`` took R29's top
+and R22's slice (1,100 MB, the top's views from commit ``a9a59bd``), ``make handoff-eco1`` R27's
+ECO 1 top and R24's ECO 1 slice (1,097 MB) and ``make handoff-eco2`` R27's ECO 2 top and R22's
+slice (1,103 MB), 21 views each. The collections stay in the build folders and are not part of
+the repository.
 
 The present make targets:
 
@@ -699,9 +707,10 @@ slices' master, and sign-off finds the master by name in the first library that 
 finish stage now gives the slices the abstract of the slice build and then removes R22's abstract
 library. The timing, function and power groups ran on the first finish, whose netlist, parasitics
 and placement the later finishes leave as they were. To clear the top's 50 routing markers at the
-north slices' pin edges, either the slice's ECO route is kept inside the base abstract's
-obstructions within about 1 um of the pin edge, or the top's wires there are routed again against
-the ECO 1 abstract. ``checks/scan_shift.py`` was not run on ECO 1's top, whose netlist is R23's.
+north slices' pin edges, R30 kept the slice's ECO route inside the base abstract within the
+top's 3 um strip, and its detailed route stood at 3,610 violations after ten passes, nearly all in
+the strip where the closures took the pins' access, so it was stopped and the change taken back.
+The other way, routing the top's wires there again against the ECO 1 abstract, was not tried. ``checks/scan_shift.py`` was not run on ECO 1's top, whose netlist is R23's.
 
 The ECO 2 patch was written again for R23's synthesis in R25, where it passes the function checks
 and its five directed cases. On R27's final database ECO 2 stays within the ECO limits with 135

@@ -64,6 +64,13 @@ R27  GDS                 dhe        -123.8    -1.697    -18.4 (FF)   42 +      5
                                                                                         removed, 0 moved
 R27  GDS                 dhe        -91.9     -1.219    -34.6 (FF)   10        27       ECO 1's top: R23's top with R24's
                                                                                         slice
+R28  global route        dhe        -142.4    -8.049    -2.9 (FF)    0         not run  989.3 x 361.8 core, 443 hold buffers
+                                                                                        after the tree's 7,191
+R29  global route        dhe        -50.8     -5.428    -8.6 (FF)    0         not run  989.3 x 361.8 core, 533 hold buffers
+                                                                                        after the tree's 7,656
+R29  GDS                 dhe        -64.3     -0.363    -35.8 (FF)   0         15       989.3 x 361.8 core, 105,941 cells
+R30  detailed route,     dhe_slice  --        --        --           0         3,610    ECO 1 on R22 with the pin edge strip
+     pass 10 of 24                                                                      closed, stopped
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -71,7 +78,7 @@ router counts are those of the last pass before the route stopped. The top overf
 the global router's total overflow, not a count of gcells. R18's third form of ECO 2 misses by
 124.8 ps at the requantizer, its second form by 845.8 ps; the third form's worst path is the
 base's NoC slot gate. R25's router count is that of its last pass before the route was stopped
-for time.
+for time, and R30's that of its tenth pass, after which it was stopped since it did not converge.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
