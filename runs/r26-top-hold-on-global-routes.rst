@@ -142,6 +142,10 @@ Both are NoC data wires on M6 at the channel keep-outs between slices 1 and 2:
 491.1 um, y 285.4 um. The two wires that R23 dropped to M6 over slice 1 at the north edge route
 clean here.
 
+The routed top:
+
+.. image:: ../doc/images/dhe_routed_r26.png
+
 Timing ECO and finish
 ---------------------
 

@@ -145,6 +145,10 @@ markers), ``noc_tdata[472]`` is too close to a VDD strap on M7 at (423.9, 355.6)
 R23's route had left the same class at y 357.3 um (``noc_tdata[402]`` and ``[423]``), and R26's
 route had left it clean.
 
+The routed top (``build/dhe/dhe_routed.png``), with the NoC wires on M7 over slices 1 and 2:
+
+.. image:: ../doc/images/dhe_routed_r29.png
+
 Timing ECO and finish
 ---------------------
 
