@@ -120,16 +120,17 @@ latency, or take the difference out of the budget.
 ===========  ==============  =======  =======  =======  ==============================
 Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
 ===========  ==============  =======  =======  =======  ==============================
-``clk``      532             964.5    740.6    611.6    17.0 ps, at most 44.45 ps
-``noc_clk``  1,031           568.6    435.2    360.8    58.7 ps, at most 35.7 ps
+``clk``      532             967.6    741.5    611.0    25.2 ps, at most 44.45 ps
+``noc_clk``  1,031           617.4    474.1    394.8    23.3 ps, at most 35.7 ps
 ===========  ==============  =======  =======  =======  ==============================
 
-These are the mean arrivals after the clock pin in R23's sign-off run of the ``clocks`` check.
-``noc_clk``'s port registers miss the skew limit at SS (162 of them, worst
-``u_noc_port/u_pin_slice/out_data[3]``) and at FF (41.8 ps, 2 registers), so that miss stands
-among the open ones. At its clock tree stage the top's own registers on ``clk`` arrived 897.0 ps
-to 981.4 ps after the pin at SS, with a mean of 943.5 ps, and the slices' clock pins 560.4 ps to
-599.2 ps (R23).
+These are the mean arrivals after the clock pin in R29's sign-off run of the ``clocks`` check.
+Every port register of both clocks meets the skew limit at each corner, ``noc_clk``'s within
+30.4 ps at FF. On R23's top, on which both revisions stand, the means were 964.5 ps and 568.6 ps
+at SS, and ``noc_clk``'s port registers missed the limit by up to 58.7 ps at SS (162 of them)
+and 41.8 ps at FF (2 of them). At its clock tree stage the top's own registers on ``clk`` arrived 896.6 ps
+to 981.7 ps after the pin at SS, with a mean of 944.8 ps, and the slices' clock pins 560.4 ps to
+601.6 ps (R29; R23: 897.0 ps to 981.4 ps and 560.4 ps to 599.2 ps).
 
 The slice's clock pin carries the insertion delay of its tree in each timing model, as the
 shortest and longest clock tree paths. The top's clock tree stage clocks each slice's pin ahead of
@@ -550,8 +551,8 @@ views are the base slice's, and ECO 1's top views are written again on the ECO 1
 ==========  ===========================  ===========================  ==========================
 Revision    Slice                        Top                          Sign-off run
 ==========  ===========================  ===========================  ==========================
-base        R22, routed to GDS           R23 on R22's slice, routed   slice whole (R22), top in
-                                         to GDS                       groups but ``drc`` (R23)
+base        R22, routed to GDS           R29 on R22's slice, routed   slice whole (R22), top in
+                                         to GDS                       groups but ``drc`` (R29)
 ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice whole (R24), top in
             to GDS                       R24's slice, finished with   groups but ``clocks`` and
                                          views (R27)                  ``drc`` (R27)
@@ -563,10 +564,10 @@ ECO 2       the base slice               R27 on R23's top, routed to  top in gro
 Open misses of the base revision
 --------------------------------
 
-The base revision is R22's slice under R23's top. Each miss stands in ``signoff/pending`` with
+The base revision is R22's slice under R29's top. Each miss stands in ``signoff/pending`` with
 its figure. ``make signoff`` has not been run from a clean checkout. R22's slice had a whole
-sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R23's top had its checks run in
-groups, all but ``drc``, which was stopped twice before it ended.
+sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R29's top had its checks run in
+groups, all but ``drc``, whose windows filled the disk.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
@@ -580,37 +581,35 @@ slice  routing, lvs        the router's one violation after 24 passes, a short o
                            um beside an M5 strap pair, which lvs finds as one short
 slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
                            the q store's read data and a query register
-top    setup               -91.9 ps at SS after extraction on ``noc_clk`` (84 endpoints, 1.394     R23
-                           ns), at the enables of the register slice's skid gate copies, which
-                           one ``AND2x6`` drives, and -51.8 ps on ``clk`` at the reduction's
-                           lane selection and owner counters
-top    hold                -29.5 ps at SS (124 endpoints) and -23.6 ps at FF (158 endpoints),      R23
-                           worst from ``noc_tdata[1]`` into the skid registers and from the pin
-                           slice's output data into the FIFO's write words, which the eco stage
-                           leaves at more than 200 endpoints
-top    routing, lvs        the router's 27 violations after 24 passes, all on four NoC data        R23
-                           wires: ``noc_tdata[402]`` and ``noc_tdata[423]`` drop to M6 over
-                           slice 1 at y = 357.3 um onto its VDD strap, which lvs finds as one
-                           short, and ``noc_tdata[206]`` and ``noc_tdata[297]`` meet the channel
-                           keep-outs between slices 1 and 2
-top    drc                 no result on R23, where it was stopped twice. R15's deck found 1,704    R15
-                           markers in 10 rules on 740 of the die's 3,700 windows
-top    electrical          152 pins over the slew limit at SS (15 at TT, 7 at FF), worst 0.479     R23
-                           ns against 0.32 ns: 72 on the NoC data inputs, 41 in the NoC port
-                           and 26 in the reduction's gathered control
-top    clocks              clock-pin slew at TT of 143.8 ps against 60 ps on 88 of 22,998 pins,    R23
-                           at the FIFO's write words, and ``noc_clk`` port registers up to 58.7
-                           ps from their mean at SS against 35.7 ps (162 of 1,031) and 41.8 ps
-                           at FF (2)
-top    ir                  4.345% on VDD and 4.597% on VSS against 1.5%, with the slices'          R23
+top    setup               -64.3 ps at SS after extraction on ``noc_clk`` (110 endpoints, 1.221    R29
+                           ns), at the register slice's gate enables from the FIFO's take, -62.7
+                           ps on ``clk`` from ``egr_ready`` into the step control and -19.2 ps
+                           from ``ing_data`` into 81 ingress beat registers
+top    hold                -32.9 ps at SS (6 endpoints) and -27.9 ps at FF (78 endpoints), worst   R29
+                           ``scan_in[4]`` into the NoC port's first scan flop, then the NoC
+                           inputs into the skid registers (-2.4 ps at SS) and the near fill and
+                           result lanes (-6.7 ps at FF)
+top    routing             the router's 15 violations after 24 passes, on four NoC data wires:     R29
+                           ``noc_tdata[408]`` and ``noc_tdata[423]`` drop to M6 over slice 1 at
+                           y = 357.3 um onto its VDD strap, ``noc_tdata[472]`` is too close to a
+                           VDD strap on M7, and ``noc_tdata[223]`` meets a channel keep-out
+                           between slices 1 and 2
+top    drc                 no result on R29 or R23. R15's deck found 1,704 markers in 10 rules     R15
+                           on 740 of the die's 3,700 windows
+top    electrical          137 pins over the slew limit at SS (16 at TT, 2 at FF), worst 0.461     R29
+                           ns against 0.32 ns, at the NoC data inputs' first buffers after their
+                           M7 runs over the north slices, and the FIFO's write words
+top    clocks              clock-pin slew at TT of 93.3 ps against 60 ps on 55 of 22,998 pins,     R29
+                           all on ``clk``: the fill lanes, the requantizer and the ingress
+top    ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the slices'          R29
                            current
-both   ir sum              5.134% on VDD and 5.330% on VSS against 2.5%                            R22,
-                                                                                                   R23
-both   flat timing         func setup -91.9 ps at SS, func hold -29.5 ps at SS and -23.6 ps at     R23
-                           FF, shift hold -13.2 ps at FF, hold out of the slices -15.6 ps at SS
-                           and -10.6 ps at FF, with hold into the slices met (+1.3 ps at FF)
+both   ir sum              5.186% on VDD and 5.384% on VSS against 2.5%                            R22,
+                                                                                                   R26
+both   flat timing         func setup -64.3 ps at SS, func hold -32.9 ps at SS and -27.9 ps at     R29
+                           FF, shift hold -30.3 ps at SS and -24.1 ps at FF, hold out of the
+                           slices -31.6 ps at SS and -20.2 ps at FF, and into them -7.0 ps at FF
 both   levels, record      open until each level has a signed-off run of its own                   R22,
-                                                                                                   R23
+                                                                                                   R29
 =====  ==================  ======================================================================  ====
 
 Open misses of the revisions

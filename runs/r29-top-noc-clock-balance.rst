@@ -185,3 +185,118 @@ SLVT share                               18.6%                   18.4%
 every repair since R23 has left. The NoC inputs into the skid registers now miss by up to 15.4
 ps at SS (R26: 57.4 ps), and ``clk``'s worst hold endpoints, the fill and result lanes'
 registers and the reduction's entries, by up to 6.7 ps.
+
+Sign-off
+--------
+
+The checks of ``signoff/dhe.toml`` were run on the finished top in groups, each with its own
+folder and two jobs: ``--only structure,slack,electrical,parasitics,corners``
+(``build/signoff/r29_a``), ``--only clocks`` (``r29_b``), ``--only equiv,rtl,gatesim,crossings``
+(``r29_c``), ``--only grid,placement,macros,power,ir`` (``r29_d``), ``--only lvs,routing,antenna``
+(``r29_e``) and ``--only sdc,constrained,exceptions`` (``r29_s``). A first start of these groups,
+with ``--only drc`` (``r29_f``) beside them, filled the disk when the drc check had cut 601
+windows of the GDS (9.2 GB), and every group that had not ended stopped on ``No space left on
+device``. Those folders were removed, and the groups but ``drc`` were started again. ``drc`` was
+not run again. Shortened from their reports::
+
+    PASS  structure, parasitics, corners, equiv, crossings, gatesim, rtl, grid, placement, macros,
+          power (685.97 mW)
+    OPEN  slack        setup/func/SS: -0.06428 ns, u_noc_port/u_noc_reset_sync/q$_DFF_P_/QN to
+                       u_noc_port/u_pin_slice/u_skid_gate/icg/ENA; 110 of 48395 endpoints miss,
+                       by 1.221 ns in all
+                       hold/func/SS: -0.032919 ns, scan_in[4] to
+                       u_noc_port/write_word[128]$_DFF_P_/SI; 6 of 48378 endpoints miss
+                       hold/func/FF: -0.027872 ns, scan_in[4] to
+                       u_noc_port/write_word[128]$_DFF_P_/SI; 78 of 48378 endpoints miss
+    OPEN  electrical   slew/func/SS: 137 pins over; worst wire10299/A 0.4605 ns (at most 0.32)
+    OPEN  ir           drop/VDD: 4.3971 % (at most 1.5), 30.8 mV at u_slice5 (370.728, 95.528)
+                       drop/VSS: 4.6516 % (at most 1.5), 32.6 mV at u_slice7 (870.264, 95.912)
+    OPEN  clocks       slew/func/TT: 93.277 ps (at most 60), u_ingress/scale_h[27]$_DFF_P_/CLK;
+                       55 of 22998 pins over
+                       port_skew/func/SS/noc_clk: 0.02334 ns (at most 0.0357); 0 of 1031 port
+                       registers over (TT 0.020131 ns, FF 0.03036 ns)
+    PASS  sdc, constrained, exceptions
+@@LVSROUTING@@
+
+``noc_clk``'s port registers now meet the skew limit at every corner (23.3 ps at SS, 20.1 ps at
+TT and 30.4 ps at FF against 35.7 ps; R26: 95.4 ps at SS with 538 over), around a mean of 617.4
+ps at SS. The clock-pin slew misses at TT are all on ``clk``'s registers: 40 in the fill lanes,
+12 in the requantizer and 3 in the ingress. The FIFO's write words, 25 of R26's 73, are off the
+list.
+
+The 110 setup misses, grouped by start and end (``timing/func/SS/sta.tsv``): five of the skid
+and output gates' copies from the reset synchronizer (-64.3 ps to -27.3 ps), six registers from
+``egr_ready``, the step control's state and abort status and the egress head (-62.7 ps), which
+the flow's final report had at -42.6 ps (a difference that was not traced), 81 of the ingress's
+beat registers from ``ing_data`` (-19.2 ps) and two from ``ing_last`` (-15.4 ps), and 16 of the
+register slice's output registers from ``noc_tdata`` (-10.4 ps). The hold misses at FF are the scan flop above (-27.9 ps), the near fill lanes from the FIFO's
+slot data and the near result lanes from the middle ones (up to -6.7 ps), and the write words
+from the register slice's output (-5.3 ps). ``wire10299``, the worst slew pin, is the first
+buffer of ``noc_tdata[215]`` at the spine's north edge (x 514.0 um, y 209.8 um), at the end of
+its M7 run over the north slices, on which no buffer can stand; its neighbours on the list are
+the same buffers of other NoC data bits and the FIFO's write words.
+
+=======================================  ======================  ======================
+Figure (sign-off)                        R26                     R29
+=======================================  ======================  ======================
+setup at SS                              -59.8 ps, 51 endpoints  -64.3 ps, 110 endpoints
+hold at SS                               -45.2 ps, 139           -32.9 ps, 6
+hold at FF                               -39.2 ps, 208           -27.9 ps, 78
+slew pins at SS                          140                     137
+noc_clk port skew at SS                  95.4 ps, 538 registers  23.3 ps, none
+clock-pin slew at TT                     150.9 ps, 73 pins       93.3 ps, 55 pins
+static IR, VDD and VSS                   4.397%, 4.652%          4.397%, 4.652%
+=======================================  ======================  ======================
+
+Flat timing and scan
+--------------------
+
+``checks/flat_timing.sh`` on the final netlists of R29 and R22 with both SPEF files, one session
+a mode and corner (``build/flat_timing/``)::
+
+    FAIL flat_timing: func SS: setup WNS -64.3 ps, hold WNS -32.9 ps
+    flat_timing: func SS: worst hold path into the slices 73.8 ps, to u_slice5/bus_data_q[127]$_DFF_P_/D
+    flat_timing: func SS: worst hold path out of the slices -31.6 ps, to g_lane[6].u_edge_result/out_data[36]$_DFF_P_/D
+    FAIL flat_timing: func FF: hold WNS -27.9 ps
+    flat_timing: func FF: worst hold path into the slices -7.0 ps, to u_slice3/bus_data_q[122]$_DFF_P_/D
+    flat_timing: func FF: worst hold path out of the slices -20.2 ps, to g_lane[5].u_edge_result/out_data[28]$_DFF_P_/D
+    FAIL flat_timing: shift SS: hold WNS -30.3 ps
+    flat_timing: shift SS: worst hold path out of the slices 11.0 ps, to g_lane[6].u_edge_result/out_valid$_SDFF_PN0_/D
+    FAIL flat_timing: shift FF: hold WNS -24.1 ps
+    flat_timing: shift FF: worst hold path into the slices -0.9 ps, to u_slice7/fill_valid_q$_DFF_P_/D
+    FAIL flat_timing: 4 of 4 sessions failed (func SS func FF shift SS shift FF)
+
+The worst hold in each session is the top's own scan flop from ``scan_in[4]``. Hold into the
+slices, met in every session of R26 (+7.9 ps at FF), now misses by 7.0 ps at FF at a slice's bus
+input register and by 0.9 ps in shift at FF. These paths were not traced in R29. Hold out
+of the slices into the edge result lanes misses by 31.6 ps at SS (R26: 35.3 ps).
+
+``checks/scan_shift.py`` on the final database passes, and its bad input is caught::
+
+    scan_shift: dhe: 5 chains, 121782 stages, 213 s
+    scan_shift: bad input top_chain_faults caught: 5 failures, as expected
+    scan_shift: PASS
+
+Hand-off
+--------
+
+``make THREADS=8 -o dhe_slice-views -o dhe_slice-finish handoff-base`` collected the base
+revision's 21 views, R29's top and R22's slice, into ``build/handoff/base`` (1,100 MB; the top's
+GDS 444.6 MB, netlist 79.9 MB, SPEF 225.9 MB, abstract 38.0 MB and models of 744 to 749 kB).
+The ECO revisions' hand-offs were collected from R27's builds (``make handoff-eco1``, 1,097 MB,
+and ``make handoff-eco2``, 1,103 MB).
+
+What follows
+------------
+
+- ``noc_clk``'s gate enables: the FIFO's take reaches the register slice's eight gate copies
+  from the reset, drain and pointer synchronizers through the take logic in the spine. A lead
+  of 100 ps took the worst from -138.2 ps (R28) to -64.3 ps. A larger lead for the take's
+  sources, or the take's logic placed at the register slice's centre, is the next step.
+- ``clk``: the step control from ``egr_ready`` and the ingress beat registers from ``ing_data``,
+  input paths on which sign-off reads 20 ps more than the flow's final report.
+- Hold at the NoC port's first scan flop from ``scan_in[4]``, which every repair since R23 has
+  left; the NoC data inputs' slew on their unbuffered M7 runs over the north slices.
+- The NoC data wires at the end of the M7 VDD straps over slice 1 (y 357.3 um) and at the
+  channel keep-outs, IR over the south row, and ``drc`` on the top, which needs more than 9 GB
+  of disk for its windows.
