@@ -32,7 +32,7 @@ The clock stage had balanced every unit to within 564.8 to 587.0 ps on placement
 copies' delay chains, 13 to 17 ``BUFx2`` each, had been inserted at the gates, in the slice's
 crowded rows under the north edge (y 205 to 212 um), and legalized apart: the capture chain of
 ``skid_data[86]`` ran 22 to 50 ps a buffer on 2 to 5.5 fF of wire, where the FIFO entries'
-chains inside the spine ran 17 to 24 ps on under 1 fF. The same lateness made the NoC inputs'
+chains inside the spine ran 17 to 24 ps on about 1 fF. The same lateness made the NoC inputs'
 hold misses (R26's record), since an input's hold is measured from the port budget's reference,
 the register nearest the mean.
 
@@ -67,9 +67,10 @@ target (``f9464ad``)                     its registers by its own delay and the 
 R28, the first form
 -------------------
 
-R28 ran the first three changes. Its clock stage put every NoC unit within 551.7 to 598.6 ps at
-SS on placement estimates (R26: 520.0 to 708.1 ps), but the register slice's gate enables, which
-R26 had met late, now missed by up to 138.2 ps after the stage's repair. From
+R28 ran the first three changes. Its clock stage put every noc_clk register within 551.7 to
+598.6 ps at SS on placement estimates (R26: 520.0 to 708.1 ps), but the register slice's gate
+enables, to which R26's late copies had given more time, now missed by up to 138.2 ps after the
+stage's repair. From
 ``build/dhe/reports/clock_tree.rpt`` and ``global_route.rpt`` of R28::
 
     legalized            slow noc_clk registers  5695  arrival mean  569.7 ps  from  551.7 to  598.6 ps
@@ -78,9 +79,9 @@ R26 had met late, now missed by up to 138.2 ps after the stage's repair. From
     hold repaired        slow setup WNS   -142.4 ps  TNS     -8049.0 ps  hold WNS    10.9 ps  TNS       0.0 ps
     hold repaired        fast setup WNS    108.2 ps  TNS         0.0 ps  hold WNS    -2.9 ps  TNS      -8.4 ps
 
-Hold on the global routes came out at +10.9 ps at SS and -2.9 ps at FF before the 443 buffers'
-incremental route was timed again (R26: -24.7 and -45.5 ps before its repair), so the balance
-had taken the NoC inputs' misses at their cause. The worst paths were the eight gate copies'
+Before the hold repair on the global routes, hold stood at +2.7 ps at SS and -6.9 ps at FF
+(R26: -24.7 and -45.5 ps), and after its 443 buffers at +10.9 and -2.9 ps, so the balance had
+taken the NoC inputs' misses at their cause. The worst paths were the eight gate copies'
 enables, launched by the FIFO's take (``take = noc_reset_n_local && !drain_seen &&
 !write_full``) from the reset, drain and read pointer synchronizers and the write counts. R28
 was stopped halfway through its detailed route's first pass, and R29 added the lead.
@@ -116,8 +117,8 @@ The clock stage found the 15 enable sources and hung them apart::
 The lead units stand about 100 ps ahead (from 504.9 ps). The skid gate's enable read -62.7 ps
 after the clock stage's repair (R28: -138.2 ps), and the worst ``clk`` path was the ingress's
 configuration gate copy (-99.4 ps, R26 -67.1 ps), which the global routes and the eco stage's
-swaps took off the list. After the hold repair on the global routes the worst path of ``clk``
-was the tree mask's rows (-50.8 ps) and of ``noc_clk`` the skid gate (-30.9 ps).
+swaps took off the list. Before the hold repair on the global routes the worst path of ``clk``
+was the tree mask's rows (-60.9 ps) and of ``noc_clk`` the skid gate (-30.9 ps).
 
 =======================================  ======================  ======================
 Figure (global routes, after hold        R26                     R29
@@ -224,17 +225,18 @@ ps at SS. The clock-pin slew misses at TT are all on ``clk``'s registers: 40 in 
 12 in the requantizer and 3 in the ingress. The FIFO's write words, 25 of R26's 73, are off the
 list.
 
-The 110 setup misses, grouped by start and end (``timing/func/SS/sta.tsv``): five of the skid
-and output gates' copies from the reset synchronizer (-64.3 ps to -27.3 ps), six registers from
-``egr_ready``, the step control's state and abort status and the egress head (-62.7 ps), which
-the flow's final report had at -42.6 ps (a difference that was not traced), 81 of the ingress's
-beat registers from ``ing_data`` (-19.2 ps) and two from ``ing_last`` (-15.4 ps), and 16 of the
-register slice's output registers from ``noc_tdata`` (-10.4 ps). The hold misses at FF are the scan flop above (-27.9 ps), the near fill lanes from the FIFO's
-slot data and the near result lanes from the middle ones (up to -6.7 ps), and the write words
-from the register slice's output (-5.3 ps). ``wire10299``, the worst slew pin, is the first
-buffer of ``noc_tdata[215]`` at the spine's north edge (x 514.0 um, y 209.8 um), at the end of
-its M7 run over the north slices, on which no buffer can stand; its neighbours on the list are
-the same buffers of other NoC data bits and the FIFO's write words.
+The 110 setup misses, grouped by start and end (``timing/func/SS/sta.tsv``): five of the skid and
+output gates' copies from the reset synchronizer (-64.3 ps to -27.3 ps), six registers from
+``egr_ready``, the step control's state and abort status and the egress head (-62.7 ps), which the
+flow's final report had at -42.6 ps (a difference that was not traced), 81 of the ingress's beat
+registers from ``ing_data`` (-19.2 ps) and two from ``ing_last`` (-15.4 ps), and 16 of the register
+slice's output registers from ``noc_tdata`` (-10.4 ps). The hold misses at FF are the scan flop
+above (-27.9 ps), the near fill lanes from the FIFO's even and odd data registers and the near
+result lanes from the middle ones (up to -6.7 ps), and the write words from the register slice's
+output (-5.3 ps). ``wire10299``, the worst slew pin, is the first buffer of ``noc_tdata[215]`` at
+the spine's north edge (x 514.0 um, y 209.8 um), at the end of its M7 run over the north slices, on
+which no buffer can stand. Its neighbours on the list are the same buffers of other NoC data bits,
+buffers in the NoC port and the FIFO's write words.
 
 =======================================  ======================  ======================
 Figure (sign-off)                        R26                     R29
@@ -291,8 +293,9 @@ What follows
 
 - ``noc_clk``'s gate enables: the FIFO's take reaches the register slice's eight gate copies
   from the reset, drain and pointer synchronizers through the take logic in the spine. A lead
-  of 100 ps took the worst from -138.2 ps (R28) to -64.3 ps. A larger lead for the take's
-  sources, or the take's logic placed at the register slice's centre, is the next step.
+  of 100 ps took the worst after the clock stage from -138.2 ps (R28) to -62.7 ps, and it reads
+  -64.3 ps routed. A larger lead for the take's sources, or the take's logic placed at the
+  register slice's centre, is the next step.
 - ``clk``: the step control from ``egr_ready`` and the ingress beat registers from ``ing_data``,
   input paths on which sign-off reads 20 ps more than the flow's final report.
 - Hold at the NoC port's first scan flop from ``scan_in[4]``, which every repair since R23 has
