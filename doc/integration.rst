@@ -589,9 +589,10 @@ top    hold                -32.9 ps at SS (6 endpoints) and -27.9 ps at FF (78 e
                            ``scan_in[4]`` into the NoC port's first scan flop, then the NoC
                            inputs into the skid registers (-2.4 ps at SS) and the near fill and
                            result lanes (-6.7 ps at FF)
-top    routing             the router's 15 violations after 24 passes, on four NoC data wires:     R29
+top    routing, lvs        the router's 15 violations after 24 passes, on four NoC data wires:     R29
                            ``noc_tdata[408]`` and ``noc_tdata[423]`` drop to M6 over slice 1 at
-                           y = 357.3 um onto its VDD strap, ``noc_tdata[472]`` is too close to a
+                           y = 357.3 um onto its VDD strap, which lvs finds as one short,
+                           ``noc_tdata[472]`` is too close to a
                            VDD strap on M7, and ``noc_tdata[223]`` meets a channel keep-out
                            between slices 1 and 2
 top    drc                 no result on R29 or R23. R15's deck found 1,704 markers in 10 rules     R15

@@ -217,7 +217,12 @@ not run again. Shortened from their reports::
                        port_skew/func/SS/noc_clk: 0.02334 ns (at most 0.0357); 0 of 1031 port
                        registers over (TT 0.020131 ns, FF 0.03036 ns)
     PASS  sdc, constrained, exceptions
-@@LVSROUTING@@
+    FAIL  lvs          shorts: 1 shorts: VDD to noc_tdata[408] to noc_tdata[423]
+    OPEN  routing      16 markers: 9 shorts on M6, 2 on M7 and 2 cut shorts on V6 of VDD with
+                       noc_tdata[408] and noc_tdata[423] at y 357.3 um, an end-of-line keep-out
+                       and a spacing on M7 (noc_tdata[408], noc_tdata[472]), and an M4 corner
+                       spacing between middle_bus_beat[523] and net18571 at (84.4, 207.4) um
+    N/A   antenna      the kit has no antenna rules
 
 ``noc_clk``'s port registers now meet the skew limit at every corner (23.3 ps at SS, 20.1 ps at
 TT and 30.4 ps at FF against 35.7 ps; R26: 95.4 ps at SS with 538 over), around a mean of 617.4
