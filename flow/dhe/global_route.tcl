@@ -73,6 +73,15 @@ foreach channel [slice_channels] {
   }
 }
 
+# Keep M7 off the columns beyond the supply straps' ends
+# Over slice 1, R29's NoC wires came down M7 in a VDD strap's column above its
+# end at y 357.3 um, which leaves no way on but M6, and shorted to VDD there.
+set columns [strap_end_columns]
+foreach column $columns {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] {*}$column
+}
+puts "Blocked M7 beyond the supply straps' ends in [llength $columns] columns"
+
 # Route on M2 to M7
 # M8 and M9 carry only power. Over a slice, the top crosses on the free M6
 # bands and on M7, which the slices leave empty. Clocks stay on M4 and above.

@@ -32,13 +32,22 @@ report_corners $report "before hold repair"
 # at 288,104 violations 10% into its first pass, where a fresh route of the
 # top had 1,379, and was stopped. Hold is therefore repaired here with a
 # margin for the drift to extraction. R23's worst hold at SS went from -24.1
-# ps on the global routes to -48.6 ps, on the NoC inputs, so noc_clk gets 10
-# ps more while repair runs. A margin of 25 ps everywhere took 27,680
+# ps on the global routes to -48.6 ps, on the NoC inputs, so noc_clk gets 12
+# ps more while repair runs, and clk, whose lanes missed by up to 6.7 ps at
+# FF on R29's routed top, 4 ps more. A margin of 25 ps everywhere took 27,680
 # endpoints, and repair inserted nothing; 5 ps with 10 ps more on noc_clk
 # took 1,524 and 35 minutes. With 2 ps it takes about 600.
 global_route -start_incremental -allow_congestion
 set cells_before [llength [[ord::get_db_block] getInsts]]
-set_clock_uncertainty -hold 18 [get_clocks noc_clk]
+set_clock_uncertainty -hold 20 [get_clocks noc_clk]
+set_clock_uncertainty -hold 12 [get_clocks clk]
+
+# Give the scan inputs 50 ps more
+# Each scan input reaches its chain's first flop through one buffer. On R29's
+# routed top, scan_in[4] missed hold at write_word[128] by 45.8 ps at SS, where
+# the global routes had shown no miss beyond 4.4 ps anywhere.
+set_input_delay {*}[at_mean_arrival noc_clk] -min -50 [get_ports {scan_in[4]}]
+set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 repair_timing -hold -hold_margin 2 -verbose
 read_sdc constraints/$level.func.sdc
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
