@@ -119,47 +119,6 @@ proc slice_channels {} {
   return $channels
 }
 
-# Find the M7 columns beyond the supply straps' ends
-# pdngen ends each M7 strap at its last via to M8, up to 5.5 um short of the
-# core's edge. Each column from a strap's end to the edge, 0.05 um wider on
-# each side, is returned as {x_min y_min x_max y_max} in database units.
-proc strap_end_columns {} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  set margin [expr {round(0.05 * [$block getDbUnitsPerMicron])}]
-  set spans {}
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
-          continue
-        }
-        set key [list [$box xMin] [$box xMax]]
-        if {[dict exists $spans $key]} {
-          lassign [dict get $spans $key] low high
-          dict set spans $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
-        } else {
-          dict set spans $key [list [$box yMin] [$box yMax]]
-        }
-      }
-    }
-  }
-  set columns {}
-  dict for {key span} $spans {
-    lassign $key x_min x_max
-    lassign $span low high
-    set x_min [expr {$x_min - $margin}]
-    set x_max [expr {$x_max + $margin}]
-    if {$high < [$core yMax]} {
-      lappend columns [list $x_min $high $x_max [$core yMax]]
-    }
-    if {$low > [$core yMin]} {
-      lappend columns [list $x_min [$core yMin] $x_max $low]
-    }
-  }
-  return $columns
-}
-
 # Find the clock stage's delay chains
 # Each chain of clock_delay buffers runs from its head, whose input another
 # cell drives, to the unit pin that its last buffer drives. The chains are
