@@ -530,6 +530,39 @@ foreach iterm $noc_gates {
 }
 puts "Moved the enable flops of $moved_enables NoC clock gates beside them"
 
+# Move the NoC reset synchronizer beside the FIFO's write counts
+# Its output opens the register slice and the FIFO's take through a gate
+# beside the write counts, and the take goes back to the register slice's
+# clock gates. Placement put the synchronizer by the register slice, 226 um
+# east of that gate, and on R29 the round trip made the skid gate's enable
+# miss setup by 64.3 ps, the worst path of noc_clk.
+set counts {}
+set synchronizer {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {u_noc_port/even_written*} $name] || [string match {u_noc_port/odd_written*} $name]} {
+    lappend counts $inst
+  } elseif {[string match {u_noc_port/u_noc_reset_sync/*} $name]} {
+    lappend synchronizer $inst
+  }
+}
+if {[llength $counts] == 0 || [llength $synchronizer] == 0} {
+  error "found [llength $counts] write count and [llength $synchronizer] reset synchronizer cells in the NoC port"
+}
+set x 0
+set y 0
+foreach inst $counts {
+  lassign [$inst getLocation] count_x count_y
+  incr x $count_x
+  incr y $count_y
+}
+set x [expr {$x / [llength $counts]}]
+set y [expr {$y / [llength $counts]}]
+foreach inst $synchronizer {
+  $inst setLocation $x $y
+}
+puts "Moved [llength $synchronizer] cells of the NoC reset synchronizer to the write counts at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}]) um"
+
 # Find the free NoC registers that launch a gate's enable
 # The register slice's gates take their enables from the FIFO's take, which
 # its reset and pointer synchronizers launch. Balanced with the gates'
@@ -1022,6 +1055,54 @@ set cells_before [llength [$block getInsts]]
 repair_timing -setup -max_iterations 800 -verbose
 report_corners $report "setup repaired"
 set cells_setup [llength [$block getInsts]]
+
+# Clock the late input ports' capturing registers later
+# Sign-off times an input from the register nearest the clock's mean, with
+# both clock paths derated in full. On R29, egr_ready reached the step
+# control's state 40 ps ahead of that mean, and missed setup by 62.7 ps. A
+# register that captures a failing input of clk takes up to two delay buffers
+# on its clock pin, as far as its own launch paths' setup slack and its
+# input's hold slack allow with 10 ps to spare.
+set lag_ends {}
+foreach path [find_timing_paths -from [get_ports {egr_ready ing_*}] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -corner slow] {
+  lappend lag_ends [get_property $path endpoint] [get_property $path slack]
+}
+set lags {}
+foreach {name slack} $lag_ends {
+  set register [get_cells -of_objects $name]
+  set launch inf
+  foreach output [get_pins -of_objects $register -filter "direction == output"] {
+    set launch [expr {min($launch, [get_property $output slack_max])}]
+  }
+  set hold [get_property $name slack_min]
+  set count [expr {min(2, int(ceil(-$slack / $trim_delay)), int(floor(($launch - 10.0) / $trim_delay)), \
+    int(floor(($hold - 10.0) / $trim_delay)))}]
+  if {$count > 0} {
+    set clock_pin [get_pins -of_objects $register -filter "name == CLK"]
+    dict lappend lags [list [get_full_name [get_nets -of_objects $clock_pin]] $count] $clock_pin
+  }
+}
+set lag_buffers 0
+dict for {key pins} $lags {
+  lassign $key net count
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
+    set x [expr {$x + $px / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $py / double($dbu) / [llength $pins]}]
+  }
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [insert_buffer -buffer_cell $trim_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_lag_$lag_buffers -net_name clock_lag_net_$lag_buffers]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    incr lag_buffers
+  }
+}
+puts "Clocked [llength [concat {*}[dict values $lags]]] registers on late inputs later with $lag_buffers delay buffers"
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin 10 -verbose
 report_corners $report "hold repaired"
 set cells_hold [llength [$block getInsts]]
@@ -1054,7 +1135,8 @@ foreach text [list \
   "clock buffers       $held" \
   "clock delay buffers $trim_count" \
   "setup repair cells  [expr {$cells_setup - $cells_before}]" \
-  "hold buffers        [expr {$cells_hold - $cells_setup}]"] {
+  "lag buffers         $lag_buffers" \
+  "hold buffers        [expr {$cells_hold - $cells_setup - $lag_buffers}]"] {
   puts $text
   puts $report $text
 }

@@ -42,12 +42,6 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 set_clock_uncertainty -hold 20 [get_clocks noc_clk]
 set_clock_uncertainty -hold 12 [get_clocks clk]
 
-# Give the scan inputs 50 ps more
-# Each scan input reaches its chain's first flop through one buffer. On R29's
-# routed top, scan_in[4] missed hold at write_word[128] by 45.8 ps at SS, where
-# the global routes had shown no miss beyond 4.4 ps anywhere.
-set_input_delay {*}[at_mean_arrival noc_clk] -min -50 [get_ports {scan_in[4]}]
-set_input_delay {*}[at_mean_arrival clk] -min -50 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 repair_timing -hold -hold_margin 2 -verbose
 read_sdc constraints/$level.func.sdc
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
