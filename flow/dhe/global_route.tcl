@@ -123,6 +123,53 @@ foreach column $columns {
 }
 puts "Blocked M7 beyond the supply straps' ends in [llength $columns] columns"
 
+# Buffer the clock leaves that reach far
+# The tree builder's lower levels drive some registers from far off. On R29,
+# the fill lanes' high bits, the requantizer's first stage and the ingress
+# headers were driven from 60 to 110 um away, and their clock pins saw up to
+# 93 ps of slew at TT against 60 ps. The registers more than 45 um from their
+# clock net's driver get a buffer of their own at their middle. Clock gates
+# are left out, since each one sets its registers' arrival.
+set reach [expr {45 * $dbu}]
+set far_sinks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  lassign [$inst getLocation] x y
+  if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+    dict lappend far_sinks [[$pin getNet] getName] $pin
+  }
+}
+set leaf_buffers 0
+dict for {name pins} $far_sinks {
+  set x 0.0
+  set y 0.0
+  set loads {}
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] px py
+    set x [expr {$x + $px / double($dbu) / [llength $pins]}]
+    set y [expr {$y + $py / double($dbu) / [llength $pins]}]
+    lappend loads [sta::find_pin [[$pin getInst] getName]/CLK]
+  }
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads -location [list $x $y] \
+    -buffer_name clock_reach_$leaf_buffers -net_name clock_reach_net_$leaf_buffers]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  incr leaf_buffers
+  puts [format "Buffered %d far registers of %s at (%.1f, %.1f) um" [llength $pins] $name $x $y]
+}
+puts "Buffered the far registers of $leaf_buffers clock nets"
+detailed_placement
+
 # Route on M2 to M7
 # M8 and M9 carry only power. Over a slice, the top crosses on the free M6
 # bands and on M7, which the slices leave empty. Clocks stay on M4 and above.
