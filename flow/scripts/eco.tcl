@@ -18,6 +18,12 @@ write_spef $build/eco_routed.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/eco_routed.spef
 }
+
+# Read the constraints again on the extracted parasitics
+# The port budgets count from the register nearest the clock's mean, chosen
+# when the SDC is read. Read before the parasitics, R32's top took a fill
+# lane register 72 ps after the mean of clk at SS as the inputs' reference.
+read_sdc constraints/$level.func.sdc
 set report [open $build/reports/eco.rpt w]
 report_slack $report "routed"
 

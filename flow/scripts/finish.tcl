@@ -88,6 +88,12 @@ write_spef $build/final/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/final/final.spef
 }
+
+# Read the constraints again on the extracted parasitics
+# The port budgets count from the register nearest the clock's mean, chosen
+# when the SDC is read. Read before the parasitics, R32's top took a fill
+# lane register 72 ps after the mean of clk at SS as the inputs' reference.
+read_sdc constraints/$level.func.sdc
 set report [open $build/reports/final.rpt w]
 report_slack $report "extracted"
 
