@@ -13,8 +13,14 @@ file mkdir $build/final
 # that layout with the ECO 1 slice, whose abstract differs in its cells'
 # obstructions. Sign-off compares the placed master with the slice's LEF
 # (R23's ECO 1 top: 11 differences). The abstract is read as a library of its
-# own, since one named dhe_slice is in the database already.
-if {$level eq "dhe"} {
+# own, since one named dhe_slice is in the database already. An ECO 2 top
+# starts from the finished base top, whose slices stand on that abstract
+# already, and keeps the base slice.
+set revision_lib [[ord::get_db] findLib dhe_slice_revision]
+if {$level eq "dhe" && $revision_lib ne "NULL"} {
+  file copy -force build/dhe_slice/views/dhe_slice.lef $build/final/dhe_slice_revision.lef
+  puts "The slices stand on the abstract of a finished top already"
+} elseif {$level eq "dhe"} {
   set lef $build/final/dhe_slice_revision.lef
   file copy -force build/dhe_slice/views/dhe_slice.lef $lef
   read_lef -library $lef
