@@ -11,13 +11,13 @@ are handed over with their layouts, netlists and parasitics, for timing and chec
 level by level (section *Hand-off views*).
 
 The base revision is not signed off, and neither ECO revision is. Every figure below names the
-run that it comes from. The base revision is R22's slice under R29's top, which R29 laid out on
-R22's routed slice from R23's floorplan, pins, power grid and global placement, so its outline, pins,
-bands, grid and bump map are R23's. Its clocks, timing models, hand-off and open misses are
-given for R29 (sections *Clocks*, *Hand-off views* and *Open misses of the base revision*). Both
-ECO revisions stand on R23's top, which the other figures describe. ECO 1's slice is R24's, on
-R22's slice, and its top is R23's top streamed with that slice in R27. ECO 2's top is R23's top
-with the ECO, routed to GDS in R27. The records are in ``runs/``, and where a figure
+run that it comes from. The base revision is R22's slice under R32's top, which R32 laid out on
+R22's routed slice from R23's floorplan, pins, power grid and global placement and R26's
+detailed placement, so its outline, pins, bands, grid and bump map are R23's. Its clocks, timing
+models, hand-off and open misses are given for R32 (sections *Clocks*, *Hand-off views* and *Open
+misses of the base revision*). ECO 1's slice is R24's, on R22's slice, and its top is R32's top
+streamed with that slice (R34). ECO 2's top is R29's top with the ECO, routed to GDS in R33. The
+records are in ``runs/``, and where a figure
 was not measured again on these layouts the older run is named. The sections *Open misses of the
 base revision* and *Open misses of the revisions* list what fails. Ports, packets and their
 rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
@@ -120,17 +120,18 @@ latency, or take the difference out of the budget.
 ===========  ==============  =======  =======  =======  ==============================
 Clock        Port registers  SS (ps)  TT (ps)  FF (ps)  Port skew at SS, and its limit
 ===========  ==============  =======  =======  =======  ==============================
-``clk``      532             967.6    741.5    611.0    25.2 ps, at most 44.45 ps
-``noc_clk``  1,031           617.4    474.1    394.8    23.3 ps, at most 35.7 ps
+``clk``      532             971.9    746.5    616.5    24.4 ps, at most 44.45 ps
+``noc_clk``  1,031           578.6    440.3    363.3    30.5 ps, at most 35.7 ps
 ===========  ==============  =======  =======  =======  ==============================
 
-These are the mean arrivals after the clock pin in R29's sign-off run of the ``clocks`` check.
+These are the mean arrivals after the clock pin in R32's sign-off run of the ``clocks`` check.
 Every port register of both clocks meets the skew limit at each corner, ``noc_clk``'s within
-30.4 ps at FF. On R23's top, on which both revisions stand, the means were 964.5 ps and 568.6 ps
-at SS, and ``noc_clk``'s port registers missed the limit by up to 58.7 ps at SS (162 of them)
-and 41.8 ps at FF (2 of them). At its clock tree stage the top's own registers on ``clk`` arrived 896.6 ps
-to 981.7 ps after the pin at SS, with a mean of 944.8 ps, and the slices' clock pins 560.4 ps to
-601.6 ps (R29; R23: 897.0 ps to 981.4 ps and 560.4 ps to 599.2 ps).
+30.5 ps at SS. In R29 the means were 967.6 ps and 617.4 ps at SS. On R23's top, the base of R27's
+revisions, they were 964.5 ps and 568.6 ps at SS, and ``noc_clk``'s port registers missed the
+limit by up to 58.7 ps at SS (162 of them) and 41.8 ps at FF (2 of them). At its clock tree stage
+the top's own registers on ``clk`` arrived 896.4 ps to 981.5 ps after the pin at SS, with a mean
+of 944.7 ps, and the slices' clock pins 560.4 ps to 601.6 ps (R32; R23: 897.0 ps to 981.4 ps and
+560.4 ps to 599.2 ps).
 
 The slice's clock pin carries the insertion delay of its tree in each timing model, as the
 shortest and longest clock tree paths. The top's clock tree stage clocks each slice's pin ahead of
@@ -437,7 +438,7 @@ have no arc on ``scan_en``. The SDC files source the sign-off command's ``sdc.tc
 you read both final netlists, link the top, and read the slice's SPEF on each of its eight
 instances, as ``checks/flat_timing.sh`` does.
 
-The top's models of the base revision (R29's top on R22's slice models) give its clock pins
+The top's models of the base revision (R32's top on R22's slice models) give its clock pins
 these shortest and longest clock tree paths and loads. ``write_timing_model`` sets the SDC's
 derates aside, so the paths are not derated.
 
@@ -445,30 +446,31 @@ derates aside, so the paths are not derated.
 Model                  Clock    Shortest      Longest           Load (fF)
                                 (rise, fall)  (rise, fall)
 =====================  =======  ============  ================  =========
-``dhe_slow.lib``       clk      846.4, 893.2  1,083.4, 1,148.0  6.01
-``dhe_slow.lib``       noc_clk  468.6, 508.9  619.7, 661.4      33.07
-``dhe_fast.lib``       clk      556.0, 586.9  729.5, 786.2      6.47
-``dhe_fast.lib``       noc_clk  309.6, 334.0  418.1, 455.5      33.57
-``dhe_typical.lib``    clk      662.2, 701.1  848.8, 909.6      6.19
-``dhe_typical.lib``    noc_clk  367.3, 396.7  486.7, 525.0      33.26
+``dhe_slow.lib``       clk      839.6, 885.2  1,089.0, 1,153.6  5.91
+``dhe_slow.lib``       noc_clk  417.8, 455.5  592.2, 628.4      23.16
+``dhe_fast.lib``       clk      550.3, 583.3  715.1, 769.3      6.36
+``dhe_fast.lib``       noc_clk  274.9, 292.7  394.3, 426.3      23.65
+``dhe_typical.lib``    clk      656.0, 693.7  844.2, 894.5      6.09
+``dhe_typical.lib``    noc_clk  326.8, 350.2  462.5, 496.0      23.35
 =====================  =======  ============  ================  =========
 
-R23's models, on which both revisions' tops stand, gave ``clk`` 850.5 ps to 1,088.1 ps and
+R29's models gave ``clk`` 846.4 ps to 1,083.4 ps and ``noc_clk`` 468.6 ps to 619.7 ps at SS
+(rise), with loads of 6.01 fF and 33.07 fF. R23's models gave ``clk`` 850.5 ps to 1,088.1 ps and
 ``noc_clk`` 462.0 ps to 633.9 ps at SS (rise), with loads of 6.31 fF and 26.43 fF.
 
 Delays are in ps. A ``clk`` path that ends at a slice's clock pin holds the slice's own insertion
 delay from the slice's model of the corner, which ``write_timing_model`` leaves out, so that R15's
 longest ``clk`` path at SS came out at 678.2 ps, shorter than the shortest. ``flow/dhe/views.tcl``
 therefore writes both clocks' paths again from the clock latency report of the same session, with
-the slices' internal latency included and the derates at 1. The models of the ECO 1 top (R23's
-top on R24's slice models) give ``clk`` 849.6 ps to 1,096.3 ps at SS, 561.5 ps to 737.4 ps at FF
-and 670.0 ps to 856.4 ps at TT (rise), and the same ``noc_clk`` paths and loads as the base.
+the slices' internal latency included and the derates at 1. The models of the ECO 1 top (R34, R32's
+top on R24's slice models) give ``clk`` 838.7 ps to 1,097.2 ps at SS, 547.9 ps to 724.2 ps at FF
+and 654.1 ps to 852.9 ps at TT (rise), and the same ``noc_clk`` paths and loads as the base.
 
-R29's top was streamed with R22's slice, so the top's GDS and models agree on the slice. Each
-revision's hand-off was collected from its latest layouts: ``make handoff-base`` took R29's top
-and R22's slice (1,100 MB, the top's views from commit ``a9a59bd``), ``make handoff-eco1`` R27's
-ECO 1 top and R24's ECO 1 slice (1,097 MB) and ``make handoff-eco2`` R27's ECO 2 top and R22's
-slice (1,103 MB), 21 views each. The collections stay in the build folders and are not part of
+R32's top was streamed with R22's slice, so the top's GDS and models agree on the slice. Each
+revision's hand-off was collected from its latest layouts: ``make handoff-base`` took R32's top
+and R22's slice (1,099 MB, the top's views from commit ``e6d03c3``), ``make handoff-eco1`` R34's
+ECO 1 top and R24's ECO 1 slice (1,106 MB) and ``make handoff-eco2`` R33's ECO 2 top and R22's
+slice (1,110 MB), 21 views each. The collections stay in the build folders and are not part of
 the repository.
 
 The present make targets:
@@ -551,23 +553,26 @@ views are the base slice's, and ECO 1's top views are written again on the ECO 1
 ==========  ===========================  ===========================  ==========================
 Revision    Slice                        Top                          Sign-off run
 ==========  ===========================  ===========================  ==========================
-base        R22, routed to GDS           R29 on R22's slice, routed   slice whole (R22), top in
-                                         to GDS                       groups but ``drc`` (R29)
-ECO 1       R24 on R22's slice, routed   R23's top streamed with      slice whole (R24), top in
-            to GDS                       R24's slice, finished with   groups but ``clocks`` and
-                                         views (R27)                  ``drc`` (R27)
-ECO 2       the base slice               R27 on R23's top, routed to  top in groups but
-                                         GDS                          ``clocks`` and ``drc``
-                                                                      (R27)
+base        R22, routed to GDS           R32 on R22's slice, routed   slice whole (R22), top in
+                                         to GDS                       groups but ``drc`` (R32)
+ECO 1       R24 on R22's slice, routed   R32's top streamed with      slice whole (R24), top in
+            to GDS                       R24's slice, finished with   groups but ``routing``,
+                                         views (R34)                  ``clocks``, ``ir``, the
+                                                                      function checks and
+                                                                      ``drc`` (R34)
+ECO 2       the base slice               R33 on R29's top, routed to  top in groups but
+                                         GDS                          ``clocks``, ``routing``,
+                                                                      the constraint audits and
+                                                                      ``drc`` (R33)
 ==========  ===========================  ===========================  ==========================
 
 Open misses of the base revision
 --------------------------------
 
-The base revision is R22's slice under R29's top. Each miss stands in ``signoff/pending`` with
+The base revision is R22's slice under R32's top. Each miss stands in ``signoff/pending`` with
 its figure. ``make signoff`` has not been run from a clean checkout. R22's slice had a whole
-sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R29's top had its checks run in
-groups, all but ``drc``, whose windows filled the disk.
+sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R32's top had its checks run in
+groups, all but ``drc``, whose windows filled the disk on R29.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
@@ -581,48 +586,47 @@ slice  routing, lvs        the router's one violation after 24 passes, a short o
                            um beside an M5 strap pair, which lvs finds as one short
 slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
                            the q store's read data and a query register
-top    setup               -64.3 ps at SS after extraction on ``noc_clk`` (110 endpoints, 1.221    R29
-                           ns), at the register slice's gate enables from the FIFO's take, -62.7
-                           ps on ``clk`` from ``egr_ready`` into the step control and -19.2 ps
-                           from ``ing_data`` into 81 ingress beat registers
-top    hold                -32.9 ps at SS (6 endpoints) and -27.9 ps at FF (78 endpoints), worst   R29
-                           ``scan_in[4]`` into the NoC port's first scan flop, then the NoC
-                           inputs into the skid registers (-2.4 ps at SS) and the near fill and
-                           result lanes (-6.7 ps at FF)
-top    routing, lvs        the router's 15 violations after 24 passes, on four NoC data wires:     R29
-                           ``noc_tdata[408]`` and ``noc_tdata[423]`` drop to M6 over slice 1 at
-                           y = 357.3 um onto its VDD strap, which lvs finds as one short,
-                           ``noc_tdata[472]`` is too close to a
-                           VDD strap on M7, and ``noc_tdata[223]`` meets a channel keep-out
-                           between slices 1 and 2
-top    drc                 no result on R29 or R23. R15's deck found 1,704 markers in 10 rules     R15
-                           on 740 of the die's 3,700 windows
-top    electrical          137 pins over the slew limit at SS (16 at TT, 2 at FF), worst 0.461     R29
+top    setup               -54.0 ps at SS after extraction (18 endpoints, 0.266 ns), on ``clk``    R32
+                           from ``egr_ready`` into the step control's state and at the
+                           ingress's configuration gate copy (-39.5 ps), on ``noc_clk`` at two
+                           FIFO scan inputs (-7.6 ps)
+top    hold                -10.4 ps at SS (18 endpoints), -9.5 ps at TT (35) and -10.7 ps at FF    R32
+                           (97), the slices' result outputs into the edge result lanes and the
+                           NoC inputs into the skid registers
+top    routing             the router's 18 violations after 24 passes, which sign-off's routing    R32
+                           check finds as 18 markers: 17 on ``noc_tdata[202]``, ``[206]``,
+                           ``[212]`` and ``[218]`` at the keep-out of the channel between slices
+                           1 and 2 (x = 499.8 to 500.7 um, M2 to M6), where the wires come down
+                           beside slice 2, and an M3 spacing between a reduction net and VDD in
+                           the spine at (456.3, 187.7) um. ``lvs`` traces no short
+top    drc                 no result on R32, R29 or R23. R15's deck found 1,704 markers in 10      R15
+                           rules on 740 of the die's 3,700 windows
+top    electrical          139 pins over the slew limit at SS (21 at TT, 8 at FF), worst 0.469     R32
                            ns against 0.32 ns, at the NoC data inputs' first buffers after their
-                           M7 runs over the north slices, and the FIFO's write words
-top    clocks              clock-pin slew at TT of 93.3 ps against 60 ps on 55 of 22,998 pins,     R29
-                           all on ``clk``: the fill lanes, the requantizer and the ingress
-top    ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the slices'          R29
+                           M7 runs over the north slices, and the ingress's configuration gate
+                           copy's enable at TT and FF
+top    clocks              clock-pin slew at TT of 60.53 ps against 60 ps on 1 of 22,998 pins,     R32
+                           ``u_ingress/parent_info[13]``
+top    ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the slices'          R32
                            current
 both   ir sum              5.186% on VDD and 5.384% on VSS against 2.5%                            R22,
                                                                                                    R26
-both   flat timing         func setup -64.3 ps at SS, func hold -32.9 ps at SS and -27.9 ps at     R29
-                           FF, shift hold -30.3 ps at SS and -24.1 ps at FF, hold out of the
-                           slices -31.6 ps at SS and -20.2 ps at FF, and into them -7.0 ps at FF
+both   flat timing         func setup -39.5 ps and hold -39.5 ps at SS, func hold -25.3 ps at FF,  R32
+                           worst out of the slices into the edge result lanes; hold into the
+                           slices met (+13.6 ps at FF); the shift sessions were stopped for time
 both   levels, record      open until each level has a signed-off run of its own                   R22,
-                                                                                                   R29
+                                                                                                   R32
 =====  ==================  ======================================================================  ====
 
 Open misses of the revisions
 ----------------------------
 
-ECO 1's slice is routed to GDS on R22's slice in run R24, and its top, R23's top streamed with
-R24's slice, was finished with its views in R27. ECO 2 is R25's edited database of R23's top,
-whose ECO route R27 ran again to its end and took to GDS and views. R27 ran both tops' sign-off
-checks in groups, all but ``clocks`` and ``drc``, and flat timing in part. Each revision misses
-what its base misses. The ECO 1 top's layout is R23's, so its slack, electrical and lvs rows
-repeat R23's misses under the revision's own configuration. Each miss below stands in
-``signoff/pending``.
+ECO 1's slice is routed to GDS on R22's slice in run R24, and its top, R32's top streamed with
+R24's slice, was finished with its views in R34. ECO 2 is R25's patch applied to R29's top, routed
+again to its end and taken to GDS and views in R33. R34 and R33 ran their tops' sign-off checks in
+groups, not all of them (below). Each revision misses what its base misses. The ECO 1 top's layout
+is R32's, so its slack and electrical rows repeat R32's misses under the revision's own
+configuration. Each miss below stands in ``signoff/pending``.
 
 ========  ==================  ==============================================================  ====
 Revision  Check               Figure                                                          Run
@@ -637,83 +641,79 @@ ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, 
 ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
                               (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
                               clock wires again
-ECO 1     top slack           the base top's misses: setup -91.9 ps at SS at the register     R27
-                              slice's skid gate copy, hold -29.5 ps at SS (124 endpoints)
-                              and -23.6 ps at FF (162 endpoints) on the NoC inputs and the
-                              FIFO's write words
-ECO 1     top electrical      152 pins over the slew limit at SS, worst 0.479 ns against      R27
+ECO 1     top slack           the base top's setup miss, -54.0 ps at SS from ``egr_ready``    R34
+                              (18 endpoints), and hold -14.5 ps at SS (56 endpoints), -14.2
+                              ps at TT (102) and -16.4 ps at FF (184) on the slices' result
+                              outputs into the edge result lanes, 4 to 6 ps worse than the
+                              base on the ECO 1 slice's models
+ECO 1     top electrical      139 pins over the slew limit at SS, worst 0.469 ns against      R34
                               0.32 ns, on the base top's NoC data input wires
-ECO 1     top ir              4.395% on VDD and 4.650% on VSS against 1.5%, with the          R27
-                              slices at 78.99 mW, worst inside the south row's slices
-ECO 1     top lvs             1 short, VDD to ``noc_tdata[402]`` and ``noc_tdata[423]``       R27
-                              where they drop to M6 over slice 1 at y = 357.3 um, the base
-                              top's own
-ECO 1     top routing         73 markers. 50 lie within 1 um of the north slices' pin edges   R27
-                              (y = 212.5 to 213.2 um, M3 and M4, at slices 1, 2 and 3),
-                              where the top's fill lane wires meet obstructions of the ECO 1
-                              slice's abstract that R22's abstract, on which the top was
-                              routed, does not have. ``lvs`` traces no short there. The
-                              rest are the base top's NoC wires
-ECO 1     top clocks, drc     not run                                                         R27
-ECO 1     flat timing         func at SS setup -91.9 ps and hold -29.5 ps, hold into the      R27
-                              slices +49.8 ps and out of them -24.6 ps. The run was stopped
-                              in its second session (func at FF), so func at FF and both
-                              shift sessions have no result
-ECO 2     slack               setup -123.8 ps at SS (60 endpoints) at the requantizer's       R27
-                              output register (``u_back_end/u_requantize/out_value[3]``),
-                              which takes the new rounding logic, after 168
-                              threshold-voltage swaps. Hold -33.8 ps at SS (151 endpoints)
-                              from the NoC inputs into the register slice and -18.4 ps at
-                              FF (75 endpoints) at the FIFO's write words, the base top's
-                              classes, left listed because the routed layout takes no hold
-                              buffer
-ECO 2     electrical          162 pins over the slew limit at SS (16 at TT, 5 at FF), worst   R27
-                              0.483 ns against 0.32 ns, on the base top's NoC data input
-                              wires and an ingress clock gate's enable
-                              (``u_ingress/u_config_gate/icg_leaf_7``)
-ECO 2     ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the          R27
+ECO 1     top lvs             3 shorts, ``g_lane[2].edge_fill_row[103]`` to                   R34
+                              ``noc_tdata[218]``, ``g_lane[2].edge_fill_row[138]`` and
+                              ``slice_stat_issue[5]`` to two register slice nets, where the
+                              top's wires, routed on R22's abstract, meet wires that the ECO
+                              1 slice's full route moved near its pin edge
+ECO 1     top routing         not run on R34 (stopped for time after ``lvs``). R27 found 73   R27
+                              markers, 50 of them at the north slices' pin edges (below)
+ECO 1     top clocks, ir,     not run on R34. R32's tree and grid are kept: R32's own         R34
+          drc                 ``clocks`` leaves one clock pin at 60.53 ps of slew at TT, and
+                              R27's ``ir`` on R23's grid read 4.395% and 4.650%
+ECO 1     flat timing         not run on R34. R27's, on R23's top: func at SS setup -91.9 ps  R27
+                              and hold -29.5 ps, hold into the slices +49.8 ps and out of
+                              them -24.6 ps
+ECO 2     slack               setup -57.3 ps at SS (148 endpoints): the base's ``egr_ready``  R33
+                              paths into the step control's state, and the requantizer's
+                              output register (``out_value[7]`` -52.1 ps), which takes the
+                              new rounding logic, after 9 of the 135 new cells were sized
+                              and 247 threshold-voltage swaps. Hold -9.0 ps at SS (22
+                              endpoints), -3.3 ps at TT (1) and -9.7 ps at FF (90), the NoC
+                              inputs into the register slice and the slices' result outputs
+                              into the edge result lanes, left listed because the routed
+                              layout takes no hold buffer
+ECO 2     electrical          138 pins over the slew limit at SS (21 at TT, 5 at FF), worst   R33
+                              0.468 ns against 0.32 ns, on the base top's NoC data input
+                              wires
+ECO 2     ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with the          R33
                               slices at 79.02 mW, worst inside slices 5 and 7 of the south
                               row
-ECO 2     lvs                 2 shorts, VDD to ``noc_tdata[427]``, ``noc_tdata[50]`` and      R27
-                              the reduction's ``net17862`` (M3 at (456.0, 181.7) um), and
-                              VSS to ``noc_tdata[119]``. The NoC wires' shorts lie at the
-                              ECO route's violations, where they drop to M6 over the north
-                              slices
-ECO 2     routing             the ECO route's 52 violations after 24 passes, all on NoC data  R27
-                              wires: ``noc_tdata[205]``, ``[217]`` and ``[202]`` at the
-                              channel keep-outs between slices 1 and 2 (x = 500.6 um, M2 to
-                              M6), and ``noc_tdata[427]``, ``[50]`` and ``[451]`` on M6 and
-                              M7 at y = 357.3 um over the north slices, where they meet VDD
-                              straps
-ECO 2     clocks, drc         not run                                                         R27
-ECO 2     flat timing         func at SS setup -123.8 ps and hold -33.8 ps, func at FF hold   R27
-                              -18.4 ps, shift at SS met. Hold into the slices +54.8 ps at SS
-                              and -9.6 ps at FF (``u_slice4/fill_data_q[32]``, R23: +1.3
-                              ps), because the ECO route moved the fill lane wires, and out
-                              of them -15.6 ps at SS and -5.3 ps at FF. The shift session at
-                              FF was stopped, so it has no result
+ECO 2     lvs                 1 short, VDD to ``noc_tdata[399]`` and ``noc_tdata[423]``,      R33
+                              where the ECO route brought them down M7 in a VDD strap's
+                              column above its end over slice 1 (y = 357.3 um), R29's
+                              class; R29's database has no keep-out in those columns
+ECO 2     routing             the ECO route's 14 violations after 24 passes: 13 on            R33
+                              ``noc_tdata[399]`` and ``[423]`` at the strap ends and one on
+                              ``noc_tdata[213]`` at the channel keep-out between slices 1
+                              and 2. Sign-off's routing check was ended by the kernel's
+                              out-of-memory killer and has no result
+ECO 2     clocks, sdc, drc    no result on R33: the groups were stopped for memory or not     R33
+                              run. R29's tree is kept cell for cell, with R29's clock-pin
+                              slew at TT of 93.28 ps on 55 pins
+ECO 2     flat timing         not run on R33. R27's, on R23's top: func at SS setup -123.8    R27
+                              ps and hold -33.8 ps, func at FF hold -18.4 ps, shift at SS
+                              met
 ========  ==================  ==============================================================  ====
 
 R24's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and its ``lvs`` found
 no short and its DRC deck no marker on 77 of 384 windows. Its sign-off run was not repeated
-after their pending rows were removed. In R27 both tops pass ``structure``, ``equiv``, ``rtl``,
-``gatesim`` (8 of 8 runs on ECO 1's top, 10 of 10 on ECO 2's), ``crossings``, ``placement``,
-``grid``, ``macros``, ``power``, ``parasitics``, ``corners``, ``sdc``, ``constrained`` and
-``exceptions``, and ECO 2's top also passes ``frozen``. The power check gives 684.46 mW for ECO
-1's top and 684.74 mW for ECO 2's.
+after their pending rows were removed. R34's ECO 1 top passes ``structure``, ``macros``,
+``parasitics`` and ``corners``; its function and constraint groups were not run again, since its
+netlist and constraints are R32's top's with the ECO 1 slice's models. R33's ECO 2 top passes
+``structure``, ``equiv``, ``rtl``, ``gatesim`` (10 of 10 runs), ``crossings``, ``frozen``,
+``placement``, ``grid``, ``macros``, ``power`` (686.06 mW), ``parasitics`` and ``corners``.
 
-ECO 1's top passed ``macros`` on its third finish. Its database had kept R22's abstract as the
-slices' master, and sign-off finds the master by name in the first library that holds it, so the
-finish stage now gives the slices the abstract of the slice build and then removes R22's abstract
-library. The timing, function and power groups ran on the first finish, whose netlist, parasitics
-and placement the later finishes leave as they were. To clear the top's 50 routing markers at the
-north slices' pin edges, R30 kept the slice's ECO route inside the base abstract within the
-top's 3 um strip, and its detailed route stood at 3,610 violations after ten passes, nearly all in
-the strip where the closures took the pins' access, so it was stopped and the change taken back.
-The other way, routing the top's wires there again against the ECO 1 abstract, was not tried. ``checks/scan_shift.py`` was not run on ECO 1's top, whose netlist is R23's.
+ECO 1's top takes the base top's wires as they stand. R27 found 50 routing markers where the
+top's wires within 1 um of the north slices' pin edges meet obstructions of the ECO 1 slice's
+abstract that R22's abstract, on which the top was routed, does not have, since the slice's full
+ECO route moved its wires there. ``lvs`` traced no short there on R23's top, and traces 3 on
+R32's (R34). To clear them, R30 kept the slice's
+ECO route inside the base abstract within the top's 3 um strip, and its detailed route stood at
+3,610 violations after ten passes, nearly all in the strip where the closures took the pins'
+access, so it was stopped and the change taken back. The other way, routing the top's wires
+there again against the ECO 1 abstract, was not tried. ``checks/scan_shift.py`` was not run on
+ECO 1's top, whose netlist is R32's.
 
 The ECO 2 patch was written again for R23's synthesis in R25, where it passes the function checks
-and its five directed cases. On R27's final database ECO 2 stays within the ECO limits with 135
-new gates, no new flip-flop, 79 base cells removed, none of the 105,584 existing cells moved and
-no change to the clock tree of 4,056 cells. Its scan shift passes on that database (5 chains,
-121,782 stages, R27).
+and its five directed cases. On R33's final database ECO 2 stays within the ECO limits with 135
+new gates, no new flip-flop, 79 base cells removed, none of the 106,064 existing cells moved and
+no change to the clock tree of 4,251 cells. Its scan shift passes on that database (5 chains,
+121,782 stages, R33).

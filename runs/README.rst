@@ -71,6 +71,13 @@ R29  global route        dhe        -50.8     -5.428    -8.6 (FF)    0         n
 R29  GDS                 dhe        -64.3     -0.363    -35.8 (FF)   0         15       989.3 x 361.8 core, 105,941 cells
 R30  detailed route,     dhe_slice  --        --        --           0         3,610    ECO 1 on R22 with the pin edge strip
      pass 10 of 24                                                                      closed, stopped
+R31  global route,       dhe        -56.6     -4.613    -14.8 (FF)   10        not run  R29's tree with the strap-end
+     hold repair                                                                        columns, stopped in hold repair
+R32  global route        dhe        -52.5     -5.694    -2.6 (FF)    0         not run  989.3 x 361.8 core, 1,087 hold
+                                                                                        buffers after the tree's 7,513
+R32  GDS                 dhe        -53.0     -0.260    -10.7 (FF)   0         18       989.3 x 361.8 core, 106,405 cells
+R33  GDS                 dhe        -52.1     -0.637    -9.7 (FF)    0         14       ECO 2 on R29: 135 new cells, 9 of
+                                                                                        them sized, 79 removed, 0 moved
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -79,6 +86,7 @@ the global router's total overflow, not a count of gcells. R18's third form of E
 124.8 ps at the requantizer, its second form by 845.8 ps; the third form's worst path is the
 base's NoC slot gate. R25's router count is that of its last pass before the route was stopped
 for time, and R30's that of its tenth pass, after which it was stopped since it did not converge.
+R31's figures are those of its first global route, before the hold repair in which it was stopped.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
