@@ -612,8 +612,8 @@ top    ir                  4.397% on VDD and 4.652% on VSS against 1.5%, with th
 both   ir sum              5.186% on VDD and 5.384% on VSS against 2.5%                            R22,
                                                                                                    R26
 both   flat timing         func setup -39.5 ps and hold -39.5 ps at SS, func hold -25.3 ps at FF,  R32
-                           worst out of the slices into the edge result lanes; hold into the
-                           slices met (+13.6 ps at FF); the shift sessions were stopped for time
+                           shift hold -4.2 ps at SS and -8.8 ps at FF, each worst out of the
+                           slices into the edge lanes; hold into the slices met (+13.6 ps at FF)
 both   levels, record      open until each level has a signed-off run of its own                   R22,
                                                                                                    R32
 =====  ==================  ======================================================================  ====

@@ -234,8 +234,9 @@ Flat timing and scan
 --------------------
 
 ``checks/flat_timing.sh`` on the final netlists of R32 and R22 with both SPEF files, one session
-a mode and corner (``build/flat_timing/``). The func sessions ran; the shift sessions were
-stopped for time and have no result in this run::
+a mode and corner (``build/flat_timing/``). The script was stopped after its func sessions, to
+leave memory for other runs, and the two shift sessions were run afterwards with the script's
+own command for each::
 
     FAIL flat_timing: func SS: setup WNS -39.5 ps, hold WNS -39.5 ps
     flat_timing: func SS: worst hold path into the slices 69.3 ps, to u_slice5/bus_data_q[127]$_DFF_P_/D
@@ -243,8 +244,14 @@ stopped for time and have no result in this run::
     FAIL flat_timing: func FF: hold WNS -25.3 ps
     flat_timing: func FF: worst hold path into the slices 13.6 ps, to u_slice3/bus_data_q[122]$_DFF_P_/D
     flat_timing: func FF: worst hold path out of the slices -25.3 ps, to g_lane[6].u_edge_result/out_data[14]$_DFF_P_/D
+    FAIL flat_timing: shift SS: hold WNS -4.2 ps
+    flat_timing: shift SS: worst hold path out of the slices -4.2 ps, to g_lane[6].u_edge_result/out_valid$_SDFF_PN0_/D
+    FAIL flat_timing: shift FF: hold WNS -8.8 ps
+    flat_timing: shift FF: worst hold path into the slices 20.4 ps, to u_slice7/fill_valid_q$_DFF_P_/D
+    flat_timing: shift FF: worst hold path out of the slices -8.8 ps, to g_lane[6].u_edge_credit/q[1]$_SDFF_PN0_/D
 
-The worst setup path flat is the ingress's configuration gate copy (-39.5 ps), with the step
+Shift meets setup by 322.7 ps at SS (R29: shift hold -30.3 ps at SS and -24.1 ps at FF, at the
+first flop of scan chain 4). The worst setup path flat in func is the ingress's configuration gate copy (-39.5 ps), with the step
 control's state from ``egr_ready`` at -29.5 ps: flat timing's mean of ``clk`` takes in the
 slices' own registers, so its inputs count from another reference register than sign-off's. Hold into the slices is met again
 (R29: -7.0 ps at FF). Out of the slices, ``u_slice6/res_sum[14]`` is clocked 198 ps ahead of
