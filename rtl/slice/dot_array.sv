@@ -69,9 +69,11 @@ module dot_array (
   logic [47:0]                      release_sum;
 
   // Take a word and apply it to node slots 0 to 3
+  // No word issues while the array is held in reset: the sequencer reads idle from the cycle after
+  // an abort, and the array's reset follows it by a cycle.
   assign word_ready = rst_n && !stall && (!word_busy || slot == 2'd3);
   assign word_take = word_valid && word_ready;
-  assign issue = word_busy && !stall;
+  assign issue = rst_n && word_busy && !stall;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
