@@ -29,11 +29,12 @@ module lane_split (
   output logic [1023:0] fill_data
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     HEADER,
     TILE,
     FILL,
-    SKIP
+    SKIP,
+    PAD
   } parse_state_t;
 
   parse_state_t state;
@@ -63,13 +64,13 @@ module lane_split (
   end
 
   // Carry the step's column group count across the spine
-  logic [14:0] tile0_groups;
+  logic [14:0] set_groups;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile0_groups <= '0;
+      set_groups <= '0;
     end else begin
-      tile0_groups <= step_groups;
+      set_groups <= step_groups;
     end
   end
 
@@ -93,8 +94,7 @@ module lane_split (
   // Tile and fill counters
   logic [15:0] expected_index;
   logic [7:0]  tile0_step;
-  logic [14:0] groups_left;
-  logic [14:0] groups_now;
+  logic [14:0] groups_through;
   logic        tile_final;
   logic        tile_accept;
   logic        tile_start;
@@ -105,33 +105,49 @@ module lane_split (
   logic [6:0]  kv_positions;
   logic        kv_done;
 
-  assign groups_now = expected_index == 16'd0 ? tile0_groups : groups_left;
-  assign tile_final = groups_now <= 15'd15;
+  // Read the set's group count at every tile start, not only at tile 0. Tiles 0 and 1 can be
+  // taken before their step's configuration (after rst_n, or while the step before runs), but
+  // every step has at least 24 tiles, and tile 2 needs a buffer that only its own step frees.
+  assign tile_final = set_groups <= groups_through;
   assign tile_accept = header_index == expected_index && (header_index == 16'd0 || header_step == tile0_step);
   assign kv_done = kv_row == 3'd7 && kv_positions == 7'd1;
 
   // Decide the pops and the row of this cycle. A row is an even and an odd entry with the odd
   // entry not a header. An even entry with the first mark is the pad before a header.
   logic header_take;
+  logic header_alone;
   logic row_send;
   logic row_allowed;
+  logic tile_rows;
 
-  assign tile_start = header_take && header_kind == 4'd1 && tile_accept;
-  assign row_allowed = state == TILE ? credit_ok || !tile_new : kv_ready;
+  assign tile_rows = state == TILE || state == PAD;
+  assign tile_start = (header_take || header_alone) && header_kind == 4'd1 && tile_accept;
+  assign row_allowed = tile_rows ? credit_ok || !tile_new : kv_ready;
 
   always_comb begin
     even_pop = 1'b0;
     odd_pop = 1'b0;
     header_take = 1'b0;
+    header_alone = 1'b0;
     row_send = 1'b0;
     state_next = state;
 
-    if (open && head_odd) begin
+    // Fill a tile that ended early up to its header's row count, so that every slice closes it
+    // where the header says and the free counts stay true
+    if (open && state == PAD) begin
+      if (row_allowed) begin
+        row_send = 1'b1;
+        if (rows_left == 8'd1) begin
+          state_next = HEADER;
+        end
+      end
+    end else if (open && head_odd) begin
       if (odd_valid && odd_first && state != HEADER) begin
         state_next = HEADER;
       end else if (odd_valid) begin
         odd_pop = 1'b1;
         header_take = state == HEADER && odd_first && !odd_last;
+        header_alone = state == HEADER && odd_first && odd_last;
         if (odd_last) begin
           state_next = HEADER;
         end
@@ -191,6 +207,13 @@ module lane_split (
       end else begin
         state_next = SKIP;
       end
+    end else if (tile_start) begin
+      state_next = PAD;
+    end
+
+    // Pad a tile that ends before its last row
+    if (state == TILE && state_next == HEADER && !(row_send && rows_left == 8'd1)) begin
+      state_next = PAD;
     end
   end
 
@@ -226,7 +249,7 @@ module lane_split (
   // Register the row's kind, last mark and address
   always_ff @(posedge clk) begin
     fill_kind <= fill_kind_next;
-    fill_last <= row_send && state == TILE && rows_left == 8'd1;
+    fill_last <= row_send && tile_rows && rows_left == 8'd1;
     fill_addr <= {kv_slot, kv_row[1:0]};
   end
 
@@ -243,11 +266,15 @@ module lane_split (
       state <= HEADER;
     end else if (flush_request && state == TILE) begin
       state <= SKIP;
+    end else if (flush_request && state == PAD) begin
+      state <= HEADER;
     end else begin
       state <= state_next;
-      if (header_take) begin
+      if (header_take || header_alone) begin
         rows_left <= header_rows;
         tile_new <= 1'b1;
+      end
+      if (header_take) begin
         kv_row <= '0;
         kv_slot <= header_slot;
         kv_positions <= header_positions;
@@ -283,16 +310,20 @@ module lane_split (
     end
   end
 
-  // Column groups left in the step, and the step number of its tile 0
+  // Column groups up to the end of the expected tile, and the step number of tile 0
+  always_ff @(posedge clk) begin
+    if (!rst_n || noc_abort || flush_request) begin
+      groups_through <= 15'd15;
+    end else if (tile_start) begin
+      groups_through <= tile_final ? 15'd15 : groups_through + 15'd15;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tile0_step <= '0;
-      groups_left <= '0;
-    end else if (tile_start) begin
-      groups_left <= groups_now - 15'd15;
-      if (expected_index == 16'd0) begin
-        tile0_step <= header_step;
-      end
+    end else if (tile_start && expected_index == 16'd0) begin
+      tile0_step <= header_step;
     end
   end
 
@@ -328,7 +359,7 @@ module lane_split (
   logic [7:0]      count_plural;
   logic            tile_take;
 
-  assign tile_take = row_send && state == TILE && tile_new;
+  assign tile_take = row_send && tile_rows && tile_new;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
