@@ -87,6 +87,8 @@ module step_control (
   logic         row_fresh;
   logic         in_step;
   logic         abort;
+  logic         abort_waiting;
+  logic         abort_done;
 
   // Offer a command in each sending state
   // Unicasts outrank commands at the bus, so a command can wait for several cycles.
@@ -113,64 +115,79 @@ module step_control (
   // A step that ends in the same cycle is complete and is not aborted.
   assign in_step = state != IDLE && state != CONFIG_WORD0 && state != CONFIG_WORD1 &&
                    state != SEND_ABORT;
-  assign abort = noc_abort && in_step && !(state == WAIT_END && step_done);
+  assign abort = step_done ? abort_done : abort_waiting;
+  assign abort_waiting = noc_abort && in_step;
+  assign abort_done = noc_abort && in_step && state != WAIT_END;
 
   // Step the sequence
   assign last_node = node == 2'd3 || {1'b0, node} + 3'd1 >= node_count;
 
+  function automatic state_t advance(input logic aborted, input logic done);
+    if (aborted)
+      return SEND_ABORT;
+    case (state)
+      IDLE:
+        if (start_pending)
+          return SEND_STEP;
+        else if (config_pending)
+          return CONFIG_WORD0;
+      CONFIG_WORD0:
+        if (load)
+          return CONFIG_WORD1;
+      CONFIG_WORD1:
+        if (load)
+          return IDLE;
+      SEND_STEP:
+        if (load)
+          return node_count == 3'd0 ? STREAM : SEND_MASK;
+      SEND_MASK:
+        if (load && last_node)
+          return STREAM;
+      STREAM:
+        if (ssx_valid)
+          return WAIT_QKV;
+      WAIT_QKV:
+        if (qkv_done)
+          return GO_ATTENTION;
+      GO_ATTENTION:
+        if (load)
+          return WAIT_O;
+      WAIT_O:
+        if (o_done)
+          return GO_GATE_UP;
+      GO_GATE_UP:
+        if (load)
+          return WAIT_GATE_UP;
+      WAIT_GATE_UP:
+        if (gu_done)
+          return GO_DOWN;
+      GO_DOWN:
+        if (load)
+          return WAIT_END;
+      WAIT_END:
+        if (done)
+          return IDLE;
+      default:
+        if (load)
+          return IDLE;
+    endcase
+    return state;
+  endfunction
+
+  // Form the next state for both values of step_done and select by it last
+  // step_done comes from egr_ready at the east edge late in the cycle. The kept wires stop
+  // synthesis from folding it back into the first levels of the next-state logic.
+  (* keep *) state_t state_done;
+  (* keep *) state_t state_waiting;
+
+  assign state_done = advance(abort_done, 1'b1);
+  assign state_waiting = advance(abort_waiting, 1'b0);
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       state <= IDLE;
-    else if (abort)
-      state <= SEND_ABORT;
-    else begin
-      case (state)
-        IDLE:
-          if (start_pending)
-            state <= SEND_STEP;
-          else if (config_pending)
-            state <= CONFIG_WORD0;
-        CONFIG_WORD0:
-          if (load)
-            state <= CONFIG_WORD1;
-        CONFIG_WORD1:
-          if (load)
-            state <= IDLE;
-        SEND_STEP:
-          if (load)
-            state <= node_count == 3'd0 ? STREAM : SEND_MASK;
-        SEND_MASK:
-          if (load && last_node)
-            state <= STREAM;
-        STREAM:
-          if (ssx_valid)
-            state <= WAIT_QKV;
-        WAIT_QKV:
-          if (qkv_done)
-            state <= GO_ATTENTION;
-        GO_ATTENTION:
-          if (load)
-            state <= WAIT_O;
-        WAIT_O:
-          if (o_done)
-            state <= GO_GATE_UP;
-        GO_GATE_UP:
-          if (load)
-            state <= WAIT_GATE_UP;
-        WAIT_GATE_UP:
-          if (gu_done)
-            state <= GO_DOWN;
-        GO_DOWN:
-          if (load)
-            state <= WAIT_END;
-        WAIT_END:
-          if (step_done)
-            state <= IDLE;
-        default:
-          if (load)
-            state <= IDLE;
-      endcase
-    end
+    else
+      state <= step_done ? state_done : state_waiting;
   end
 
   assign step_busy = state != IDLE || start_pending || config_pending;
