@@ -596,6 +596,8 @@ slice  routing, lvs        the router's one violation after 24 passes, a short o
                            um beside an M5 strap pair, which lvs finds as one short
 slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
                            the q store's read data and a query register
+top    size                88,840 cells at synthesis against the size check's 54,000, 1.5          R32
+                           times the specification's 36,000
 top    setup               -54.0 ps at SS after extraction (18 endpoints, 0.266 ns), on ``clk``    R32
                            from ``egr_ready`` into the step control's state and at the
                            ingress's configuration gate copy (-39.5 ps), on ``noc_clk`` at two
