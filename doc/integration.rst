@@ -184,8 +184,8 @@ The engine keeps its ports closed while the logic behind them is in reset. ``ing
 ``egr_valid`` stay low for at least 8 ``clk`` cycles after ``rst_n`` rises, and ``noc_tready``
 for at least 4 ``noc_clk`` cycles after ``noc_rst_n`` rises. What a reset of one domain alone
 does to a running step and to the crossing FIFO is given in the specification (section
-*Resets*). A reset of ``noc_rst_n`` alone aborts a running step, which egress reports in a status
-packet with code 1.
+*Resets*). A reset of ``noc_rst_n`` alone aborts the step that runs when the clk side sees the
+reset, which egress reports in a status packet with code 1.
 
 Port budgets
 ------------

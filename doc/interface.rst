@@ -93,7 +93,8 @@ The NoC master sends packets of 512-bit beats. The first beat of each packet is 
 the first beat after ``noc_rst_n`` is a header. ``noc_tready`` comes from a register, and the
 port takes one beat in every ``noc_clk`` cycle while its crossing FIFO has room. The specification
 (section *Clocks*) gives the FIFO's stages, the cycles from a beat's handshake to its entry, and
-the pointer loop that frees its entries.
+the pointer loop that frees its entries. ``noc_clk`` may stop while the NoC port is idle, outside a
+reset.
 
 Header beat:
 
@@ -107,6 +108,8 @@ Bits        Field
 54:48       KV fill: first context slot, 0 to 95
 62:56       KV fill: positions, 1 to 96
 ==========  =====================================================================
+
+The engine ignores bits that the table does not list.
 
 Data beats carry 64 bits for each slice: bits ``64s+63:64s`` go to slice ``s``. Two beats make
 one 128-bit row, the first beat giving row bits 63:0.
@@ -134,9 +137,10 @@ Acceptance rules:
 - A KV fill is applied as soon as it reaches the head of the crossing FIFO, except while the
   slices' K and V banks are in use by attention. It then waits at the head. Attention never waits
   for the NoC, so a waiting fill cannot hang the engine.
-- A fill that is applied before a step's attention starts is seen by that attention. The master
-  places fills between the last tile of one step and tile 0 of the next, which gives the next
-  step the new context.
+- A fill that is applied before a step's attention starts is seen by that attention. A fill
+  placed between the last tile of one step and tile 0 of the next gives the next step the new
+  context. A fill may also come among a step's tiles. That step's attention then sees the rows
+  applied before it starts, and the rest are applied after it ends.
 - ``noc_tlast`` ends every packet, and the header's count must agree with it. A packet that
   disagrees leaves the running step's result undefined, but the next packet is still found from
   its first beat.
@@ -153,12 +157,14 @@ beat.
 
 Ingress registers every beat before it decodes it. ``ing_ready`` is high only in cycles in which
 the engine also takes the beat held from the cycle before, if there is one, so no beat waits behind
-another, and data beats still pass at one a cycle. The port stays closed while the held beat ends a
-packet and in the cycle after the engine takes it, so a beat that ends a packet closes the port
-for at least two cycles and the next header waits at the port until the engine can start it. A
-header waits while a step runs, and while fewer than two places of the egress status queue are
-free (section *Egress*). A step starts at the earliest in the cycle after the port takes its
-header.
+another. With ``ing_valid`` held high, the engine takes the first two h and e pairs in the four
+cycles after the header, and then one pair every four cycles from the 35th cycle, so the last data
+beat of a step packet is taken H/2 + 24 cycles after its header. The port stays closed while the
+held beat ends a packet and in the cycle after the engine takes it, so a beat that ends a packet
+closes the port for at least two cycles and the next header waits at the port until the engine can
+start it. A header waits while a step runs, and while fewer than two places of the egress status
+queue are free (section *Egress*). A step starts at the earliest in the cycle after the port takes
+its header.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -179,6 +185,8 @@ Bits        Field           Meaning
 95:88       ``shift_gu``    accumulator exponent of the gate and up pass (signed)
 103:96      ``shift_down``  accumulator exponent of the down pass (signed)
 ==========  ==============  =============================================================
+
+The engine ignores bits that the table does not list.
 
 Beat 1 holds BF16 constants, field ``k`` in bits ``16k+15:16k``:
 
@@ -226,6 +234,8 @@ Bits        Field
 255:192     BF16 scale of e for node ``n`` in bits ``192+16n+15:192+16n``
 ==========  ===========================================================================
 
+The engine ignores bits that the table does not list. Fields of absent nodes are ignored.
+
 Data beat ``2k`` holds h and beat ``2k+1`` holds e for elements ``8k`` to ``8k+7`` of every
 node: byte ``4i+n`` is element ``8k+i`` of node ``n``. Bytes of absent nodes are ignored. The
 last data beat is ``H/4 - 1``.
@@ -254,7 +264,7 @@ Bits        Field
 Data beat ``k`` (``k`` = 0 to ``H/8 - 1``) holds elements ``8k`` to ``8k+7`` of y for every
 node, byte ``4i+n`` being element ``8k+i`` of node ``n``. Bytes of absent nodes are zero.
 
-Header bits that the tables do not list are zero. The scale fields of absent nodes are undefined.
+The scale fields of absent nodes are undefined.
 
 Status packet, one beat, with both ``egr_first`` and ``egr_last`` high:
 
@@ -263,12 +273,15 @@ Bits        Field
 ==========  =====================================================
 3:0         kind, 9
 11:8        code: 1 step aborted by ``noc_rst_n``, 2 configuration rejected
-23:16       step number (code 1)
+23:16       step number (code 1), zero for code 2
 ==========  =====================================================
+
+In draft and status packets, header bits that the tables do not list are zero.
 
 The draft header goes out with the step's first y value. If a step is aborted while its draft
 packet is open, egress closes the packet with one zero beat marked last and then sends the status
-packet.
+packet. A step ends when egress hands over the last beat of its draft packet. An abort while that
+beat waits in the port register lets the draft end whole, and the status packet follows.
 
 Status packets wait in a queue of four places behind the egress port register and go out in the
 order of their events, ahead of any later draft header. An abort comes only from a running step

@@ -409,8 +409,7 @@ What is not covered
 - A context of no positions (``ctx_count`` 0).
 - A step aborted while a status packet waits in egress, so the order of an abort's and a
   rejection's status packets in the queue is not checked.
-- ``noc_rst_n`` asserted ahead of ``rst_n``. The specification does not say whether a status
-  packet follows, so both resets start together or ``rst_n`` leads.
+- ``noc_rst_n`` asserted ahead of ``rst_n``. Both resets start together or ``rst_n`` leads.
 - Scan shift, which has its own check (section *Scan shift check*), and the four-state check
   after reset, which has its own script.
 
