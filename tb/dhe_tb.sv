@@ -34,6 +34,9 @@ module dhe_tb;
   localparam logic [7:0] OP_INGRESS_PAUSE = 8'h13;
   localparam logic [7:0] OP_MEASURE = 8'h14;
   localparam logic [7:0] OP_EXPECT_CUT = 8'h15;
+  localparam logic [7:0] OP_NOC_KEEP = 8'h16;
+  localparam logic [7:0] OP_STEP_LIMIT = 8'h17;
+  localparam logic [7:0] OP_WAIT_STALL = 8'h18;
   localparam logic [7:0] OP_END = 8'hFF;
 
   localparam int RESET_CORE = 1;
@@ -116,6 +119,7 @@ module dhe_tb;
   int unsigned random_state = 0;
   longint cycle = 0;
   bit    started = 0;
+  bit    judged = 0;
   bit    finished = 0;
 
   // Queues between the script and the drivers
@@ -130,6 +134,7 @@ module dhe_tb;
   int noc_item_beats = 0;
   bit noc_busy = 0;
   bit noc_skip = 0;
+  bit noc_keep = 0;
   event noc_beat_done;
 
   int ingress_queue [QUEUE];
@@ -145,6 +150,8 @@ module dhe_tb;
   int egress_pointer = 0;
   int egress_beat = 0;
   int cut_packet = -1;
+  int step_limit [int];
+  longint step_header = 0;
   event egress_beat_done;
 
   int egress_stall_percent = 0;
@@ -290,8 +297,10 @@ module dhe_tb;
       noc_rst_n = 1'b1;
     end
     else begin
+      // Leave the rest of the NoC item after its packet, unless the script lets the master go on
+      // through a reset of rst_n alone, which a NoC master cannot see
       rst_n = 1'b0;
-      noc_skip = 1'b1;
+      noc_skip = kind == RESET_BOTH || !noc_keep;
       if (kind == RESET_BOTH) begin
         if (stagger != 0)
           #(stagger * period_ns);
@@ -423,7 +432,7 @@ module dhe_tb;
         else begin
           first = fill_start[noc_step[slot]];
           stop = fill_start[noc_step[slot] + 1];
-          $display("dhe_tb: cycle %0d: noc sends KV fill %0d", cycle, noc_step[slot]);
+          $display("dhe_tb: cycle %0d: noc sends packet %0d of the fill file", cycle, noc_step[slot]);
         end
         for (int index = first; index < stop; index++) begin
           if (noc_kind[slot] == OP_TILES) begin
@@ -470,6 +479,8 @@ module dhe_tb;
       @(posedge clk);
     while (ing_ready !== 1'b1);
     idle = 0;
+    if (beat[257] && beat[3:0] == 4'd2)
+      step_header = cycle;
     if (beat[257] && beat[3:0] == 4'd2 && measure)
       step_start.push_back(cycle);
     if (beat[257] && beat[3:0] == 4'd1) begin
@@ -542,6 +553,17 @@ module dhe_tb;
         egress_beat++;
         ->egress_beat_done;
         if (egr_last) begin
+          // Time the step from the last step header, since ingress holds the next one until the step ends
+          if (step_limit.exists(received_packets)) begin
+            longint duration;
+            duration = cycle - step_header + 1;
+            $display("dhe_tb: cycle %0d: step %0d took %0d cycles, at most %0d allowed", cycle,
+                     egress[egress_pointer - egress_beat][15:8], duration, step_limit[received_packets]);
+            if (duration > step_limit[received_packets])
+              fail($sformatf("step %0d took %0d cycles, more than %0d (cycle %0d)",
+                             egress[egress_pointer - egress_beat][15:8], duration, step_limit[received_packets],
+                             cycle));
+          end
           if (egress_beat > 1 && egress[egress_pointer - egress_beat][3:0] == 4'd8 && measure
               && step_start.size() > 0) begin
             longint duration;
@@ -595,6 +617,12 @@ module dhe_tb;
     end
   end
 
+  // Check the array state outputs
+  // Both are copies of one slice state, so the arrays never issue while stat_pass shows idle.
+  always @(posedge clk)
+    if (judged && !finished && stat_issue === 1'b1 && stat_pass === 3'd0)
+      fail($sformatf("stat_issue high while stat_pass is 0 (cycle %0d)", cycle));
+
   // Watch for a hang
   always @(posedge clk) begin
     if (started && !finished) begin
@@ -602,8 +630,8 @@ module dhe_tb;
       if (stat_issue === 1'b1)
         idle = 0;
       if (idle > IDLE_LIMIT)
-        fail($sformatf("watchdog: no transfer for %0d cycles at cycle %0d (%0d of %0d egress packets)", IDLE_LIMIT,
-                       cycle, received_packets, allowed_packets));
+        fail($sformatf("watchdog: no transfer for %0d cycles at cycle %0d (%0d of %0d egress packets, stat_pass %0d)",
+                       IDLE_LIMIT, cycle, received_packets, allowed_packets, stat_pass));
     end
   end
 
@@ -682,6 +710,7 @@ module dhe_tb;
     repeat (MIN_RESET - 6) @(posedge clk);
     rst_n = 1'b1;
     noc_rst_n = 1'b1;
+    judged = 1'b1;
     $display("dhe_tb: cycle %0d: out of reset", cycle);
 
     pc = 0;
@@ -718,6 +747,10 @@ module dhe_tb;
           cut_packet = allowed_packets;
           allowed_packets += 1;
         end
+        OP_STEP_LIMIT:
+          step_limit[allowed_packets] = int'(argument);
+        OP_NOC_KEEP:
+          noc_keep = argument[0];
         OP_WAIT_EGRESS:
           while (received_packets < allowed_packets)
             @(posedge clk);
@@ -730,6 +763,15 @@ module dhe_tb;
         OP_WAIT_PASS:
           while (stat_pass !== argument[2:0])
             @(posedge clk);
+        OP_WAIT_STALL: begin
+          int quiet;
+          quiet = 0;
+          while (quiet < int'(argument[23:8])) begin
+            @(posedge clk);
+            quiet = stat_pass === argument[2:0] && stat_issue === 1'b0 ? quiet + 1 : 0;
+          end
+          $display("dhe_tb: cycle %0d: no issue for %0d cycles in pass %0d", cycle, quiet, argument[2:0]);
+        end
         OP_WAIT_CYCLES:
           repeat (int'(argument)) @(posedge clk);
         OP_WAIT_RANDOM:
