@@ -31,7 +31,7 @@ File                Contents
 Every value of the tables is computed from exact rationals, integer square roots or 60-digit
 decimals, and the generator refuses a value that lies within 10^-40 of a rounding boundary. You
 regenerate the tables with ``python3 model/tables.py`` and the vectors with
-``python3 model/vectors.py``, which takes about 35 seconds.
+``python3 model/vectors.py``, which takes about a minute.
 
 Testbench
 ---------
@@ -44,6 +44,13 @@ script. The checker compares the first and last flags of every beat and its data
 which leaves out header fields that the interface document does not define. A packet that the
 script marks as cut must end early with a beat of zeros marked last, and the run fails if it
 arrives whole.
+
+After a reset of ``rst_n`` the NoC master leaves the rest of its item once the packet in hand ends.
+The script can instead let it go on, as a master that cannot see ``rst_n`` does. The script can
+also give a step a limit in cycles, counted as ``step_cycles`` is (section *Figures*), and wait
+until the arrays have issued no word for a given number of cycles in a pass. A tile whose length
+disagrees with its rows field is written whole, with its step number, into the run's
+``fills.hex`` and is sent as a KV fill is.
 
 =====================  ===============================================================
 Plusarg                Meaning
@@ -58,8 +65,11 @@ Plusarg                Meaning
 A run passes when its last line is ``BENCH PASS``. It fails with ``BENCH FAIL`` and a reason on
 the first mismatching egress beat, an egress beat that no script step expects, a port that is
 open while its reset is asserted, ``ing_ready`` high within 8 cycles after ``rst_n`` is released,
-an unknown handshake output after reset, 30,000 cycles without any transfer or weight issue, or
-the cycle limit. ``scan_en`` and ``scan_in`` are held at 0.
+an unknown handshake output after reset, ``stat_issue`` high in a cycle in which ``stat_pass`` is
+0, a step that takes longer than its limit, 30,000 cycles without any transfer or weight issue,
+or the cycle limit. Because ``stat_issue`` and ``stat_pass`` are copies of one array state, the
+testbench judges them together in every cycle from the release of the power-up reset.
+``scan_en`` and ``scan_in`` are held at 0.
 
 Every reset in the testbench lasts the specification's minimum of 16 ``clk`` periods, the first
 one included, which holds both resets together from the power-up state.
@@ -67,90 +77,113 @@ one included, which holds both resets together from the power-up state.
 Runs
 ----
 
-All runs use H = 256, with I = 256 in the ``workload`` and ``resets`` runs and I = 1024 in the
-``stalls`` run. Weights are random INT8, every 32-element block of every column has its own random
-BF16 scale, and the configuration constants are set by the model so that each tensor uses the INT8
-range.
+The ``reset_sets`` run uses H = 512 and I = 256, 47 tiles a step. All other runs use H = 256,
+with I = 1024 in the ``stalls`` run and I = 256 in the rest. Weights are random INT8, every
+32-element block of every column has its own random BF16 scale, and the configuration constants
+are set by the model so that each tensor uses the INT8 range.
 
-==============  =================================================================  ==============
-Run             What it checks                                                     Review finding
-==============  =================================================================  ==============
-``workload``    a full context of 96 positions and eight four-node steps through   1, 2, 9, 10,
-                depths 0 to 7, with the NoC and egress never paused. The scales    11, 13, 17,
-                of h and e put the x0 weight of node n in step d in shift class    18, 19
-                (d + 2n) mod 7 (below 2^8 for class 0, else top bit 7 + class),
-                on h in even steps and on e in odd ones. In each odd step d,
-                node (d - 1) / 2 has h and e 64 times smaller than the other
-                nodes, so that its peak of a (its scale times its largest
-                value) is 45 to 82 times smaller. A KV fill of 12 positions
-                reaches the FIFO head during the fourth step's attention,
-                which must not see it, and the fifth step must. A
-                configuration sent during the fifth step, which divides
-                ``c_att`` by 8, moves ``shift_o`` up by one and ``ctx_head``
-                to slot 40, is held until that step ends. The context of the
-                last three steps then wraps from slot 0 to slot 95. Prints the
-                figures below
-``stalls``      one three-node step at I = 1024 with random egress stalls of up    1, 3, 4, 9,
-                to 64 cycles (twice as often once the down pass runs), and         15
-                pauses of up to 4 cycles before 5% of the NoC beats and of up
-                to 6 cycles before 40% of the ingress beats (8 cycles before
-                70% of the step packet's beats).
-                Its layer has blocks with zero scales, exponents beyond the
-                shift clamp at both ends and wrapping 48-bit accumulators. The
-                step has a negative pass exponent, a node with a zero h scale,
-                a node whose x0 weights add to more than one with eight
-                elements that saturate x0 at both ends, and constants that
-                saturate about 20% of q, k and v and 20 to 40% of a, m and y.
-                In every head one node's keys give L = 2^20 + 1 (16 keys of
-                weight 65536, one of weight 1, the rest 0) and all context V
-                rows hold the same values (1 to 16, 112 to 127, -1 to -16 and
-                -113 to -128). 2^40 mod L is then 1, so each of that node's 64
-                outputs lies within 128 units of 2^-40 of a rounding boundary
-                (o equals the value below zero and the value less 1 above it,
-                since the reciprocal is truncated). Before the step come seven
-                configurations with a field out of range (I = 128, 384 and
-                1280, H = 2304 and 0, ``ctx_head`` 96, ``ctx_count`` 97), sent
-                while ``egr_ready`` is held low for 300 cycles, so that
-                ingress must hold the later ones until the status queue
-                drains. Each is answered by its own status packet with code
-                2, checked in turn, with the registers kept. Then come an ingress
-                packet of unknown kind, tiles of the wrong index, NoC packets
-                of unknown kind of four and five beats, and three KV fills
-                whose header disagrees with ``noc_tlast`` (one position
-                announced and two sent, two announced and one sent, one
-                announced and 9 of its 16 data beats sent), all while no step
-                runs. The context is first filled with random rows. Tile 0
-                goes out 360 cycles ahead of the step packet, so that the
-                array starts while x0 rows still arrive, reads the feature
-                buffer in cycles that write an x0 row, and then catches up
-                with the rows that the pauses hold back. The boundary context
-                is a second fill of all 96 positions, which the NoC master
-                sends once ``stat_pass`` shows that the step packet has
-                started the step, ahead of tile 1 and of a tile of the wrong
-                step number. The step must apply the fill before its
-                attention, which the model confirms changes the draft
-``resets``      ``noc_rst_n`` alone at 0 to 5 ``noc_clk`` cycles after a NoC beat  6, 7, 16
-                transfer in six running steps (each answered by status code 1),
-                three of them while the step packet still streams in, and in
-                the middle of a KV fill, which is then sent again. Both resets
-                at 0 to 3 ``noc_clk`` cycles after a NoC beat transfer.
-                ``rst_n`` alone at 0 to 5 ``clk`` cycles after a NoC beat
-                transfer with configurations waiting at ingress, in the middle
-                of a step packet, and between the two beats of a configuration
-                packet. Both resets at a random point of the O, gate and up, or
-                down pass, with ``noc_rst_n`` 8 cycles behind ``rst_n``. A
-                two-node step with a negative ``c_att`` that clamps every logit,
-                an ``r_a`` that saturates the residual term of a and an ``r_y``
-                of 2^-40, whose draft packet ``noc_rst_n`` cuts after 11 beats.
-                Egress must close the packet with a zero beat marked last and
-                send status code 1. ``noc_rst_n`` between steps with two tiles
-                of the next step already buffered, the first a tile 0 whose
-                header gives 17 of its 34 rows, which must be flushed. Then a
-                one-node step with 60 context positions from slot 20, wrapping
-                through slot 95, whose draft packet ``rst_n`` cuts after 11
-                beats. Dimension 0 of every context V row is -128, so o
-                saturates at -128 in three heads of that step
-==============  =================================================================  ==============
+================  =================================================================  ==============
+Run               What it checks                                                     Review finding
+================  =================================================================  ==============
+``workload``      a full context of 96 positions and eight four-node steps through   1, 2, 9, 10,
+                  depths 0 to 7, with the NoC and egress never paused. The scales    11, 13, 17,
+                  of h and e put the x0 weight of node n in step d in shift class    18, 19
+                  (d + 2n) mod 7 (below 2^8 for class 0, else top bit 7 + class),
+                  on h in even steps and on e in odd ones. In each odd step d,
+                  node (d - 1) / 2 has h and e 64 times smaller than the other
+                  nodes, so that its peak of a (its scale times its largest
+                  value) is 45 to 82 times smaller. A KV fill of 12 positions
+                  reaches the FIFO head during the fourth step's attention,
+                  which must not see it, and the fifth step must. A
+                  configuration sent during the fifth step, which divides
+                  ``c_att`` by 8, moves ``shift_o`` up by one and ``ctx_head``
+                  to slot 40, is held until that step ends. The context of the
+                  last three steps then wraps from slot 0 to slot 95. Prints the
+                  figures below
+``stalls``        one three-node step at I = 1024 with random egress stalls of up    1, 3, 4, 9,
+                  to 64 cycles (twice as often once the down pass runs), and         15
+                  pauses of up to 4 cycles before 5% of the NoC beats and of up
+                  to 6 cycles before 40% of the ingress beats (8 cycles before
+                  70% of the step packet's beats).
+                  Its layer has blocks with zero scales, exponents beyond the
+                  shift clamp at both ends and wrapping 48-bit accumulators. The
+                  step has a negative pass exponent, a node with a zero h scale,
+                  a node whose x0 weights add to more than one with eight
+                  elements that saturate x0 at both ends, and constants that
+                  saturate about 20% of q, k and v and 20 to 40% of a, m and y.
+                  In every head one node's keys give L = 2^20 + 1 (16 keys of
+                  weight 65536, one of weight 1, the rest 0) and all context V
+                  rows hold the same values (1 to 16, 112 to 127, -1 to -16 and
+                  -113 to -128). 2^40 mod L is then 1, so each of that node's 64
+                  outputs lies within 128 units of 2^-40 of a rounding boundary
+                  (o equals the value below zero and the value less 1 above it,
+                  since the reciprocal is truncated). Before the step come seven
+                  configurations with a field out of range (I = 128, 384 and
+                  1280, H = 2304 and 0, ``ctx_head`` 96, ``ctx_count`` 97), sent
+                  while ``egr_ready`` is held low for 300 cycles, so that
+                  ingress must hold the later ones until the status queue
+                  drains. Each is answered by its own status packet with code
+                  2, checked in turn, with the registers kept. Then come an ingress
+                  packet of unknown kind, tiles of the wrong index, NoC packets
+                  of unknown kind of four and five beats, and three KV fills
+                  whose header disagrees with ``noc_tlast`` (one position
+                  announced and two sent, two announced and one sent, one
+                  announced and 9 of its 16 data beats sent), all while no step
+                  runs. The context is first filled with random rows. Tile 0
+                  goes out 360 cycles ahead of the step packet, so that the
+                  array starts while x0 rows still arrive, reads the feature
+                  buffer in cycles that write an x0 row, and then catches up
+                  with the rows that the pauses hold back. The boundary context
+                  is a second fill of all 96 positions, which the NoC master
+                  sends once ``stat_pass`` shows that the step packet has
+                  started the step, ahead of tile 1 and of a tile of the wrong
+                  step number. The step must apply the fill before its
+                  attention, which the model confirms changes the draft
+``resets``        ``noc_rst_n`` alone at 0 to 5 ``noc_clk`` cycles after a NoC beat  6, 7, 16
+                  transfer in six running steps (each answered by status code 1),
+                  three of them while the step packet still streams in, and in
+                  the middle of a KV fill, which is then sent again. Both resets
+                  at 0 to 3 ``noc_clk`` cycles after a NoC beat transfer.
+                  ``rst_n`` alone at 0 to 5 ``clk`` cycles after a NoC beat
+                  transfer with configurations waiting at ingress, in the middle
+                  of a step packet, and between the two beats of a configuration
+                  packet. Both resets at a random point of the O, gate and up, or
+                  down pass, with ``noc_rst_n`` 8 cycles behind ``rst_n``. A
+                  two-node step with a negative ``c_att`` that clamps every logit,
+                  an ``r_a`` that saturates the residual term of a and an ``r_y``
+                  of 2^-40, whose draft packet ``noc_rst_n`` cuts after 11 beats.
+                  Egress must close the packet with a zero beat marked last and
+                  send status code 1. ``noc_rst_n`` between steps with two tiles
+                  of the next step already buffered, the first a tile 0 whose
+                  header gives 17 of its 34 rows, which must be flushed. Then a
+                  one-node step with 60 context positions from slot 20, wrapping
+                  through slot 95, whose draft packet ``rst_n`` cuts after 11
+                  beats. Dimension 0 of every context V row is -128, so o
+                  saturates at -128 in three heads of that step
+``reset_sets``    four-node steps on sets sent back to back, and ``rst_n`` alone     7, 16
+                  once the port has taken the header and two data beats of tile 0
+                  of the second set, which then waits in the crossing FIFO. The NoC
+                  master goes on sending, and the configuration and two steps of
+                  depths 0 and 1 wait at ingress. Both drafts must be exact. The
+                  cut step's draft is checked up to the reset
+``short_odd``     a step whose set holds tile 5 with 135 of the 510 data beats that  7, 16
+                  its rows field gives and tile 19 with 555, ``noc_tlast`` on the
+                  last beat of each, then a depth-0 step on a whole set. Only the
+                  framing, kind, node count and step number of the first step's
+                  draft are checked. The second step must be exact and end within
+                  the step budget, W / 64 + 2,500 cycles (13,764)
+``short_even``    as ``short_odd``, with a longer tile 8 (556 data beats) and with   7, 16
+                  tile 14 shorter by an even count (436)
+``header_tile``   as ``short_odd``, with tile 10 sent as its header alone, with      7, 16
+                  ``noc_tlast`` on the header. The first step must still end and
+                  send its draft packet
+``abort_issue``   ``noc_rst_n`` alone in a four-node step whose arrays stall in the  7
+                  down pass, because ``egr_ready`` is held low from the start of
+                  that pass until 100 cycles after the reset, and then in the Q, K,
+                  V pass of the next step. The draft header, the zero beat that
+                  closes the packet and both status packets are checked, and
+                  ``stat_issue`` must stay low while ``stat_pass`` is 0
+================  =================================================================  ==============
 
 After every reset of ``rst_n`` the first ingress packet is a configuration with I = 128, whose
 status packet shows that ingress and egress take the first packet whole, and the valid
@@ -158,11 +191,29 @@ configuration follows it. The cut two-node step and the one-node step are the on
 ``resets`` run whose draft packets are checked, up to their cuts, so their first 11 beats check
 the state that the resets before them leave.
 
-The runs take about 109,800, 30,000 and 44,400 ``clk`` cycles. In the sign-off's build they take
-30 to 45 s together (its figure ``rtl_simulation_s``), depending on the load of the machine. The
-requirement asks for under 40 s: the top's runs took 38.0 s and the slice's 34.7 s in record B7,
-but the slice's took 44.9 s in record B6 on a machine with a load average of 7 to 12, so the bound
-is not met under load. No run was timed on an idle machine.
+The table gives each run's length and its time when the runs go one at a time, in a build with
+the options of ``checks/eco_cases.sh``, which follow the sign-off's bench build. The times are the
+range of two passes on the RTL of commit ``5dfae89``, at a load average of 6 to 10 on 15 cores.
+
+=================  ==========  ============
+Run                ``clk``     Time, s
+                   cycles
+=================  ==========  ============
+``workload``       109,857     9.0 to 9.2
+``stalls``         28,933      2.3 to 2.6
+``resets``         44,390      3.5 to 3.8
+``reset_sets``     76,641      6.3 to 7.2
+``short_odd``      29,773      2.5 to 2.8
+``short_even``     29,774      2.4
+``header_tile``    29,774      2.4 to 2.5
+``abort_issue``    16,531      1.3
+all                365,673     30.7 to 30.8
+=================  ==========  ============
+
+The sign-off's bench check runs up to four runs at once with ``-j 4``. On the same RTL and machine
+it gave 65 s in all for the eight runs (its figure ``rtl_simulation_s``) and 37 s for the first
+three alone, and records B6 and B7 gave 34.7 to 44.9 s for the first three. The bench's bound of
+40 s is therefore not met in the sign-off, which notes that gatesim and mutants then take longer.
 
 Figures
 -------
@@ -219,19 +270,19 @@ bypassed stage, and at the top a bypassed slice and a swapped pair on the ``noc_
 Coverage
 --------
 
-The sign-off's coverage check counts the lines and branches of the RTL that the three runs reach
+The sign-off's coverage check counts the lines and branches of the RTL that the runs reach
 together, with all instances of a module counted as one. It takes the RTL and the runs from the
 design files and needs no other setting. You run it for each level with::
 
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-Both levels are above the specification's 90% on commit ``58f7007`` (record B7). After the NoC
-read side's register stage (commit ``6d2b76e``) the top's runs reach 99.388% of lines (2,759 of
-2,776) and 98.172% of branches (1,074 of 1,094), with the same points unreached. After the NoC
-FIFO's write stage (commit ``8ee46e3``) they reach 99.389% of lines (2,765 of 2,782) and 98.175%
-of branches (1,076 of 1,096), again with the same points unreached. The line numbers below are
-those of that commit.
+The figures below were taken with the first three runs. Both levels are above the specification's
+90% on commit ``58f7007`` (record B7). After the NoC read side's register stage (commit
+``6d2b76e``) the top's runs reach 99.388% of lines (2,759 of 2,776) and 98.172% of branches (1,074
+of 1,094), with the same points unreached. After the NoC FIFO's write stage (commit ``8ee46e3``)
+they reach 99.389% of lines (2,765 of 2,782) and 98.175% of branches (1,076 of 1,096), again with
+the same points unreached. The line numbers below are those of that commit.
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
@@ -403,9 +454,9 @@ What is not covered
   step sees.
 - The ECO revisions' runs on their final netlists. The bench runs on the patched RTL only (section
   *ECO revisions*).
-- A NoC packet whose header count disagrees with ``noc_tlast`` while a step runs, whose result is
-  undefined. The ``stalls`` run sends such packets only between steps, where only the next packet
-  boundary is defined.
+- A KV fill whose header count disagrees with ``noc_tlast`` while a step runs. The ``stalls`` run
+  sends such fills only between steps. Weight tiles that disagree are sent during a step by the
+  ``short_odd``, ``short_even`` and ``header_tile`` runs.
 - A context of no positions (``ctx_count`` 0).
 - A step aborted while a status packet waits in egress, so the order of an abort's and a
   rejection's status packets in the queue is not checked.

@@ -28,12 +28,16 @@ MIN_RESET = 16
 OP = dict(ingress=0x01, tiles=0x02, fill=0x04, hold=0x05, expect=0x06, wait_egress=0x07,
           wait_ingress=0x08, wait_noc=0x09, wait_pass=0x0A, wait_cycles=0x0B, wait_random=0x0C,
           reset=0x0D, reset_at_noc=0x0E, reset_at_ingress=0x0F, reset_at_egress=0x10,
-          egress_stall=0x11, noc_pause=0x12, ingress_pause=0x13, measure=0x14, expect_cut=0x15, end=0xFF)
+          egress_stall=0x11, noc_pause=0x12, ingress_pause=0x13, measure=0x14, expect_cut=0x15, noc_keep=0x16,
+          step_limit=0x17, wait_stall=0x18, end=0xFF)
 
 PASS_QKV = 1
 PASS_ATTENTION = 2
 PASS_O = 3
 PASS_DOWN = 5
+
+# Cycles that a step may take beyond its weight streaming
+STEP_OVERHEAD = 2500
 
 
 def bf(x):
@@ -799,6 +803,166 @@ def resets(layer, seed, half_even=False):
     return run
 
 
+# Malformed tiles and resets in mid-traffic
+
+def tile_packets(layer):
+    """One step's tiles, each a list of NoC beats (last, data)."""
+    tiles = [[]]
+    for last, data in tile_stream(layer):
+        tiles[-1].append((last, data))
+        if last:
+            tiles.append([])
+    return tiles[:-1]
+
+
+def malformed_tile(tiles, index, number, beats):
+    """Tile index of step number with its true header and the given count of data beats, the last
+    marked with noc_tlast. A longer tile repeats its data beats from the start."""
+    header = tiles[index][0][1] & ~bits(0xFF, 8, 8) | bits(number, 8, 8)
+    data = [value for _, value in tiles[index][1:]]
+    while len(data) < beats:
+        data += data[:beats - len(data)]
+    packet = [(0, header)] + [(0, value) for value in data[:beats]]
+    packet[-1] = (1, packet[-1][1])
+    return packet
+
+
+def send_set(run, tiles, number, malformed=None):
+    """Queue a step's tiles, with the tiles named in malformed (index: data beats) cut or lengthened."""
+    malformed = malformed or {}
+    first = 0
+    for index in sorted(malformed):
+        if index > first:
+            run.tiles(number, first=first, last=index - 1)
+        run.noc_fill(run.add_noc_packet(malformed_tile(tiles, index, number, malformed[index])))
+        first = index + 1
+    if first < len(tiles):
+        run.tiles(number, first=first)
+
+
+def undefined_draft(beats):
+    """A draft packet whose y and scales are undefined, so that only its framing, kind, node count and
+    step number are checked."""
+    first, last, header, _ = beats[0]
+    data_beats = [(first_mark, last_mark, data, 0) for first_mark, last_mark, data, _ in beats[1:]]
+    return [(first, last, header, 0xF | 0x7 << 4 | 0xFF << 8)] + data_beats
+
+
+def step_budget(layer):
+    return layer.weight_count // 64 + STEP_OVERHEAD
+
+
+def malformed_steps(run, layer, malformed):
+    """A step whose set holds the malformed tiles (index: data beats), then a depth-0 step on a whole set
+    that must be exact and within the step budget."""
+    start(run, base_config(256, 256))
+    tiles = tile_packets(layer)
+    broken = make_step(run.rng, 256, 1, 0, tree_nodes(0, 4))
+    whole = make_step(run.rng, 256, 2, 0, tree_nodes(0, 4))
+
+    # Send both sets back to back, and the steps once the first tiles are buffered
+    send_set(run, tiles, broken.number, malformed)
+    send_set(run, tiles, whole.number)
+    run.op("wait_cycles", 1500)
+    run.send(step_packet(broken, 256))
+    run.expect(undefined_draft(run.engine.step(broken)))
+    run.send(step_packet(whole, 256))
+    run.op("step_limit", step_budget(layer))
+    run.expect(run.engine.step(whole))
+    run.end()
+    run.notes.append("tiles " + ", ".join(f"{index} with {beats} data beats" for index, beats in malformed.items()))
+    return run
+
+
+def short_odd(layer, seed):
+    """A tile shorter than its rows field by an odd count of beats, and a tile longer than it."""
+    run = Run("short_odd", [layer], seed)
+    return malformed_steps(run, layer, {5: 135, 19: 555})
+
+
+def short_even(layer, seed):
+    """A tile longer than its rows field, and one shorter by an even count of beats."""
+    run = Run("short_even", [layer], seed)
+    return malformed_steps(run, layer, {8: 556, 14: 436})
+
+
+def header_tile(layer, seed):
+    """A tile sent as its header alone, noc_tlast on the header."""
+    run = Run("header_tile", [layer], seed)
+    return malformed_steps(run, layer, {10: 0})
+
+
+def reset_sets(layer, seed):
+    """rst_n alone while tile 0 of the next step's set waits in the crossing FIFO."""
+    run = Run("reset_sets", [layer], seed)
+    config, _ = start(run, base_config(512, 256))
+    cut = make_step(run.rng, 512, 1, 0, tree_nodes(0, 4))
+    steps = [make_step(run.rng, 512, 2, 0, tree_nodes(0, 4)), make_step(run.rng, 512, 3, 1, tree_nodes(1, 4))]
+    run.tiles(1)
+    run.tiles(2)
+    run.op("wait_cycles", 1500)
+
+    # Queue the configuration and both steps behind the step that the reset cuts
+    # The reset comes late in the down pass, so the checker gives up the cut draft packet.
+    run.step(cut)
+    run.send(config_packet(config))
+    for step in steps:
+        run.send(step_packet(step, 512))
+
+    # Reset the core once the port has taken tile 0's header and two of its data beats
+    # The NoC master goes on with the sets as they stand, since it cannot see rst_n. A fourth set
+    # follows, so that both steps still find whole sets if the lane split took tile 0 before the
+    # reset and the rest of its set is dropped.
+    run.op("noc_keep", 1)
+    run.op("reset_at_noc", RESET_CORE << 22 | 0 << 16 | 2)
+    run.engine.reset_core()
+    run.engine.configure(config)
+    run.tiles(3)
+    run.tiles(4)
+    for step in steps:
+        run.expect(run.engine.step(step))
+    run.end()
+    run.notes.append("rst_n alone at tile 0 of the second set, H = 512, I = 256")
+    return run
+
+
+def abort_issue(layer, seed):
+    """noc_rst_n aborts with the arrays stalled in the down pass, and again in the Q, K, V pass."""
+    run = Run("abort_issue", [layer], seed)
+    start(run, base_config(256, 256))
+    stalled = make_step(run.rng, 256, 1, 0, tree_nodes(0, 4))
+    running = make_step(run.rng, 256, 2, 0, tree_nodes(0, 4))
+
+    # Hold egr_ready low from the start of the down pass until the arrays stop, then abort
+    run.tiles(stalled.number)
+    run.op("wait_cycles", 1500)
+    run.send(step_packet(stalled, 256))
+    run.expect_cut(copy.deepcopy(run.engine).step(stalled))
+    run.expect(status_packet(STATUS_ABORTED, stalled.number))
+    run.op("wait_pass", PASS_DOWN)
+    run.op("egress_stall", 100)
+    run.op("wait_stall", 64 << 8 | PASS_DOWN)
+    run.op("reset", RESET_NOC << 16 | MIN_RESET)
+    run.op("wait_cycles", 100)
+    run.op("egress_stall", 0)
+    run.op("wait_egress")
+
+    # Abort the next step in its Q, K, V pass
+    run.tiles(running.number)
+    run.send(step_packet(running, 256))
+    run.expect(status_packet(STATUS_ABORTED, running.number))
+    run.op("wait_pass", PASS_QKV)
+    run.op("wait_cycles", 1000)
+    run.op("reset", RESET_NOC << 16 | MIN_RESET)
+    run.end()
+    run.notes.append("aborts in the stalled down pass and in the Q, K, V pass")
+    return run
+
+
+DIRECTED = dict(reset_sets=(reset_sets, 2), short_odd=(short_odd, 0), header_tile=(header_tile, 0),
+                abort_issue=(abort_issue, 0), short_even=(short_even, 0))
+
+
 # Revision ECO 1
 
 ECO1_WINDOWS = [(0, 95), (1, 95), (95, 40), (127, 40)]
@@ -929,12 +1093,12 @@ RUNS = dict(workload=workload, stalls=stalls, resets=resets)
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests/cases")
-    parser.add_argument("--only", nargs="*", default=list(RUNS) + list(ECO_RUNS) + ["eco2_round"])
+    parser.add_argument("--only", nargs="*", default=list(RUNS) + list(DIRECTED) + list(ECO_RUNS) + ["eco2_round"])
     parser.add_argument("--seed", type=int, default=2024)
     arguments = parser.parse_args()
 
     rng = np.random.default_rng(arguments.seed)
-    layers = [random_layer(rng, 256, 256), random_layer(rng, 256, 1024, special=True)]
+    layers = [random_layer(rng, 256, 256), random_layer(rng, 256, 1024, special=True), random_layer(rng, 512, 256)]
     beats = []
     for number, layer in enumerate(layers):
         beats.append(write_layer(layer, arguments.out / "layers" / f"layer{number}.hex"))
@@ -944,6 +1108,15 @@ def main():
 
     for name in arguments.only:
         if name in ECO_RUNS:
+            continue
+
+        # Write the directed runs on their layers
+        if name in DIRECTED:
+            function, number = DIRECTED[name]
+            run = function(layers[number], arguments.seed + 21 + list(DIRECTED).index(name))
+            write_run(run, arguments.out / name, [(number, beats[number])])
+            print(f"vectors: {name}: {run.ingress_packets} ingress packets, {run.egress_packets} egress packets, "
+                  f"{len(run.script)} script words" + "".join(f"; {note}" for note in run.notes))
             continue
 
         # Write revision ECO 2's runs, from a module that imports this one
