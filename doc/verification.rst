@@ -168,10 +168,11 @@ Run               What it checks                                                
                   cut step's draft is checked up to the reset
 ``short_odd``     a step whose set holds tile 5 with 135 of the 510 data beats that  7, 16
                   its rows field gives and tile 19 with 555, ``noc_tlast`` on the
-                  last beat of each, then a depth-0 step on a whole set. Only the
-                  framing, kind, node count and step number of the first step's
-                  draft are checked. The second step must be exact and end within
-                  the step budget, W / 64 + 2,500 cycles (13,764)
+                  last beat of each, then a depth-0 step on a whole set. Of the
+                  first step's draft only the framing and the header's kind, node
+                  count, step number and unused bits, which are zero, are checked.
+                  The second step must be exact and end within the step budget,
+                  W / 64 + 2,500 cycles (13,764)
 ``short_even``    as ``short_odd``, with a longer tile 8 (556 data beats) and with   7, 16
                   tile 14 shorter by an even count (436)
 ``header_tile``   as ``short_odd``, with tile 10 sent as its header alone, with      7, 16

@@ -841,11 +841,13 @@ def send_set(run, tiles, number, malformed=None):
 
 
 def undefined_draft(beats):
-    """A draft packet whose y and scales are undefined, so that only its framing, kind, node count and
-    step number are checked."""
+    """A draft packet whose y and scales are undefined. Its framing, kind, node count and step number
+    are checked, and so are the header bits that no field uses, which are zero."""
     first, last, header, _ = beats[0]
+    count = header >> 4 & 0x7
+    mask = ((1 << 256) - 1) & ~bits((1 << 16 * count) - 1, 128, 64)
     data_beats = [(first_mark, last_mark, data, 0) for first_mark, last_mark, data, _ in beats[1:]]
-    return [(first, last, header, 0xF | 0x7 << 4 | 0xFF << 8)] + data_beats
+    return [(first, last, header, mask)] + data_beats
 
 
 def step_budget(layer):
