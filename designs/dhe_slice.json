@@ -32,7 +32,8 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=abort_issue +seed=264"
     ],
     "timescale": "1ns/1ps"
   },
