@@ -44,7 +44,12 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=resets +seed=3",
-      "+test=eco1_window"
+      "+test=eco1_window",
+      "+test=reset_sets +seed=488",
+      "+test=short_odd +seed=192",
+      "+test=short_even +seed=900",
+      "+test=header_tile +seed=160",
+      "+test=abort_issue +seed=264"
     ],
     "timescale": "1ns/1ps"
   },

@@ -33,7 +33,8 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=resets +seed=3",
-      "+test=eco1_window"
+      "+test=eco1_window",
+      "+test=abort_issue +seed=264"
     ],
     "timescale": "1ns/1ps"
   },
