@@ -337,7 +337,8 @@ clean:
 .PHONY: eco2-cases
 eco2-cases: eco2-tree
 	checks/eco_cases.sh eco2 eco2_round/ties eco2_round/saturation eco2_round/workload \
-	  eco2_round/stalls eco2_round/resets
+	  eco2_round/stalls eco2_round/resets eco2_round/reset_sets eco2_round/short_odd \
+	  eco2_round/short_even eco2_round/header_tile eco2_round/abort_issue
 	@echo "eco2-cases: the case check on its bad input, which must fail"
 	@{ checks/eco_cases.sh eco2 workload; echo "eco2-cases: status $$?"; } 2>&1 | \
 	  tee build/eco2/cases_bad_input.log

@@ -45,7 +45,12 @@
       "+test=eco2_round/stalls +seed=2",
       "+test=eco2_round/resets +seed=3",
       "+test=eco2_round/ties",
-      "+test=eco2_round/saturation"
+      "+test=eco2_round/saturation",
+      "+test=eco2_round/reset_sets +seed=488",
+      "+test=eco2_round/short_odd +seed=192",
+      "+test=eco2_round/short_even +seed=900",
+      "+test=eco2_round/header_tile +seed=160",
+      "+test=eco2_round/abort_issue +seed=264"
     ],
     "timescale": "1ns/1ps"
   },

@@ -377,7 +377,7 @@ def census_table(census):
 
 
 def write(folder, layers, beats, seed):
-    """Write the base runs with the revision's results, then the directed runs."""
+    """Write the base design's runs with the revision's results, then the revision's own directed runs."""
     readme = ("Vectors of the {name} run for revision ECO 2, whose requantizer rounds half to even, "
               "written by model/vectors.py (model/eco2_vectors.py) from the reference model.\n")
     for index, name in enumerate(vx.RUNS):
@@ -386,6 +386,14 @@ def write(folder, layers, beats, seed):
         vx.write_run(run, folder / name, [(layer, beats[layer])])
         (folder / name / "README").write_text(readme.format(name=name))
         run.notes.append("last step " + vx.saturation(run.engine.trace))
+        print(f"vectors: eco2_round/{name}: {run.ingress_packets} ingress packets, {run.egress_packets} egress "
+              f"packets" + "".join(f"; {note}" for note in run.notes))
+
+    # Write the base design's directed runs with the seeds that vectors.py gives them
+    for index, (name, (function, layer)) in enumerate(vx.DIRECTED.items()):
+        run = function(layers[layer], seed + 21 + index, half_even=True)
+        vx.write_run(run, folder / name, [(layer, beats[layer])])
+        (folder / name / "README").write_text(readme.format(name=name))
         print(f"vectors: eco2_round/{name}: {run.ingress_packets} ingress packets, {run.egress_packets} egress "
               f"packets" + "".join(f"; {note}" for note in run.notes))
 

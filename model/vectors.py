@@ -876,27 +876,27 @@ def malformed_steps(run, layer, malformed):
     return run
 
 
-def short_odd(layer, seed):
+def short_odd(layer, seed, half_even=False):
     """A tile shorter than its rows field by an odd count of beats, and a tile longer than it."""
-    run = Run("short_odd", [layer], seed)
+    run = Run("short_odd", [layer], seed, half_even)
     return malformed_steps(run, layer, {5: 135, 19: 555})
 
 
-def short_even(layer, seed):
+def short_even(layer, seed, half_even=False):
     """A tile longer than its rows field, and one shorter by an even count of beats."""
-    run = Run("short_even", [layer], seed)
+    run = Run("short_even", [layer], seed, half_even)
     return malformed_steps(run, layer, {8: 556, 14: 436})
 
 
-def header_tile(layer, seed):
+def header_tile(layer, seed, half_even=False):
     """A tile sent as its header alone, noc_tlast on the header."""
-    run = Run("header_tile", [layer], seed)
+    run = Run("header_tile", [layer], seed, half_even)
     return malformed_steps(run, layer, {10: 0})
 
 
-def reset_sets(layer, seed):
+def reset_sets(layer, seed, half_even=False):
     """rst_n alone while tile 0 of the next step's set waits in the crossing FIFO."""
-    run = Run("reset_sets", [layer], seed)
+    run = Run("reset_sets", [layer], seed, half_even)
     config, _ = start(run, base_config(512, 256))
     cut = make_step(run.rng, 512, 1, 0, tree_nodes(0, 4))
     steps = [make_step(run.rng, 512, 2, 0, tree_nodes(0, 4)), make_step(run.rng, 512, 3, 1, tree_nodes(1, 4))]
@@ -928,9 +928,9 @@ def reset_sets(layer, seed):
     return run
 
 
-def abort_issue(layer, seed):
+def abort_issue(layer, seed, half_even=False):
     """noc_rst_n aborts with the arrays stalled in the down pass, and again in the Q, K, V pass."""
-    run = Run("abort_issue", [layer], seed)
+    run = Run("abort_issue", [layer], seed, half_even)
     start(run, base_config(256, 256))
     stalled = make_step(run.rng, 256, 1, 0, tree_nodes(0, 4))
     running = make_step(run.rng, 256, 2, 0, tree_nodes(0, 4))
