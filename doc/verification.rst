@@ -483,12 +483,22 @@ Revision     Runs                                                               
 ECO 1        ``eco1_window``: four four-node steps over a full context of 96    passes on ECO 1,
              positions with window limits 0, 1, 95 and 127, keys that outweigh  fails on the
              all others on each side of the limits 1 and 95, and tree slots     base
-ECO 2        ``eco2_round/ties`` and ``eco2_round/saturation`` (directed ties   all five pass on
+ECO 2        ``eco2_round/ties`` and ``eco2_round/saturation`` (directed ties   all ten pass on
              of both parities and signs, and values next to saturation, in      ECO 2, fail on
-             every ``rq``, ``rq2`` and ``fq`` use), and the ``workload``,       the base
-             ``stalls`` and ``resets`` runs written again with
-             round-half-to-even
+             every ``rq``, ``rq2`` and ``fq`` use), and the base design's       the base
+             eight runs written again with round-half-to-even
 ===========  =================================================================  ================
+
+Each revision's sign-off bench also carries the base design's runs with their seeds. The top
+bench of ECO 1 runs the base's eight runs unchanged and ``eco1_window``, because the patched slice
+masks no further key while the window field is 0. Its slice bench runs ``workload``, ``stalls``,
+``resets``, ``abort_issue`` and ``eco1_window``. The bench of ECO 2 runs the ten ``eco2_round``
+runs. Of those, ``reset_sets``, ``short_odd``, ``short_even``, ``header_tile`` and ``abort_issue``
+differ from the base design's vectors only in the constants of each configuration packet, which
+the model calibrates with the revision's rounding, and in the expected egress. On the RTL of
+commit ``7b491b2``, at a load average of 9 to 12 on 15 cores, the sign-off's bench check with
+``-j 4`` passed every run and gave 72 s in all for the top of ECO 1, 53 s for its slice and 67 s
+for ECO 2, so none of the three meets the bench's bound of 40 s.
 
 The patched RTL also passed the sign-off's lock, design, bench, coverage and mutants checks of
 ``signoff/eco1_dhe_slice.toml`` and ``signoff/eco2_dhe.toml``: ECO 1 with lines 99.71%, branches
