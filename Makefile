@@ -93,6 +93,10 @@ STAGE_INPUTS_dhe_report = flow/scripts/report.tcl
 STAGE_INPUTS_dhe_clock_tree = flow/dhe/common.tcl build/dhe_slice/views/dhe_slice_fast.lib
 STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl flow/dhe/hold.tcl constraints/dhe.func.sdc build/dhe_slice/views/dhe_slice_fast.lib build/dhe_slice/dhe_slice_bands.txt
 
+# The top's global route keeps off the slice's M6 outside the bands that the
+# slice's abstract stage lists.
+dhe-global_route: dhe_slice-abstract
+
 # The top's GDS places the routed slice's abstract and merges its layout.
 STAGE_INPUTS_dhe_finish = build/dhe_slice/views/dhe_slice.lef build/dhe_slice/final/final.gds
 
