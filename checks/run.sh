@@ -153,6 +153,18 @@ else
   skip "lane_stages of dhe" "build/dhe/1_synth.v or a later database"
 fi
 
+# Synchronizer stages of the top, from its clock tree on
+input=$(latest build/dhe/final/final.odb build/dhe/12_eco.odb build/dhe/11_detail_route.odb \
+  build/dhe/10_global_route.odb build/dhe/9_clock_tree.odb)
+if [ -n "$input" ]; then
+  step "sync_stages of dhe" checks/sync_stages.sh "$input"
+  for fault in tests/cases/sync_stages/*.tcl; do
+    step "sync_stages with $(basename "$fault" .tcl)" fails_on checks/sync_stages.sh "$input" "$fault"
+  done
+else
+  skip "sync_stages of dhe" "build/dhe/9_clock_tree.odb or a later database"
+fi
+
 # ECO limits cases on the routed slice
 if [ -f build/dhe_slice/final/final.odb ]; then
   for case in tests/cases/eco_limits/*.tcl tests/cases/eco_limits/dumps/{good,flops,dump}_*.txt; do

@@ -92,6 +92,43 @@ proc add_run {input from to name} {
   return $input
 }
 
+# Place each synchronizer's first stage beside its second
+# A second stage must sample a full period after its first, since that
+# period is the time a metastable first stage has to resolve. Side by side,
+# both stages fall under one leaf of either clock and are hung on one leaf net
+# once the tree is built. The first stage and the inverter between the two
+# move, since the first stage's input is a crossing or a reset with the whole
+# bound of set_max_delay, while the second stage's outputs are timed in its
+# own domain.
+set synchronizers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*)/first_stage(.*)$} [$inst getName] -> prefix bit]} {
+    continue
+  }
+  set second [$block findInst $prefix/q$bit]
+  if {$second eq "NULL"} {
+    error "synchronizer stage [$inst getName] has no second stage $prefix/q$bit"
+  }
+  set cells {}
+  set net [[$second findITerm D] getNet]
+  while {[set cell [[$net getFirstOutput] getInst]] ne $inst} {
+    set inputs [lmap iterm [$cell getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    if {[llength $inputs] != 1 || [llength $cells] == 4} {
+      error "[$second getName] takes its input from [$cell getName], not through a short chain from [$inst getName]"
+    }
+    lappend cells $cell
+    set net [lindex $inputs 0]
+  }
+  lassign [$second getLocation] x y
+  set x [expr {$x + [[$second getMaster] getWidth]}]
+  foreach cell [concat $cells [list $inst]] {
+    $cell setLocation $x $y
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+  }
+  lappend synchronizers [list $inst $second]
+}
+puts "Placed the first stages of [llength $synchronizers] synchronizer bits beside their second stages"
+
 # Take every sink off the clock port's net
 set port_net [$block findNet clk]
 set sinks {}
@@ -642,6 +679,27 @@ foreach unit [dict keys $noc_units] {
     }
   }
 }
+
+# Lead each such synchronizer whole
+# R29 to R36 led the reset, drain and read pointer synchronizers' second
+# stages alone, about 100 ps ahead of their first stages, so that each bit had
+# 614 ps instead of 714 ps to resolve. A first stage now joins its second in
+# the lead. Its input is a crossing or a reset, bounded by set_max_delay
+# -ignore_clock_latency and held to no port budget, so the lead moves no
+# bound. It only lengthens the time from the read pointer's first stage to the
+# FIFO's entry write by the lead.
+foreach pair $synchronizers {
+  set names [lmap inst $pair {$inst getName}]
+  if {![dict exists $lead_names [lindex $names 0]] && ![dict exists $lead_names [lindex $names 1]]} {
+    continue
+  }
+  foreach name $names {
+    if {![dict exists $free_names $name]} {
+      error "synchronizer stage $name is not a free NoC register, so its synchronizer cannot lead whole"
+    }
+    dict set lead_names $name [dict get $free_names $name]
+  }
+}
 set noc_lead [dict values $lead_names]
 set noc_free [lmap iterm $noc_free {
   if {[dict exists $lead_names [[$iterm getInst] getName]]} {
@@ -745,6 +803,33 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Hang each second stage on its first stage's leaf
+# The tree builder's clusters can still part two neighbours, and a leaf that
+# the second stage leaves without sinks loses its buffer, and so on up.
+set hung_stages 0
+set removed_buffers 0
+foreach pair $synchronizers {
+  lassign $pair first second
+  set leaf [[$first findITerm CLK] getNet]
+  set clock_pin [$second findITerm CLK]
+  set net [$clock_pin getNet]
+  if {$net eq $leaf} {
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  incr hung_stages
+  while {[llength [input_sinks $net]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    set net $input
+  }
+}
+puts "Hung $hung_stages synchronizer second stages on their first stage's leaf, $removed_buffers emptied buffers removed"
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
@@ -1042,9 +1127,31 @@ proc report_arrivals {channel label} {
   }
 }
 
+# Report each synchronizer's stage arrivals at each corner
+proc report_synchronizers {channel label} {
+  global synchronizers
+  foreach pair $synchronizers {
+    set names [lmap inst $pair {string map {\\ {}} [$inst getName]}]
+    set nets [lmap inst $pair {[[$inst findITerm CLK] getNet] getName}]
+    set leaf [expr {[lindex $nets 0] eq [lindex $nets 1] ? "one leaf" : "two leaves"}]
+    foreach corner {slow fast} {
+      set times [lmap name $names {
+        set clocks [::clock_arrival::at_vertex [lindex [[sta::find_pin $name/CLK] vertices] 0] rise]
+        sta::time_sta_ui [dict get [lindex [dict values $clocks] 0] $corner]
+      }]
+      set text [format "%-20s %-4s %-7s %-44s first %6.1f ps  second %6.1f ps, %+6.1f ps from the first, %s" \
+        $label $corner [lindex [dict keys $clocks] 0] [lindex $names 1] {*}$times \
+        [expr {[lindex $times 1] - [lindex $times 0]}] $leaf]
+      puts $text
+      puts $channel $text
+    }
+  }
+}
+
 # Report the trees before repair
 set report [open $build/reports/clock_tree.rpt w]
 report_arrivals $report "tree built"
+report_synchronizers $report "tree built"
 report_corners $report "tree built"
 report_clock_skew
 
@@ -1114,6 +1221,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 report_arrivals $report "legalized"
+report_synchronizers $report "legalized"
 report_corners $report "legalized"
 
 # Count the cells
