@@ -50,5 +50,5 @@ reason = "scan flip-flops are swapped in and the chains stitched after synthesis
 [frozen]
 start = "build/dhe_slice/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_score_flop_*", "u_sequencer.window_limit*", "u_attention.u_score_pipeline._14242_", "u_attention.u_score_pipeline._14243_", "u_attention.u_score_pipeline._14244_", "u_attention.u_score_pipeline.wire2281", "u_attention.u_score_pipeline.wire2282"]
+except = ["spare_score_flop_*", "u_sequencer.window_limit*", "u_attention.u_score_pipeline._14242_", "u_attention.u_score_pipeline._14243_", "u_attention.u_score_pipeline._14244_", "u_attention.u_score_pipeline.wire2248", "u_attention.u_score_pipeline.wire2249"]
 reason = "ECO 1 adds the window register and its compare to the routed base slice. The ports, pin shapes, pin order and outline are those that the top was laid out with, and no base cell moves. The seven window limit flip-flops take the places, clock leaf and chain positions of seven spare flip-flops of the score unit's spare group, which go, and the ECO's sweep removes three score pipeline gates and the two repair buffers that fed only them, which the new cone leaves without loads"
