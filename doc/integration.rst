@@ -579,80 +579,69 @@ ECO 2       the base slice               R35 on R32's top, routed to  top in gro
 Open misses of the base revision
 --------------------------------
 
-The base revision is R22's slice under R32's top. Each miss stands in ``signoff/pending`` with
-its figure. ``make signoff`` has not been run from a clean checkout. R22's slice had a whole
-sign-off run, which ends SIGNOFF FAIL with 23 checks passed. R32's top had its checks run in
-groups, all but ``drc``, whose windows filled the disk on R29.
+The base revision is R37's slice under R37's top, both built from the repaired RTL. Each miss
+stands in ``signoff/pending`` with its figure. ``make signoff`` has not been run from a clean
+checkout. R37's slice had a whole sign-off run, which ends SIGNOFF FAIL with 22 checks passed.
+R37's top had its checks run in groups, all but ``drc``.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
 =====  ==================  ======================================================================  ====
-slice  hold                -2.6 ps at FF after extraction at one endpoint                          R22
-                           (``u_array/u_block_scale/sequence_release``), and 17 more endpoints
-                           with 1.6 ps to 6.0 ps against the 6 ps that flat timing asks inside
-                           the slice, with setup met by 3.9 ps at SS
-slice  routing, lvs        the router's one violation after 24 passes, a short on M4 between       R22
-                           ``u_attention/u_value_accumulate/_11889_`` and VDD at (195.97, 21.33)
-                           um beside an M5 strap pair, which lvs finds as one short
-slice  electrical          2 pins over the slew limit at SS, worst 0.322 ns against 0.32 ns, on    R22
-                           the q store's read data and a query register
-top    size                88,840 cells at synthesis against the size check's 54,000, 1.5          R32
-                           times the specification's 36,000
-top    setup               -54.0 ps at SS after extraction (18 endpoints, 0.266 ns), on ``clk``    R32
-                           from ``egr_ready`` into the step control's state and at the
-                           ingress's configuration gate copy (-39.5 ps), on ``noc_clk`` at two
-                           FIFO scan inputs (-7.6 ps)
-top    hold                -10.4 ps at SS (18 endpoints), -9.5 ps at TT (35) and -10.7 ps at FF    R32
-                           (97), the slices' result outputs into the edge result lanes and the
-                           NoC inputs into the skid registers
-top    routing             the router's 18 violations after 24 passes, which sign-off's routing    R32
-                           check finds as 18 markers: 17 on ``noc_tdata[202]``, ``[206]``,
-                           ``[212]`` and ``[218]`` at the keep-out of the channel between slices
-                           1 and 2 (x = 499.8 to 500.7 um, M2 to M6), where the wires come down
-                           beside slice 2, and an M3 spacing between a reduction net and VDD in
-                           the spine at (456.3, 187.7) um. ``lvs`` traces no short
-top    drc                 no result on R32, R29 or R23. R15's deck found 1,704 markers in 10      R15
-                           rules on 740 of the die's 3,700 windows
-top    electrical          139 pins over the slew limit at SS (21 at TT, 8 at FF), worst 0.469     R32
-                           ns against 0.32 ns, at the NoC data inputs' first buffers after their
-                           M7 runs over the north slices, and the ingress's configuration gate
-                           copy's enable at TT and FF
-top    clocks              clock-pin slew at TT of 60.53 ps against 60 ps on 1 of 22,998 pins,     R32
-                           ``u_ingress/parent_info[13]``
-top    ir                  sign-off 4.397% on VDD and 4.652% on VSS against 1.5%, with each        R32
+slice  slack               hold -8.8 ps at FF after extraction at 5 endpoints, worst a scan input  R37
+                           of the KV bank's writeout select, and setup -0.2 ps at SS at one
+                           endpoint
+slice  clocks              clock-pin slew at TT of 68.6 ps against 60 ps at                        R37
+                           ``u_array/u_block_scale/sequence_release``
+slice  ir                  1.019% on VDD against 1% at a macro clock buffer on the north edge      R37
+slice  routing             one M4 spacing at the WT1 macro; the router's 6 M3 spacings at the pin  R37
+                           edge are not among sign-off's markers. ``lvs`` passes
+slice  electrical          10 pins over the slew limit at SS, worst 0.3244 ns against 0.32 ns      R37
+top    size                82,700 cells by the size check's count against 54,000, 1.5 times the    R37
+                           specification's 36,000
+top    setup               -53.5 ps at SS after extraction (35 endpoints, 0.314 ns): the           R37
+                           ingress's configuration gate copy, the step control's state from
+                           ``egr_ready`` (-40.4 ps), the first slice's scan input at the end of
+                           an 847 um scan link (-39.6 ps) and the reduction's tree gate copies
+top    hold                -17.0 ps at SS (2 endpoints), -23.4 ps at TT (10) and -24.0 ps at FF    R37
+                           (120), ``scan_in[4]`` into the FIFO's write word, the slices' result
+                           outputs into the edge result lanes of slices 1 and 5 and the FIFO's
+                           entry words
+top    routing, lvs        the router's 36 violations, 24 on ``noc_tdata[215]`` and ``[318]`` at   R37
+                           the keep-out of the channel between slices 1 and 2 and 10 on
+                           ``noc_tdata[101]`` and ``[103]`` over slice 2 on M6, where ``lvs``
+                           traces one short of VSS to both
+top    drc                 no result on R37, R32, R29 or R23. R15's deck found 1,704 markers in    R15
+                           10 rules on 740 of the die's 3,700 windows
+top    electrical          199 pins over the slew limit at SS (34 at TT, 19 at FF), worst 0.554    R37
+                           ns against 0.32 ns, on the NoC data inputs' paths
+top    ir                  sign-off 4.398% on VDD and 4.654% on VSS against 1.5%, with each        R37
                            slice's current drawn at the middle of each of its pin straps (a
-                           ``tool:`` row); ``checks/ir_spread.py`` reads 0.759% and 0.661% with
+                           ``tool:`` row); ``checks/ir_spread.py`` reads 0.696% and 0.639% with
                            it spread along them
-both   flat timing         func setup -39.5 ps and hold -39.5 ps at SS, func hold -25.3 ps at FF,  R32
-                           shift hold -4.2 ps at SS and -8.8 ps at FF, each worst out of the
-                           slices into the edge lanes; hold into the slices met (+13.6 ps at FF)
-both   levels, record      open until each level has a signed-off run of its own                   R22,
-                                                                                                   R32
+both   flat timing         not run on R37. On R32: func setup -39.5 ps and hold -39.5 ps at SS,    R32
+                           func hold -25.3 ps at FF, shift hold -4.2 ps at SS and -8.8 ps at FF
+both   levels, record      open until each level has a signed-off run of its own                   R37
 =====  ==================  ======================================================================  ====
 
 Open misses of the revisions
 ----------------------------
 
-ECO 1's slice is routed to GDS on R22's slice in run R24, and its top is R32's top routed again
+ECO 1's slice is routed to GDS on R37's slice in run R37, and its top is R32's top routed again
 on R24's abstract, taken to GDS and views in R36. ECO 2 is R25's patch applied to R32's top,
-routed again to its end and taken to GDS and views in R35. R35 and R36 ran their tops' sign-off
-checks in groups, all but ``drc``. Each revision misses what its base misses, and both tops'
-routes move every wire, so their hold misses differ from the base's. Each miss below stands in
-``signoff/pending``.
+routed again to its end and taken to GDS and views in R35. R35 and R36 were built from the RTL
+before the repairs and ran their tops' sign-off checks in groups, all but ``drc``. Each revision
+misses what its base misses, and the ECO routes move every wire, so their hold misses differ from
+the base's. Each miss below stands in ``signoff/pending``.
 
 ========  ==================  ==============================================================  ====
 Revision  Check               Figure                                                          Run
 ========  ==================  ==============================================================  ====
-ECO 1     slice hold          -9.8 ps at FF at 4 endpoints (18.3 ps in all), on base paths    R24
-                              whose wires the ECO's full reroute moved, with setup met by
-                              7.7 ps at SS
-ECO 1     slice routing       3 router violations on M4 at the FB0 and K1 macros' pins,       R24
-                              none beside the ECO's cells
-ECO 1     slice electrical    4 pins over the slew limit at SS, worst 0.348 ns, on base       R24
-                              nets of the q store's read data, none on a new cell's pin
-ECO 1     slice clocks        port register clock skew at SS of 45.1 ps against 44.45 ps      R24
-                              (``fill_kind_q[1]``, 1 of 357), since the ECO route draws the
-                              clock wires again
+ECO 1     slice routing,      sign-off marks 35,109 places where the ECO route counted 5: M2  R37
+          lvs, drc            minimum areas and corner spacings on M2 to M6 all over the
+                              slice, 19 database wires on M2 missing from the GDS, and
+                              22,811 V1 enclosures in the deck's windows; the cause was not
+                              found
+ECO 1     slice electrical    5 pins over the slew limit at SS, worst 0.3613 ns               R37
 ECO 1     top slack           setup -48.1 ps at SS from ``egr_ready`` (8 endpoints), the      R36
                               base's class; hold -9.6 ps at SS, -10.0 ps at TT and -28.3 ps
                               at FF (140 endpoints), worst the ECO 1 slices' ``fill_valid``

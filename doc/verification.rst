@@ -278,17 +278,14 @@ design files and needs no other setting. You run it for each level with::
     signoff run signoff/dhe.toml --only lock,design,bench,coverage --out build/signoff/NAME
     signoff run signoff/dhe_slice.toml --only lock,design,bench,coverage --out build/signoff/NAME
 
-The figures below were taken with the first three runs. Both levels are above the specification's
-90% on commit ``58f7007`` (record B7). After the NoC read side's register stage (commit
-``6d2b76e``) the top's runs reach 99.388% of lines (2,759 of 2,776) and 98.172% of branches (1,074
-of 1,094), with the same points unreached. After the NoC FIFO's write stage (commit ``8ee46e3``)
-they reach 99.389% of lines (2,765 of 2,782) and 98.175% of branches (1,076 of 1,096), again with
-the same points unreached. The line numbers below are those of that commit.
+Both levels are above the specification's 90%. The figures below were taken on commit
+``953cfcd`` with the top's eight runs and the slice's four (``build/signoff/r37_top_function``
+and ``r37_slice``, record R37), and the line numbers are those of that commit.
 
 =============  ===========================  ===========================
 Level          Lines                        Branches
 =============  ===========================  ===========================
-``dhe``        99.384% (2,741 of 2,758)     98.165% (1,070 of 1,090)
+``dhe``        99.171% (2,752 of 2,775)     97.628% (1,070 of 1,096)
 ``dhe_slice``  99.71% (1,377 of 1,381)      99.362% (467 of 470)
 =============  ===========================  ===========================
 
@@ -309,8 +306,8 @@ saturation at 127                  at least 2^15 to L, and the floors of all res
 ``feature_broadcast.sv`` lines     the x0 lanes never wait for the bus. The MASK commands go
 182 and 216                        before the stream, and the first unicast result comes after
                                    the last x0 row
-``lane_split.sv`` lines 130, 146   a header or pad entry while a packet is open. Every packet
-and 167                            ends with ``noc_tlast``, and either reset returns the parser
+``lane_split.sv`` lines 145, 162   a header or pad entry while a packet is open. Every packet
+and 183                            ends with ``noc_tlast``, and either reset returns the parser
                                    to the header state, so each header finds it there
 ``scale_unit.sv`` lines 206, 208   the sum of squares of x0 arriving during the header
 and 222                            program, or the last a element during the x0 program. The
@@ -319,11 +316,13 @@ and 222                            program, or the last a element during the x0 
                                    takes 48 cycles, and the last a element comes after the
                                    whole Q, K, V pass
 ``step_control.sv`` lines 134,     a configuration, STEP or GO command that waits for the bus.
-137, 140, 152, 158 and 164         Only unicast results outrank them, and none is in flight
-                                   between steps or when a pass has ended
-``step_control.sv`` line 141       a step packet with no nodes, which the interface does not
+135, 137, 138, 140, 141, 152,      Each pair is a sending state's arm of the transition
+153, 158, 159, 164 and 165         function and its wait. Only unicast results outrank these
+                                   commands, and none is in flight between steps or when a
+                                   pass has ended
+``step_control.sv`` line 142       a step packet with no nodes, which the interface does not
                                    allow
-``ingress.sv`` line 180            a configuration packet longer than two beats, which the
+``ingress.sv`` line 184            a configuration packet longer than two beats, which the
                                    interface does not allow
 =================================  ==========================================================
 
@@ -334,12 +333,10 @@ The sign-off's mutant check is run with::
 
     signoff run signoff/dhe.toml -j 3 --only lock,design,bench,mutants --out build/signoff/NAME
 
-On commit ``58f7007`` (record B7) the runs catch 26 of the 30 mutants of the top drawn over all
-modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70). On commits
-``6d2b76e``, ``8ee46e3`` and ``6c0bf2c`` (the last count registers of the reduction moved to the
-ingress) they catch the same counts, with the same survivors, at the lines of ``8ee46e3`` given
-below. No mutant was drawn in the NoC FIFO's write stage. For the slice
-(``signoff/dhe_slice.toml``) they catch 28 of 30 (2 more proved equivalent) and 19 of 20.
+On commit ``953cfcd`` (record R37) the top's eight runs catch 26 of the 30 mutants drawn over all
+modules (86.7%, at least 85) and 19 of the 20 drawn in control logic (95%, at least 70), with the
+survivors below at the lines of that commit. For the slice (``signoff/dhe_slice.toml``) its four
+runs catch 28 of 30 (2 more proved equivalent) and 19 of 20.
 
 The check changes the RTL as Yosys reads it. There a register with a load condition is a
 flip-flop behind a multiplexer that feeds its output back, and an inverted register is inverted
@@ -355,7 +352,7 @@ too large for its analysis.
 ==========================================  ========================================================
 Survivor                                    Why no port sees it
 ==========================================  ========================================================
-``lane_split.sv`` line 340,                 ``credit_ok`` takes ``count_plural`` only in the cycle
+``lane_split.sv`` line 371,                 ``credit_ok`` takes ``count_plural`` only in the cycle
 ``count_plural[6]`` inverted                that sends the first row of a tile, and the next cycle
                                             writes it again from ``count_nonzero``. It is read only
                                             for the first row of a tile, which needs a header in
@@ -368,7 +365,7 @@ Survivor                                    Why no port sees it
                                             A drain moves the pointers to the write pointer and
                                             leaves the slot empty. The slot and the beat register
                                             are read only while the slot holds an entry
-``step_control.sv`` line 252, ``state[3]``  the SEND_MASK arm of the command multiplexer then also
+``step_control.sv`` line 269, ``state[3]``  the SEND_MASK arm of the command multiplexer then also
 stuck at 0 in ``SEND_MASK``                 matches WAIT_END (code 12). ``cmd_valid`` is low in
                                             WAIT_END, and the bus multiplexer takes ``cmd_kind`` and
                                             ``cmd_data`` only with ``cmd_valid``, so the bus never

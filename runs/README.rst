@@ -82,6 +82,14 @@ R35  GDS                 dhe        -53.2     -0.564    -13.1 (FF)   0         4
                                                                                         them sized, 79 removed, 0 moved
 R36  GDS                 dhe        -48.6     -0.191    -28.3 (FF)   0         17       R32's top routed again on the ECO 1
                                                                                         slice's abstract, 65 swaps
+R37  GDS                 dhe_slice  -0.2      -0.000    -8.8 (FF)    0         7        237.6 x 148.5 core, 83,567 cells,
+                                                                                        repaired RTL
+R37  GDS                 dhe_slice  +5.0      0.000     +2.8 (FF)    0         5        ECO 1 on R37: 31 new cells, 7 new
+                                                                                        flops, 0 moved
+R37  global route        dhe        -105.5    -11.486   -25.4 (FF)   0         not run  989.3 x 361.8 core, 858 hold buffers
+                                                                                        after the tree's 5,951
+R37  GDS                 dhe        -53.5     -0.299    -24.5 (FF)   0         36       989.3 x 361.8 core, 104,269 cells,
+                                                                                        repaired RTL
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -91,6 +99,8 @@ the global router's total overflow, not a count of gcells. R18's third form of E
 base's NoC slot gate. R25's router count is that of its last pass before the route was stopped
 for time, and R30's that of its tenth pass, after which it was stopped since it did not converge.
 R31's figures are those of its first global route, before the hold repair in which it was stopped.
+R37's top overflowed in 16 gcells before its hold repair. R37's second slice row is ECO 1's slice,
+whose sign-off marks far more than the route's 5 violations (its record).
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
