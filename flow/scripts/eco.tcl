@@ -39,10 +39,16 @@ foreach corner [sta::scenes] {
     set hold_miss 1
   }
 }
+# With no miss, the routed database is copied unchanged
+# extract_parasitics rewrites every net's wire in this session: on R37's
+# ECO 1 slice the wires' entries fell from 4,371,988 to 807,854, and the
+# database written from here had 35,109 routing markers in sign-off, 22,811
+# V1 enclosure markers in its GDS and 19 M2 wires missing from it, where the
+# route had left 5 violations.
 if {!$setup_miss && !$hold_miss} {
-  puts $report "no misses, the routed database stands"
+  puts $report "no misses, the routed database is copied unchanged"
   close $report
-  write_db $build/12_eco.odb
+  file copy -force $build/11_detail_route.odb $build/12_eco.odb
   exit
 }
 
