@@ -528,10 +528,11 @@ def prove(pairs, base, revised, liberty_files, folder):
                 leaves.setdefault(key, f"leaf_{len(leaves)}")
                 wire_of[end] = leaves[key]
             outputs.append((number, net, inverted))
+        # Name inner wires by role, since equiv_make pairs wires of one name
         for leaf in sorted(cells):
             for pin, net in design.pins[leaf].items():
                 if net not in wire_of:
-                    wire_of[net] = f"w{len(wire_of)}"
+                    wire_of[net] = f"{role}_w{len(wire_of)}"
         modules[role] = (design, cells, wire_of, outputs)
     text = []
     for role, (design, cells, wire_of, outputs) in modules.items():
@@ -625,7 +626,26 @@ def remap_for_area(gates, registers, reconnections, liberty_files, folder):
     os.makedirs(work, exist_ok=True)
     with open(os.path.join(work, "cone.v"), "w") as cone:
         cone.write("\n".join(lines) + "\n")
-    mapping = [path for path in liberty_files if "_RVT_" in path]
+
+    # Map for the fewest cells
+    # The ECO's limit counts gates, so ABC maps on copies of the RVT views
+    # that add 10 um2 to every cell's area: the count decides, and the real
+    # area only between equal counts (with unit areas ABC took CKINVDCx10
+    # for an inverter). On R37's top, ECO 2's cone took 157 cells mapped
+    # for area and 147 so.
+    def counted(match):
+        return f"{match.group(1)}{float(match.group(2)) + 10:.5f}"
+
+    mapping = []
+    for path in liberty_files:
+        if "_RVT_" not in path:
+            continue
+        with open(path) as source:
+            text = re.sub(r"^(\s*area\s*:\s*)([0-9.eE+-]+)", counted, source.read(), flags=re.M)
+        unit = os.path.join(work, "unit_" + os.path.basename(path))
+        with open(unit, "w") as copy:
+            copy.write(text)
+        mapping.append(unit)
     script = " ".join(f"read_liberty -ignore_miss_func {path};" for path in liberty_files)
     script += f" read_verilog {work}/cone.v; hierarchy -top cone; flatten; opt -purge; techmap; opt;"
     script += " abc " + " ".join(f"-liberty {path}" for path in mapping)
@@ -866,9 +886,14 @@ def main():
 
     # Collect the new gates behind each changed input
     # Matches by signature alone are proved after each collection, and a
-    # collection is repeated without the matches that failed.
+    # collection is repeated without the matches that failed. A refused net
+    # can expose a false match deeper in its cone: ECO 2 on R37's top needed
+    # seven collections, each with one pair that its 4,096 patterns had not
+    # told apart. Every failed collection refuses at least one more net, so
+    # the bound only stops a runaway.
     refused = set()
-    for attempt in range(6):
+    limit = 40
+    for attempt in range(limit):
         new_nets = {}
         gates = []
         provisional = {}
@@ -953,7 +978,7 @@ def main():
             break
         refused |= {pairs[number][1] for number in failed}
     else:
-        fail("signature matches still failed their proofs after six collections")
+        fail(f"signature matches still failed their proofs after {limit} collections")
 
     # Map the new gates again for area
     # The revised netlist was mapped for delay as a whole. Its new cone alone,
