@@ -76,15 +76,15 @@ reason = "FIFO words, loaded into a read slot only once the synchronized write p
 [frozen]
 start = "build/dhe/final/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_back_end.u_requantize._08714_", "u_back_end.u_requantize._08731_", "u_back_end.u_requantize._08739_", "u_back_end.u_requantize._08746_", "u_back_end.u_requantize._08748_", "u_back_end.u_requantize._08749_", "u_back_end.u_requantize._08750_", "u_back_end.u_requantize._08751_", "u_back_end.u_requantize._08754_", "u_back_end.u_requantize._08755_", "u_back_end.u_requantize._08756_", "u_back_end.u_requantize._08758_", "u_back_end.u_requantize._08759_", "u_back_end.u_requantize._08760_", "u_back_end.u_requantize._08761_", "u_back_end.u_requantize._08764_", "u_back_end.u_requantize._08767_", "u_back_end.u_requantize._08768_", "u_back_end.u_requantize._08769_", "u_back_end.u_requantize._08770_", "u_back_end.u_requantize._08771_", "u_back_end.u_requantize._08772_", "u_back_end.u_requantize._08773_", "u_back_end.u_requantize._08774_", "u_back_end.u_requantize._08775_", "u_back_end.u_requantize._08776_", "u_back_end.u_requantize._08777_", "u_back_end.u_requantize._08778_", "u_back_end.u_requantize._08779_", "u_back_end.u_requantize._08780_", "u_back_end.u_requantize._08781_", "u_back_end.u_requantize._08782_", "u_back_end.u_requantize._08783_", "u_back_end.u_requantize._08784_", "u_back_end.u_requantize._08785_", "u_back_end.u_requantize._08786_", "u_back_end.u_requantize._08787_", "u_back_end.u_requantize._08788_", "u_back_end.u_requantize._08789_", "u_back_end.u_requantize._08790_", "u_back_end.u_requantize._08792_", "u_back_end.u_requantize._08793_", "u_back_end.u_requantize._08794_", "u_back_end.u_requantize._08800_", "u_back_end.u_requantize._08801_", "u_back_end.u_requantize._08802_", "u_back_end.u_requantize._08804_", "u_back_end.u_requantize._08805_", "u_back_end.u_requantize._08806_", "u_back_end.u_requantize._08809_", "u_back_end.u_requantize._08810_", "u_back_end.u_requantize._08811_", "u_back_end.u_requantize._08813_", "u_back_end.u_requantize._08814_", "u_back_end.u_requantize._08815_", "u_back_end.u_requantize._08817_", "u_back_end.u_requantize._08818_", "u_back_end.u_requantize._08819_", "u_back_end.u_requantize._11005_", "u_back_end.u_requantize._11006_", "u_back_end.u_requantize._11007_", "u_back_end.u_requantize.place10523", "u_back_end.u_requantize.place10524", "u_back_end.u_requantize.place10566", "u_back_end.u_requantize.place10636", "u_back_end.u_requantize.place10637", "u_back_end.u_requantize.place10638", "u_back_end.u_requantize.place10702", "u_back_end.u_requantize.place10703", "u_back_end.u_requantize.place10822", "u_back_end.u_requantize.place10823", "u_back_end.u_requantize.place10824", "u_back_end.u_requantize.place11069", "u_back_end.u_requantize.place14878", "u_back_end.u_requantize.place14897", "u_back_end.u_requantize.place14927", "u_back_end.u_requantize.place14947", "u_back_end.u_requantize.place16260", "u_back_end.u_requantize.place16261"]
-reason = "ECO 2 changes only the requantizer's rounding logic in the routed base top. The ports, pin shapes, pin order and outline are those of the base top that the chip is assembled with, the clock tree is frozen and gains no sink, and no base cell moves. On R23's top the ECO's sweep removes 79 cells of the requantizer, 61 gates and 18 buffers, that the new cone leaves without loads, as the dumps of its eco_limits check list them"
+except = ["u_back_end.u_requantize._08899_", "u_back_end.u_requantize._08944_", "u_back_end.u_requantize._08954_", "u_back_end.u_requantize._08955_", "u_back_end.u_requantize._08956_", "u_back_end.u_requantize._08967_", "u_back_end.u_requantize._08968_", "u_back_end.u_requantize._08969_", "u_back_end.u_requantize._08970_", "u_back_end.u_requantize._08971_", "u_back_end.u_requantize._08972_", "u_back_end.u_requantize._08975_", "u_back_end.u_requantize._08989_", "u_back_end.u_requantize._08990_", "u_back_end.u_requantize._08991_", "u_back_end.u_requantize._08993_", "u_back_end.u_requantize._08996_", "u_back_end.u_requantize._09002_", "u_back_end.u_requantize._09005_", "u_back_end.u_requantize._09007_", "u_back_end.u_requantize._09011_", "u_back_end.u_requantize._11231_", "u_back_end.u_requantize._11232_", "u_back_end.u_requantize.place10735", "u_back_end.u_requantize.place14756", "u_back_end.u_requantize.place16145"]
+reason = "ECO 2 changes only the requantizer's rounding logic in the routed base top. The ports, pin shapes, pin order and outline are those of the base top that the chip is assembled with, the clock tree is frozen and gains no sink, and no base cell moves. On R37's top the ECO's sweep removes 26 cells of the requantizer, 23 gates and 3 buffers, that the new cone leaves without loads, as the dumps of its eco_limits check list them"
 
 # Limits of the ECO: under 150 gates, and at most 1% of the routed base top's
-# 105,584 standard cells (run R23, as the ECO limits check counts them) moved
+# 104,394 standard cells (run R37, as the ECO limits check counts them) moved
 [[goal]]
 figure = "cells_added"
 max = 149
 
 [[goal]]
 figure = "cells_moved"
-max = 1055
+max = 1043
