@@ -11,15 +11,13 @@ are handed over with their layouts, netlists and parasitics, for timing and chec
 level by level (section *Hand-off views*).
 
 The base revision is not signed off, and neither ECO revision is. Every figure below names the
-run that it comes from. The base revision is R22's slice under R32's top, which R32 laid out on
-R22's routed slice from R23's floorplan, pins, power grid and global placement and R26's
-detailed placement, so its outline, pins, bands, grid and bump map are R23's. Its clocks, timing
-models, hand-off and open misses are given for R32 (sections *Clocks*, *Hand-off views* and *Open
-misses of the base revision*). ECO 1's slice is R24's, on R22's slice, and its top is R32's top
-routed again on that slice's abstract (R36). ECO 2's top is R32's top with the ECO, routed to GDS
-in R35. The
-records are in ``runs/``, and where a figure
-was not measured again on these layouts the older run is named. The sections *Open misses of the
+run that it comes from. The base revision is R37's slice under R37's top, both laid out from
+synthesis on the repaired RTL. Its open misses are given for R37 (section *Open misses of the base revision*). Its clocks, timing models and
+hand-off were measured on R22's slice and R32's top and not again on R37, and those sections name
+R22 and R32. ECO 1's slice is R38's, on R37's slice, and its top is still R36's, R32's top routed
+again on R24's ECO 1 slice abstract. ECO 2's top is R37's top with the ECO, routed to GDS in R38.
+The records are in ``runs/``, and where a figure was not measured again on these layouts the
+older run is named. The sections *Open misses of the
 base revision* and *Open misses of the revisions* list what fails. Ports, packets and their
 rules are given in the *Markeb-DHE interface* document, and the function, clocks and resets in the
 *Markeb-DHE specification*.
@@ -567,13 +565,13 @@ views are the base slice's, and ECO 1's top views are written again on the ECO 1
 ==========  ===========================  ===========================  ==========================
 Revision    Slice                        Top                          Sign-off run
 ==========  ===========================  ===========================  ==========================
-base        R22, routed to GDS           R32 on R22's slice, routed   slice whole (R22), top in
-                                         to GDS                       groups but ``drc`` (R32)
-ECO 1       R24 on R22's slice, routed   R32's top routed again on    slice whole (R24), top in
-            to GDS                       R24's abstract, to GDS       groups but ``drc`` (R36)
-                                         (R36)
-ECO 2       the base slice               R35 on R32's top, routed to  top in groups but ``drc``
-                                         GDS                          (R35)
+base        R37, routed to GDS           R37 on R37's slice, routed   slice whole (R37), top in
+                                         to GDS                       groups but ``drc`` (R37)
+ECO 1       R38 on R37's slice, routed   R32's top routed again on    slice whole in two parts
+            to GDS                       R24's abstract, to GDS       (R38), top in groups but
+                                         (R36)                        ``drc`` (R36)
+ECO 2       the base slice               R38 on R37's top, routed to  top in groups but ``drc``
+                                         GDS                          (R38)
 ==========  ===========================  ===========================  ==========================
 
 Open misses of the base revision
@@ -626,22 +624,20 @@ both   levels, record      open until each level has a signed-off run of its own
 Open misses of the revisions
 ----------------------------
 
-ECO 1's slice is routed to GDS on R37's slice in run R37, and its top is R32's top routed again
-on R24's abstract, taken to GDS and views in R36. ECO 2 is R25's patch applied to R32's top,
-routed again to its end and taken to GDS and views in R35. R35 and R36 were built from the RTL
-before the repairs and ran their tops' sign-off checks in groups, all but ``drc``. Each revision
-misses what its base misses, and the ECO routes move every wire, so their hold misses differ from
-the base's. Each miss below stands in ``signoff/pending``.
+ECO 1's slice is routed to GDS on R37's slice in run R38, and its top is R32's top routed again
+on R24's abstract, taken to GDS and views in R36, from the RTL before the repairs. ECO 2 is its
+patch applied to R37's top, routed again to its end and taken to GDS and views in R38. The tops'
+sign-off checks ran in groups, all but ``drc``. Each revision misses what its base misses, and
+the ECO routes move every wire, so their hold misses differ from the base's. Each miss below
+stands in ``signoff/pending``.
 
 ========  ==================  ==============================================================  ====
 Revision  Check               Figure                                                          Run
 ========  ==================  ==============================================================  ====
-ECO 1     slice routing,      sign-off marks 35,109 places where the ECO route counted 5: M2  R37
-          lvs, drc            minimum areas and corner spacings on M2 to M6 all over the
-                              slice, 19 database wires on M2 missing from the GDS, and
-                              22,811 V1 enclosures in the deck's windows; the cause was not
-                              found
-ECO 1     slice electrical    5 pins over the slew limit at SS, worst 0.3613 ns               R37
+ECO 1     slice routing, lvs  the ECO route's 3 shorts and a spacing on M4 at the WT1 and     R38
+                              FB0 macros' pins, where ``lvs`` traces a short of
+                              ``u_array/_0318_`` to VDD
+ECO 1     slice electrical    5 pins over the slew limit at SS, worst 0.3614 ns               R38
 ECO 1     top slack           setup -48.1 ps at SS from ``egr_ready`` (8 endpoints), the      R36
                               base's class; hold -9.6 ps at SS, -10.0 ps at TT and -28.3 ps
                               at FF (140 endpoints), worst the ECO 1 slices' ``fill_valid``
@@ -659,42 +655,38 @@ ECO 1     flat timing         func at SS setup -42.1 ps and hold -17.3 ps (out o
                               into an edge result lane); hold -45.8 ps at FF in func and
                               shift, into the ECO 1 slice's ``fill_valid_q``; shift at SS
                               hold -19.4 ps
-ECO 2     slack               setup -53.2 ps at SS (40 endpoints): the requantizer's output   R35
-                              register (``out_value[7]``), which takes the new rounding
-                              logic, after 9 of the 135 new cells were sized and 249
-                              threshold-voltage swaps, and the base's ``egr_ready`` class
-                              (-34.4 ps). Hold -11.8 ps at SS (5 endpoints), -13.8 ps at TT
-                              (3) and -13.1 ps at FF (136), the first flop of scan chain 4
-                              and the NoC FIFO's entry words
-ECO 2     electrical          134 pins over the slew limit at SS (20 at TT, 9 at FF), worst   R35
-                              0.512 ns against 0.32 ns, on the base top's NoC data input
-                              wires
-ECO 2     ir                  sign-off 4.397% and 4.652% (a ``tool:`` row);                   R35
-                              ``checks/ir_spread.py`` 0.763% and 0.664%, which pass
-ECO 2     routing             the ECO route's 40 violations after 24 passes, which the        R35
-                              routing check finds as 40 markers: 39 on ``noc_tdata[202]``,
-                              ``[207]`` and ``[215]`` at the keep-out of the channel between
-                              slices 1 and 2 (x = 499.8 to 500.7 um, M2 to M6), and one on
-                              ``noc_tdata[291]`` at slice 1's east edge; no open or short
-ECO 2     flat timing         func at SS setup -53.2 ps and hold -19.5 ps, out of the slices  R35
-                              into the edge result lanes; the sessions at FF and in shift
+ECO 2     slack               setup -78.8 ps at SS (24 endpoints): the base's configuration   R38
+                              gate copy on the ECO route's wires, the reduction's group
+                              register (-55.3 ps) and the requantizer's output register,
+                              which takes the new rounding logic (-51.5 ps). Hold -7.3 ps
+                              at SS, -12.3 ps at TT and -14.5 ps at FF (118 endpoints),
+                              worst ``scan_in[4]`` into the FIFO's write word
+ECO 2     electrical          194 pins over the slew limit at SS (31 at TT, 19 at FF), worst  R38
+                              0.4887 ns against 0.32 ns, on the NoC data inputs' paths
+ECO 2     ir                  sign-off 4.398% and 4.654% (a ``tool:`` row);                   R38
+                              ``checks/ir_spread.py`` 0.697% and 0.659%, which pass
+ECO 2     routing, lvs        the ECO route's 24 violations, all M6 shorts of NoC data        R38
+                              wires, 20 over slice 2 and 4 at the channel between slices 1
+                              and 2, where ``lvs`` traces 2 shorts of VDD and VSS to five
+                              NoC wires
+ECO 2     levels              the base slice's own run fails, and its GDS, streamed again     R38
+                              in R38, has been judged by no slice run
+ECO 2     clocks              clock-pin slew at TT 67.1 ps against 60 ps on one pin, the      R38
+                              base's ``u_ingress/node_info[6]``
+ECO 2     flat timing         func at SS setup -78.8 ps and hold -37.8 ps, out of the slices  R38
+                              into an edge result lane; the sessions at FF and in shift
                               were stopped for memory and have no result
 ========  ==================  ==============================================================  ====
 
-R24's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl`` and ``gatesim``, and its ``lvs`` found
-no short and its DRC deck no marker on 77 of 384 windows. R36's ECO 1 top passes
-``structure``, ``equiv``, ``rtl``, ``gatesim`` (8 of 8 runs), ``crossings``, ``frozen`` (the
-base top's ports, pins, outline, clock tree and placement), ``placement``, ``grid``,
-``macros``, ``power`` (686.02 mW), ``parasitics``, ``corners``, ``sdc``, ``constrained``,
-``exceptions``, ``clocks`` and ``lvs``: the three shorts of R34, where the base top's wires met
-wires that the ECO 1 slice's full route moved near its pin edge, are gone with the route on the
-ECO 1 abstract. Its scan shift passes. R35's ECO 2 top passes ``structure``, ``equiv``, ``rtl``,
-``gatesim`` (10 of 10 runs), ``crossings``, ``frozen``, ``placement``, ``grid``, ``macros``,
-``power`` (686.32 mW), ``parasitics``, ``corners``, ``sdc``, ``constrained``, ``exceptions``,
-``clocks`` and ``lvs``: R33's short at a strap end over slice 1 is gone with R32's keep-outs.
-
-The ECO 2 patch was written again for R23's synthesis in R25, where it passes the function checks
-and its five directed cases. On R35's final database ECO 2 stays within the ECO limits with 135
-new gates, no new flip-flop, 79 base cells removed, none of the 106,528 existing cells moved and
-no change to the clock tree of 4,287 cells. Its scan shift passes on that database (5 chains,
-121,782 stages, R35).
+R38's ECO 1 slice passes ``frozen``, ``equiv``, ``rtl``, ``gatesim``, ``slack``, ``clocks``,
+``ir`` and ``drc`` (on 77 of its 384 windows), stays within the ECO limits (34 new logic cells, 7
+flip-flops on spare places, none of 83,621 cells moved) and shifts all four chains. R36's ECO 1
+top passes ``structure``, ``equiv``, ``rtl``, ``gatesim`` (8 of 8 runs), ``crossings``,
+``frozen`` (the base top's ports, pins, outline, clock tree and placement), ``placement``,
+``grid``, ``macros``, ``power`` (686.02 mW), ``parasitics``, ``corners``, ``sdc``,
+``constrained``, ``exceptions``, ``clocks`` and ``lvs``, and its scan shift passes. R38's ECO 2
+top passes the function checks, ``structure``, ``equiv``, ``rtl``, ``gatesim``, ``crossings``,
+``frozen``, ``placement``, ``grid``, ``macros``, ``power`` (686.05 mW), ``parasitics`` and
+``corners``. On its final database ECO 2 stays within the ECO limits with 147 new gates,
+no new flip-flop, 26 base cells removed, none of the 104,394 existing cells moved and no change to
+the clock tree of 4,322 cells, and its scan shift passes (5 chains, 121,783 stages).

@@ -90,6 +90,10 @@ R37  global route        dhe        -105.5    -11.486   -25.4 (FF)   0         n
                                                                                         after the tree's 5,951
 R37  GDS                 dhe        -53.5     -0.299    -24.5 (FF)   0         36       989.3 x 361.8 core, 104,269 cells,
                                                                                         repaired RTL
+R38  GDS                 dhe_slice  +4.5      0.000     +1.9 (FF)    0         8        ECO 1 on R37: 30 new cells, 7 new
+                                                                                        flops, 0 moved
+R38  GDS                 dhe        -78.8     -0.571    -14.5 (FF)   0         24       ECO 2 on R37: 147 new cells, 5 of
+                                                                                        them sized, 26 removed, 0 moved
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -100,7 +104,8 @@ base's NoC slot gate. R25's router count is that of its last pass before the rou
 for time, and R30's that of its tenth pass, after which it was stopped since it did not converge.
 R31's figures are those of its first global route, before the hold repair in which it was stopped.
 R37's top overflowed in 16 gcells before its hold repair. R37's second slice row is ECO 1's slice,
-whose sign-off marks far more than the route's 5 violations (its record).
+whose sign-off marked far more than the route's 5 violations, since the timing ECO stage wrote
+its database after the extraction had rewritten the wires (R38's record).
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
