@@ -59,7 +59,7 @@ $(eval $(call openroad_stage,$(1),report,detail_place,$(call stage_script,$(1),r
 $(eval $(call openroad_stage,$(1),clock_tree,detail_place,$(call stage_script,$(1),clock_tree),flow/scripts/timing.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_clock_tree)))
 $(eval $(call openroad_stage,$(1),global_route,clock_tree,$(call stage_script,$(1),global_route),flow/scripts/timing.tcl flow/scripts/vt_swap.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_global_route)))
 $(eval $(call openroad_stage,$(1),detail_route,global_route,$(call stage_script,$(1),detail_route)))
-$(eval $(call openroad_stage,$(1),eco,detail_route,$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
+$(eval $(call openroad_stage,$(1),eco,$(or $(ROUTED_STAGE_$(1)),detail_route),$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
 $(eval $(call openroad_stage,$(1),finish,eco,$(call stage_script,$(1),finish),flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_finish)))
 
 .PHONY: $(1)-image
@@ -97,6 +97,9 @@ STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl flow/dhe/hold.tcl constraint
 # slice's abstract stage lists.
 dhe-global_route: dhe_slice-abstract
 
+# The top's route is repaired before its timing ECO (flow/scripts/route_repair.tcl).
+ROUTED_STAGE_dhe = route_repair
+
 # The top's GDS places the routed slice's abstract and merges its layout.
 STAGE_INPUTS_dhe_finish = build/dhe_slice/views/dhe_slice.lef build/dhe_slice/final/final.gds
 
@@ -118,6 +121,19 @@ $(eval $(call synth_stage,dhe,$(TOP_RTL)))
 $(eval $(call level_stages,dhe))
 $(eval $(call openroad_stage,dhe,report_shift,detail_place,flow/dhe/report_shift.tcl,constraints/dhe.shift.sdc))
 dhe-scan: dhe_slice-views
+
+# Route repair of the top
+# The router's last passes left shorts of NoC data wires over slice 2 on M6
+# (R37), which lvs fails on. The repair drops the wires of the nets that its
+# violations name and routes them again, globally and in detail, keeping the
+# rest; the timing ECO then reads the repaired database.
+REPAIR_INPUTS = flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/common.tcl
+REPAIR = flow/scripts/route_repair.sh
+.PHONY: dhe-route_repair
+dhe-route_repair: dhe-detail_route
+	@$(STAGE) dhe route_repair build/dhe/detail_route.stamp $(REPAIR_INPUTS) \
+	  -- $(REPAIR) build/dhe build/dhe/11_detail_route.odb build/dhe/reports/detail_route_drc.rpt \
+	  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
 
 # The bump map in signoff/ follows the top's M9 straps.
 $(eval $(call openroad_stage,dhe,bumps,power,flow/dhe/bumps.tcl))
