@@ -195,15 +195,13 @@ $(1)-$(2)-eco: $(1)-$(2)-patch
 
 .PHONY: $(1)-$(2)-route
 $(1)-$(2)-route: $(1)-$(2)-eco
-	@$(STAGE) $(1)/$(2) route build/$(1)/$(2)/eco.stamp flow/eco/route.tcl flow/eco/route.sh \
-	  flow/scripts/common.tcl \
-	  -- flow/eco/route.sh $(1) $(2) env LEVEL=$(2) REVISION=$(1) $(OPENROAD) flow/eco/route.tcl
+	@$(STAGE) $(1)/$(2) route build/$(1)/$(2)/eco.stamp $(ECO_ROUTE_$(1)_$(2))
 
 # The base's timing ECO swaps threshold voltages on the revision's route, whose
 # wires differ from the base's.
 .PHONY: $(1)-$(2)-swap
-$(1)-$(2)-swap: $(1)-$(2)-route
-	@$(STAGE) $(1)/$(2) swap build/$(1)/$(2)/route.stamp flow/eco/root.sh flow/scripts/eco.tcl \
+$(1)-$(2)-swap: $(1)-$(2)-$(ECO_ROUTED_$(1)_$(2))
+	@$(STAGE) $(1)/$(2) swap build/$(1)/$(2)/$(ECO_ROUTED_$(1)_$(2)).stamp flow/eco/root.sh flow/scripts/eco.tcl \
 	  flow/scripts/eco_swap.tcl flow/scripts/common.tcl flow/scripts/timing.tcl constraints/$(2).func.sdc \
 	  -- flow/eco/root.sh $(1) $(2) env LEVEL=$(2) DONT_USE_CELLS='$(DONT_USE)' $(OPENROAD) flow/scripts/eco.tcl
 
@@ -214,8 +212,31 @@ $(1)-$(2)-finish: $(1)-$(2)-swap
 	  -- flow/eco/root.sh $(1) $(2) env LEVEL=$(2) $(OPENROAD) flow/scripts/finish.tcl
 endef
 
+# Routes of the revisions
+# ECO 1's slice is routed again in full (flow/eco/route.tcl says why) and its
+# route is then repaired in place. ECO 2's top keeps the base top's wires: the
+# patch stage drops the wires of every net whose pins changed, and the route
+# repair script routes the database in detail on what stands and then
+# repairs what the router leaves. R38's full route of ECO 2's top took three
+# hours, left 24 shorts and moved the wires that the base's hold repair was
+# fitted to (hold -14.5 ps at FF, against -24.0 ps on the base's own route).
+ECO_ROUTE_eco1_dhe_slice = flow/eco/route.tcl flow/eco/route.sh \
+  flow/scripts/common.tcl \
+  -- flow/eco/route.sh eco1 dhe_slice env LEVEL=dhe_slice REVISION=eco1 $(OPENROAD) flow/eco/route.tcl
+ECO_ROUTED_eco1_dhe_slice = route_repair
+ECO_ROUTE_eco2_dhe = $(REPAIR_INPUTS) \
+  -- $(REPAIR) build/eco2/dhe build/eco2/dhe/eco_global_route.odb none \
+  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
+ECO_ROUTED_eco2_dhe = route
+
 $(eval $(call eco_level,eco1,dhe_slice))
 $(eval $(call eco_level,eco2,dhe))
+
+.PHONY: eco1-dhe_slice-route_repair
+eco1-dhe_slice-route_repair: eco1-dhe_slice-route
+	@$(STAGE) eco1/dhe_slice route_repair build/eco1/dhe_slice/route.stamp $(REPAIR_INPUTS) \
+	  -- $(REPAIR) build/eco1/dhe_slice build/eco1/dhe_slice/11_detail_route.odb \
+	  build/eco1/dhe_slice/reports/eco_drc.rpt env LEVEL=dhe_slice $(OPENROAD) flow/scripts/route_repair.tcl
 
 # ECO 1's slice views
 .PHONY: eco1-dhe_slice-views
@@ -236,11 +257,16 @@ eco1-dhe-abstract: eco1-dhe_slice-views dhe-eco
 	  flow/scripts/common.tcl \
 	  -- env LEVEL=dhe REVISION=eco1 $(OPENROAD) flow/eco/slice_abstract.tcl
 
+# The route keeps the base top's wires and routes in detail on what stands, so
+# that the router meets the ECO 1 slice's obstructions, and then repairs what
+# it leaves (flow/scripts/route_repair.tcl). R36's full route of this top
+# moved the wires that the base's hold repair was fitted to (hold -28.3 ps at
+# FF), and R38's was stopped unfinished after 88 minutes.
 .PHONY: eco1-dhe-route
 eco1-dhe-route: eco1-dhe-abstract
-	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp flow/eco/route.tcl flow/eco/route.sh \
-	  flow/scripts/common.tcl \
-	  -- flow/eco/route.sh eco1 dhe env LEVEL=dhe REVISION=eco1 $(OPENROAD) flow/eco/route.tcl
+	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp $(REPAIR_INPUTS) \
+	  -- $(REPAIR) build/eco1/dhe build/eco1/dhe/eco_global_route.odb none \
+	  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
 
 .PHONY: eco1-dhe-swap
 eco1-dhe-swap: eco1-dhe-route

@@ -4,7 +4,8 @@
 # with the ECO 1 slice, had three shorts in lvs between the top's wires and
 # the slice's there. The slices take the ECO 1 abstract here, whose
 # obstructions the top's router then meets in the revision's route
-# (flow/eco/route.tcl), which reads the database from eco_global_route.odb.
+# (flow/scripts/route_repair.tcl), which reads the database from
+# eco_global_route.odb and keeps the base top's wires where they stand.
 
 source flow/scripts/common.tcl
 set revision $::env(REVISION)
