@@ -6,8 +6,9 @@
 # named by the last route's violations, drops their wires, routes them again
 # globally (each such net is marked changed for the incremental global
 # route) and then in detail, where the router keeps the wires that stand and
-# starts from them. It stops when no violation is left or after three
-# rounds, and lists what is left.
+# starts from them. It stops when no violation is left, when a round leaves
+# no fewer than the one before, or after three rounds; it keeps the round
+# that left the fewest and lists what is left.
 #
 # Environment: LEVEL, REPAIR_WORK (the level's build folder), REPAIR_INPUT
 # (the routed database), REPAIR_VIOLATIONS (the router's violation report of
@@ -100,15 +101,20 @@ proc clear_nets {names} {
 }
 
 # Close the slice's pin edge strip while it is routed, as its route stages do
-set keep_outs {}
-if {$level eq "dhe_slice"} {
-  set die [$block getDieArea]
-  set strip_top [expr {[$die yMin] + round(0.24 * $dbu)}]
-  foreach layer {M2 M3 M4 M6} {
-    lappend keep_outs [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-      [$die xMin] [$die yMin] [$die xMax] $strip_top]
+proc strip_keep_outs {} {
+  global level block dbu
+  set keep_outs {}
+  if {$level eq "dhe_slice"} {
+    set die [$block getDieArea]
+    set strip_top [expr {[$die yMin] + round(0.24 * $dbu)}]
+    foreach layer {M2 M3 M4 M6} {
+      lappend keep_outs [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [$die xMin] [$die yMin] [$die xMax] $strip_top]
+    }
   }
+  return $keep_outs
 }
+set keep_outs [strip_keep_outs]
 if {$level eq "dhe"} {
   set_routing_layers -signal M2-M7 -clock M4-M7
 }
@@ -139,7 +145,23 @@ foreach pin [split [string trim [read $channel]] \n] {
   puts $report "pin without access  $pin, net $name"
 }
 close $channel
+
+# Route, and keep the round that leaves the fewest violations
+# On ECO 1's slice a second round of the same nets left 19 violations where
+# the first had left 7, so each round's database is written, the strip's
+# keep-outs taken off, and the best one is kept.
+proc write_round {path} {
+  global keep_outs level block dbu
+  foreach obstruction $keep_outs {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_db $path
+  set keep_outs [strip_keep_outs]
+}
+set output $::env(REPAIR_OUTPUT)
 set last -1
+set best 0
+set rounds {}
 for {set round 1} {$round <= 3} {incr round} {
   if {[llength $names]} {
     if {$level eq "dhe"} {
@@ -157,17 +179,23 @@ for {set round 1} {$round <= 3} {incr round} {
   puts $report "round $round             router violations $violations"
   flush $report
   puts "Round $round: cleared [llength $names] nets, $violations violations left"
+  write_round $output.round$round
+  lappend rounds $round
+  if {$best == 0 || $violations < $best_violations} {
+    set best $round
+    set best_violations $violations
+  }
   if {$violations == 0 || ($last >= 0 && $violations >= $last)} {
     break
   }
   set last $violations
   set names [violation_nets $drc]
 }
-puts $report "router violations   $violations"
+puts $report "kept round          $best"
+puts $report "router violations   $best_violations"
 close $report
-file copy -force $drc $work/reports/route_repair_drc.rpt
-
-foreach obstruction $keep_outs {
-  odb::dbObstruction_destroy $obstruction
+file copy -force $work/reports/route_repair_$best.rpt $work/reports/route_repair_drc.rpt
+file rename -force $output.round$best $output
+foreach round $rounds {
+  file delete $output.round$round
 }
-write_db $::env(REPAIR_OUTPUT)
