@@ -59,7 +59,7 @@ $(eval $(call openroad_stage,$(1),report,detail_place,$(call stage_script,$(1),r
 $(eval $(call openroad_stage,$(1),clock_tree,detail_place,$(call stage_script,$(1),clock_tree),flow/scripts/timing.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_clock_tree)))
 $(eval $(call openroad_stage,$(1),global_route,clock_tree,$(call stage_script,$(1),global_route),flow/scripts/timing.tcl flow/scripts/vt_swap.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_global_route)))
 $(eval $(call openroad_stage,$(1),detail_route,global_route,$(call stage_script,$(1),detail_route)))
-$(eval $(call openroad_stage,$(1),eco,$(or $(ROUTED_STAGE_$(1)),detail_route),$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
+$(eval $(call openroad_stage,$(1),eco,detail_route,$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
 $(eval $(call openroad_stage,$(1),finish,eco,$(call stage_script,$(1),finish),flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_finish)))
 
 .PHONY: $(1)-image
@@ -97,9 +97,6 @@ STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl flow/dhe/hold.tcl constraint
 # slice's abstract stage lists.
 dhe-global_route: dhe_slice-abstract
 
-# The top's route is repaired before its timing ECO (flow/scripts/route_repair.tcl).
-ROUTED_STAGE_dhe = route_repair
-
 # The top's GDS places the routed slice's abstract and merges its layout.
 STAGE_INPUTS_dhe_finish = build/dhe_slice/views/dhe_slice.lef build/dhe_slice/final/final.gds
 
@@ -121,19 +118,6 @@ $(eval $(call synth_stage,dhe,$(TOP_RTL)))
 $(eval $(call level_stages,dhe))
 $(eval $(call openroad_stage,dhe,report_shift,detail_place,flow/dhe/report_shift.tcl,constraints/dhe.shift.sdc))
 dhe-scan: dhe_slice-views
-
-# Route repair of the top
-# The router's last passes left shorts of NoC data wires over slice 2 on M6
-# (R37), which lvs fails on. The repair drops the wires of the nets that its
-# violations name and routes them again, globally and in detail, keeping the
-# rest; the timing ECO then reads the repaired database.
-REPAIR_INPUTS = flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/common.tcl
-REPAIR = flow/scripts/route_repair.sh
-.PHONY: dhe-route_repair
-dhe-route_repair: dhe-detail_route
-	@$(STAGE) dhe route_repair build/dhe/detail_route.stamp $(REPAIR_INPUTS) \
-	  -- $(REPAIR) build/dhe build/dhe/11_detail_route.odb build/dhe/reports/detail_route_drc.rpt \
-	  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
 
 # The bump map in signoff/ follows the top's M9 straps.
 $(eval $(call openroad_stage,dhe,bumps,power,flow/dhe/bumps.tcl))
@@ -213,20 +197,19 @@ $(1)-$(2)-finish: $(1)-$(2)-swap
 endef
 
 # Routes of the revisions
-# ECO 1's slice is routed again in full (flow/eco/route.tcl says why) and its
-# route is then repaired in place. ECO 2's top keeps the base top's wires: the
-# patch stage drops the wires of every net whose pins changed, and the route
-# repair script routes the database in detail on what stands and then
-# repairs what the router leaves. R38's full route of ECO 2's top took three
-# hours, left 24 shorts and moved the wires that the base's hold repair was
-# fitted to (hold -14.5 ps at FF, against -24.0 ps on the base's own route).
+# Both revisions' levels are routed again in full (flow/eco/route.tcl says
+# why). ECO 1's slice route is then repaired in place
+# (flow/scripts/route_repair.tcl): R38's route of it left a short of a net to
+# VDD at the WT1 macro's pins, which lvs failed on.
+REPAIR_INPUTS = flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/common.tcl
+REPAIR = flow/scripts/route_repair.sh
 ECO_ROUTE_eco1_dhe_slice = flow/eco/route.tcl flow/eco/route.sh \
   flow/scripts/common.tcl \
   -- flow/eco/route.sh eco1 dhe_slice env LEVEL=dhe_slice REVISION=eco1 $(OPENROAD) flow/eco/route.tcl
 ECO_ROUTED_eco1_dhe_slice = route_repair
-ECO_ROUTE_eco2_dhe = $(REPAIR_INPUTS) \
-  -- $(REPAIR) build/eco2/dhe build/eco2/dhe/eco_global_route.odb none \
-  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
+ECO_ROUTE_eco2_dhe = flow/eco/route.tcl flow/eco/route.sh \
+  flow/scripts/common.tcl \
+  -- flow/eco/route.sh eco2 dhe env LEVEL=dhe REVISION=eco2 $(OPENROAD) flow/eco/route.tcl
 ECO_ROUTED_eco2_dhe = route
 
 $(eval $(call eco_level,eco1,dhe_slice))
@@ -257,16 +240,16 @@ eco1-dhe-abstract: eco1-dhe_slice-views dhe-eco
 	  flow/scripts/common.tcl \
 	  -- env LEVEL=dhe REVISION=eco1 $(OPENROAD) flow/eco/slice_abstract.tcl
 
-# The route keeps the base top's wires and routes in detail on what stands, so
-# that the router meets the ECO 1 slice's obstructions, and then repairs what
-# it leaves (flow/scripts/route_repair.tcl). R36's full route of this top
-# moved the wires that the base's hold repair was fitted to (hold -28.3 ps at
-# FF), and R38's was stopped unfinished after 88 minutes.
+# ECO 1's top keeps the base top's wires, which the router takes as its start
+# on the ECO 1 slice's abstract (flow/eco/top_route.tcl). R36's full route of
+# this top moved the wires that the base's hold repair was fitted to (hold
+# -28.3 ps at FF), and R38's was stopped unfinished after 88 minutes. The
+# route repair stage's wrapper clears the net of a pin without access.
 .PHONY: eco1-dhe-route
 eco1-dhe-route: eco1-dhe-abstract
-	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp $(REPAIR_INPUTS) \
+	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp flow/eco/top_route.tcl $(REPAIR_INPUTS) \
 	  -- $(REPAIR) build/eco1/dhe build/eco1/dhe/eco_global_route.odb none \
-	  env LEVEL=dhe $(OPENROAD) flow/scripts/route_repair.tcl
+	  env LEVEL=dhe $(OPENROAD) flow/eco/top_route.tcl
 
 .PHONY: eco1-dhe-swap
 eco1-dhe-swap: eco1-dhe-route
