@@ -247,7 +247,7 @@ eco1-dhe-abstract: eco1-dhe_slice-views dhe-eco
 # route repair stage's wrapper clears the net of a pin without access.
 .PHONY: eco1-dhe-route
 eco1-dhe-route: eco1-dhe-abstract
-	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp flow/eco/top_route.tcl $(REPAIR_INPUTS) \
+	@$(STAGE) eco1/dhe route build/eco1/dhe/abstract.stamp flow/eco/top_route.tcl flow/eco/top_route_pins.txt $(REPAIR_INPUTS) \
 	  -- $(REPAIR) build/eco1/dhe build/eco1/dhe/eco_global_route.odb none \
 	  env LEVEL=dhe $(OPENROAD) flow/eco/top_route.tcl
 

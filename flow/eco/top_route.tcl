@@ -20,9 +20,19 @@ read_db $::env(REPAIR_INPUT)
 set block [ord::get_db_block]
 
 # Clear the nets of the pins without access and route them again globally
-set channel [open $::env(REPAIR_PINS)]
-set pins [split [string trim [read $channel]] \n]
-close $channel
+# flow/eco/top_route_pins.txt lists the pins at which the router stopped
+# without an access point (DRT-1231) on the base top's wires in R39, two scan
+# enable pins, each found by an attempt of about 25 minutes.
+set pins {}
+foreach path [list flow/eco/top_route_pins.txt $::env(REPAIR_PINS)] {
+  set channel [open $path]
+  foreach pin [split [string trim [read $channel]] \n] {
+    if {$pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+}
 set report [open $work/reports/eco_route.rpt w]
 if {[llength $pins]} {
   set_routing_layers -signal M2-M8 -clock M4-M7
