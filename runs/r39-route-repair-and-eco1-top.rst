@@ -125,7 +125,38 @@ the top from its pins. It was not made in R39.
 ECO 1's top
 -----------
 
-ECO 1'S TOP RESULTS
+The abstract stage gave the eight slices of R37's routed and swapped top (``build/dhe/12_eco.odb``)
+the ECO 1 slice's abstract of R39 (5 s). The route (``flow/eco/top_route.tcl`` through the repair
+wrapper, 4,795 s at 8 threads, one attempt) cleared first the nets of the two scan enable pins
+(``net18728`` and ``net19455``, new global routes for both), then routed in detail from the
+wires that stand: 69 violations after the first pass (22.6 minutes), 64 after the second (24.9
+minutes), 35 from the sixth pass on, 31 after the 24th. All 31 are the base route's class on the
+base's nets (``build/eco1/dhe/reports/eco_drc.rpt``): 29 shorts and 2 spacings of
+``noc_tdata[215]``, ``[230]``, ``[297]`` and ``[318]`` at the edges of the channel between
+slices 1 and 2 (x 490.6 to 491.1 and 500.0 to 500.6 um) and of ``noc_tdata[101]`` and ``[103]``
+with VSS over slice 2; none lies at a slice's pin edge. R37's base route left 36 on the same six
+nets.
+
+The timing ECO stage swapped one cell. From ``build/eco1/dhe/reports/eco.rpt`` and
+``final.rpt``::
+
+    routed                   slow     setup WNS    -53.5 ps  TNS     -290.6 ps  hold WNS   -15.6 ps  TNS    -15.6 ps
+    routed                   fast     setup WNS     70.7 ps  TNS        0.0 ps  hold WNS   -24.5 ps  TNS   -394.1 ps
+    swapped                  slow     setup WNS    -53.5 ps  TNS     -287.3 ps  hold WNS   -15.6 ps  TNS    -15.6 ps
+    swapped cells       1, 0 new, moved or resized
+    hold misses at 117 endpoints are left listed: the routed wires stand
+    standard cells 104269, SLVT 18717 (18.0%)
+
+These are R37's base figures after its swaps (setup -53.5 ps, hold -15.6 ps at SS and -24.5
+ps at FF), where R36's full route of this top had read hold -28.3 ps at FF and R38's ECO 2
+full route -14.5 ps with setup -78.8 ps: the base's wires and the hold repair fitted to them
+stand. In the picture (``build/eco1/dhe/dhe_routed.png``, ``make eco1-dhe-image_routed``) the
+NoC data wires cross slices 1 and 2 on M7 in one band, about 195 um wide, from the pins on the
+north edge down to the spine; the channel between the two slices lies inside that band:
+
+.. image:: ../doc/images/eco1_dhe_routed_r39.png
+
+ECO1 SIGNOFF
 
 Sign-off's ``ir`` on R37's top
 ------------------------------
