@@ -14,8 +14,9 @@ The base revision is not signed off, and neither ECO revision is. Every figure b
 run that it comes from. The base revision is R37's slice under R37's top, both laid out from
 synthesis on the repaired RTL. Its open misses are given for R37 (section *Open misses of the base revision*). Its clocks, timing models and
 hand-off were measured on R22's slice and R32's top and not again on R37, and those sections name
-R22 and R32. ECO 1's slice is R38's, on R37's slice, and its top is still R36's, R32's top routed
-again on R24's ECO 1 slice abstract. ECO 2's top is R37's top with the ECO, routed to GDS in R38.
+R22 and R32. ECO 1's slice is R38's, on R37's slice, with its route repaired in R39, and its top
+is R37's top whose wires were routed in detail again on that slice's abstract in R39. ECO 2's top
+is R37's top with the ECO, routed to GDS in R38.
 The records are in ``runs/``, and where a figure was not measured again on these layouts the
 older run is named. The sections *Open misses of the
 base revision* and *Open misses of the revisions* list what fails. Ports, packets and their
@@ -419,10 +420,11 @@ ECO 2 leaves the slice alone, so its slice folder holds the base slice's files, 
 in both manifests are equal. ECO 1 leaves the top's cells and placement alone, but the top's GDS holds the
 slice's layout and the top's models time the slices by the slice's models, and the top's wires
 near the slices' pin edges must clear the ECO 1 slice's own wires there. ECO 1's top is therefore
-routed again on the ECO 1 slice's abstract, and every top view of ECO 1 is written from that
+the base top's routed database on the ECO 1 slice's abstract, routed in detail again from the
+wires that stand (``flow/eco/top_route.tcl``), and every top view of ECO 1 is written from that
 database on that slice's models (``make eco1-dhe-views``). Its netlist equals the base top's but
-for 65 threshold-voltage swaps of the same outline and the fill cells beside them (R36); its DEF,
-SPEF, GDS and models differ. You compare the digests in the two manifests
+for one threshold-voltage swap of the same outline, ``wire10332`` to ``BUFx12f_ASAP7_75t_SL``,
+and the fill cells (R39); its DEF, SPEF, GDS and models differ. You compare the digests in the two manifests
 to see which files changed.
 
 The GDS leaves the macro cells empty, since the kit gives ``fakeram_256x128`` no layout. The
@@ -469,12 +471,14 @@ Delays are in ps. A ``clk`` path that ends at a slice's clock pin holds the slic
 delay from the slice's model of the corner, which ``write_timing_model`` leaves out, so that R15's
 longest ``clk`` path at SS came out at 678.2 ps, shorter than the shortest. ``flow/dhe/views.tcl``
 therefore writes both clocks' paths again from the clock latency report of the same session, with
-the slices' internal latency included and the derates at 1. The models of the ECO 1 top (R36, on R24's slice
-models) give ``clk`` 827.0 ps to 1,088.2 ps at SS, 546.2 ps to 733.2 ps at FF and 648.7 ps to
+the slices' internal latency included and the derates at 1. The models of the ECO 1 top were last measured on R36's top (on R24's slice
+models), not on R39's, and give ``clk`` 827.0 ps to 1,088.2 ps at SS, 546.2 ps to 733.2 ps at FF and 648.7 ps to
 851.9 ps at TT (rise), and ``noc_clk`` 405.1 ps to 596.5 ps at SS, with loads of 5.18 fF and
 22.23 fF at SS. Those of the ECO 2 top (R35) give ``clk`` 827.1 ps to 1,078.8 ps and ``noc_clk``
-403.3 ps to 585.4 ps at SS (rise), with loads of 5.19 fF and 22.66 fF. Both revisions' routes
-clear and draw every clock wire again, so their clock paths differ from the base's.
+403.3 ps to 585.4 ps at SS (rise), with loads of 5.19 fF and 22.66 fF. ECO 2's route clears and
+draws every clock wire again, so its clock paths differ from the base's; ECO 1's top (R39) starts
+from the base's wires, which the router's first passes route again region by region, so that its
+wires may differ from the base's in places; its worst slacks equal the base's (R39).
 
 R32's top was streamed with R22's slice, so the top's GDS and models agree on the slice. Each
 revision's hand-off was collected from its latest layouts: ``make handoff-base`` took R32's top
@@ -511,13 +515,13 @@ Target                             Builds
 ``make eco1-dhe_slice-finish``     ECO 1's slice database, netlist, SPEF and GDS in
                                    ``build/eco1/dhe_slice/final``, from the routed base slice
 ``make eco1-dhe-finish``           ECO 1's slice views in ``build/eco1/dhe_slice/views``, and the
-                                   base top routed again on that slice's abstract, finished in
-                                   ``build/eco1/dhe/final``
+                                   base top's wires routed again on that slice's abstract,
+                                   finished in ``build/eco1/dhe/final``
 ``make eco2-dhe-finish``           ECO 2's top database, netlist, SPEF and GDS in
                                    ``build/eco2/dhe/final``, from the routed base top
-``make eco1-dhe-views``            ECO 1's top views in ``build/eco1/dhe/views``, from the base top
-                                   routed again on the ECO 1 slice's abstract, on that slice's
-                                   models
+``make eco1-dhe-views``            ECO 1's top views in ``build/eco1/dhe/views``, from the base
+                                   top's wires routed again on the ECO 1 slice's abstract, on
+                                   that slice's models
 ``make eco2-dhe-views``            ECO 2's top views in ``build/eco2/dhe/views``, on the base
                                    slice's models
 ``make handoff``                   ``make handoff-cases``, then the hand-off of every revision
@@ -567,9 +571,9 @@ Revision    Slice                        Top                          Sign-off r
 ==========  ===========================  ===========================  ==========================
 base        R37, routed to GDS           R37 on R37's slice, routed   slice whole (R37), top in
                                          to GDS                       groups but ``drc`` (R37)
-ECO 1       R38 on R37's slice, routed   R32's top routed again on    slice whole in two parts
-            to GDS                       R24's abstract, to GDS       (R38), top in groups but
-                                         (R36)                        ``drc`` (R36)
+ECO 1       R38 on R37's slice, route    R37's top, its wires routed  slice whole (R39), top in
+            repaired, to GDS (R39)       again on R39's ECO 1         groups, some not run
+                                         abstract, to GDS (R39)       (R39)
 ECO 2       the base slice               R38 on R37's top, routed to  top in groups but ``drc``
                                          GDS                          (R38)
 ==========  ===========================  ===========================  ==========================

@@ -94,6 +94,12 @@ R38  GDS                 dhe_slice  +4.5      0.000     +1.9 (FF)    0         8
                                                                                         flops, 0 moved
 R38  GDS                 dhe        -78.8     -0.571    -14.5 (FF)   0         24       ECO 2 on R37: 147 new cells, 5 of
                                                                                         them sized, 26 removed, 0 moved
+R39  GDS                 dhe_slice  +4.5      0.000     +1.9 (FF)    0         7        ECO 1 on R37, R38's route repaired:
+                                                                                        5 nets routed again
+R39  route repair        dhe        --        --        --           --        58       R37's top, one round on 8 nets,
+                                                                                        stopped; not used
+R39  GDS                 dhe        -53.5     -0.287    -24.5 (FF)   --        31       ECO 1 on R37's top: its wires routed
+                                                                                        again on R39's ECO 1 abstract
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -105,7 +111,11 @@ for time, and R30's that of its tenth pass, after which it was stopped since it 
 R31's figures are those of its first global route, before the hold repair in which it was stopped.
 R37's top overflowed in 16 gcells before its hold repair. R37's second slice row is ECO 1's slice,
 whose sign-off marked far more than the route's 5 violations, since the timing ECO stage wrote
-its database after the extraction had rewritten the wires (R38's record).
+its database after the extraction had rewritten the wires (R38's record). R39's rows have no
+global route of their own: the repair routes globally only the nets that it clears.
+
+``signoff.csv`` holds the figures that ``signoff run ... --record`` wrote (ECO 1's slice, R39),
+against which sign-off's ``record`` check compares later runs.
 
 Testbench runs on the RTL are recorded in ``b1-first-bench.rst``, ``b2-scale-wait.rst``,
 ``b3-coverage.rst``, ``b4-merged-function.rst``, ``b5-survivors.rst``,
