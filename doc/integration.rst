@@ -628,8 +628,11 @@ both   levels, record      open until each level has a signed-off run of its own
 Open misses of the revisions
 ----------------------------
 
-ECO 1's slice is routed to GDS on R37's slice in run R38, and its top is R32's top routed again
-on R24's abstract, taken to GDS and views in R36, from the RTL before the repairs. ECO 2 is its
+ECO 1's slice is routed to GDS on R37's slice in run R38 and its route repaired in R39, and its
+top is R37's top with its wires routed again on that slice's abstract, taken to GDS and views in
+R39. The ECO 1 rows of the table below that name R36 or R38 give those runs' figures; R39's are in
+``signoff/pending`` and R39's record (slice: 3 M4 markers at two macros' edges, 5 slew pins; top:
+the base's slack, slew, clock pin and NoC routing classes). ECO 2 is its
 patch applied to R37's top, routed again to its end and taken to GDS and views in R38. The tops'
 sign-off checks ran in groups, all but ``drc``. Each revision misses what its base misses, and
 the ECO routes move every wire, so their hold misses differ from the base's. Each miss below

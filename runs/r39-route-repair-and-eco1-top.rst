@@ -156,7 +156,63 @@ north edge down to the spine; the channel between the two slices lies inside tha
 
 .. image:: ../doc/images/eco1_dhe_routed_r39.png
 
-ECO1 SIGNOFF
+The checks of ``signoff/eco1_dhe.toml`` ran in groups, each in its own folder, started one after
+another as memory allowed: ``lock,design,size,bench,coverage,mutants``
+(``build/signoff/r39_eco1_top_function``, during the route, since ECO 1 leaves the top's RTL and
+netlist alone), ``lvs`` (``r39_eco1_top_lvs``), ``structure,slack,electrical,parasitics,corners``
+(``r39_eco1_top_a``), ``equiv,rtl,gatesim,crossings,frozen`` (``r39_eco1_top_c``),
+``routing,antenna`` (``r39_eco1_top_routing``), ``clocks`` (``r39_eco1_top_b``) and
+``grid,placement,macros,power,ir,levels,goals`` (``r39_eco1_top_d``). ``sdc``, ``constrained``,
+``exceptions`` and ``drc`` were not run. Shortened from their reports:
+
+================  ============================================  ==================================
+Check             R39                                           R36 (on R32, full route)
+================  ============================================  ==================================
+``lock``,         pass                                          pass
+``design``,
+``bench``,
+``coverage``,
+``mutants``
+``size``          open: 82,700 cells against 54,000             open
+``structure``,    pass                                          pass
+``parasitics``,
+``corners``,
+``crossings``,
+``equiv``,
+``frozen``,
+``placement``,
+``grid``,
+``macros``,
+``power``
+``slack``         open: setup -53.5 ps at SS (35 endpoints),    open: setup -48.1 ps, hold -28.3
+                  hold -17.0 ps at SS, -23.4 ps at TT, -24.0    ps at FF
+                  ps at FF (117 endpoints), the base's classes
+``electrical``    open: 199 slew pins at SS, the base's         open: 132 pins
+``routing``       open: 31 markers on the base's six NoC nets;  open: 18 markers, no short
+                  the trace finds VSS shorted to
+                  ``noc_tdata[101]`` and ``[103]`` on V6
+``ir``            open under the ``tool:`` row: 4.3967% and     open (tool), 4.396% and 4.650%
+                  4.6523%
+``levels``        fails, then open under a new row: the ECO 1   --
+                  slice's whole run (R39) ends SIGNOFF FAIL
+``goals``         not judged: the group measured no bench       --
+                  figures (an error of the grouping)
+``clocks``        fails, then open under a new row: one clock   pass
+                  pin at 65.9 ps of slew at TT, the base's pin
+                  ``u_ingress/node_info[6]`` at its figure
+``lvs``,          not finished: stopped unfinished at the       pass
+``rtl``,          landing (``lvs`` after 82 minutes)
+``gatesim``
+================  ============================================  ==================================
+
+``levels`` found the ECO 1 slice's R39 run for the slice's GDS (``fail dhe_slice:
+build/signoff/r39_eco1_slice/report.json says FAIL``), so the link between the levels holds. The
+function group read ``size`` under its pending row. ``checks/scan_shift.py dhe --database
+build/eco1/dhe/final/final.odb`` with the base top's chain report and the ECO 1 slice's passes
+(5 chains, 121,783 stages, 393 s), as does ``checks/scan_shift.py dhe_slice`` on the ECO 1
+slice's final database (4 chains, 12,348 stages), and ``make eco1-limits`` passes (34 new logic
+cells against 149, 7 flip-flops against 8, 0 of 83,621 cells moved, the clock tree unchanged).
+``checks/ir_spread.py`` and flat timing were not run on ECO 1's top in R39.
 
 Sign-off's ``ir`` on R37's top
 ------------------------------
@@ -196,4 +252,16 @@ stages, 203 s).
 What is open
 ------------
 
-OPEN LIST
+- The NoC data wires' shorts at the top (base R37, ECO 1 R39, ECO 2 R38): the fix is in the top's
+  pin stage or its M7 columns over the north slices, and it rebuilds the top and both revisions'
+  tops.
+- ECO 1's slice: three M4 markers at the WT1 and FB0 macros' edges and 5 slew pins.
+- ECO 1's top: ``lvs``, ``rtl``, ``gatesim``, ``sdc``, ``constrained``, ``exceptions`` and ``drc``
+  have no result in R39; ``checks/ir_spread.py`` and flat timing were not run on it. ``lvs`` is
+  expected to trace the base's short of VSS to ``noc_tdata[101]`` and ``[103]``, which the routing
+  check's trace finds, but it was not seen to.
+- ECO 2's top stays R38's, on R37's top, with its NoC shorts; its FF and shift flat timing and
+  ``drc`` have no result.
+- The ``route_repair`` stage's best round is chosen among its own rounds only; a repair whose
+  rounds all leave more violations than its input would still write its best round. On ECO 1's
+  slice the first round left fewer than the input.
