@@ -109,7 +109,7 @@ Bits        Field
 62:56       KV fill: positions, 1 to 96
 ==========  =====================================================================
 
-The engine ignores bits that the table does not list.
+The engine ignores bits that the table does not list, and the fields of the other kind.
 
 Data beats carry 64 bits for each slice: bits ``64s+63:64s`` go to slice ``s``. Two beats make
 one 128-bit row, the first beat giving row bits 63:0.
@@ -206,6 +206,8 @@ Field  Name          Use
 10     ``k_y``       scale of y against the RMS of a
 11     ``r_y``       reciprocal of ``k_y``
 =====  ============  =================================================================
+
+The engine ignores bits 255:192.
 
 The specification (section *Scales*) gives how each constant enters the arithmetic, and section
 *Window limit (revision ECO 1)* gives which keys ``window`` masks and from which step. Every
