@@ -73,6 +73,27 @@ foreach channel [slice_channels] {
   }
 }
 
+# Keep the strip between the north row and the die's north edge free below M7
+# The NoC pins stand on M7 in that strip, 1.08 um high. R37's router moved
+# NoC wires sideways along it, on M4 to M6, to columns other than their pins',
+# and six of them then found their columns taken further down and jogged on
+# M6 outside the bands or dropped at the S1 and S2 channel's edges (16
+# overflowing gcells, all on those nets, and 36 violations after the detailed
+# route). Closed below M7, the strip leaves each wire its own pin's column down
+# to the spine, where it turns to its first buffer.
+set die [$block getDieArea]
+set north_top [$die yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "dhe_slice" && [$inst getOrient] eq "R0"} {
+    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [$die xMin] $north_top [$die xMax] [$die yMax]
+}
+puts [format "Closed the north strip from y %.2f um below M7" [expr {$north_top / double($dbu)}]]
+
 # Find the M7 columns beyond the supply straps' ends
 # pdngen ends each M7 strap at its last via to M8, up to 5.5 um short of the
 # core's edge. Each column from a strap's end to the edge, 0.05 um wider on
