@@ -64,35 +64,37 @@ foreach inst [$block getInsts] {
 }
 puts "Blocked M6 over the slices outside [llength $bands] bands in $blocked pieces"
 
-# Keep the channels between the slices free below M7
+# Keep the channels between the slices free below M7, but for the M6 bands
 # The slices' M6 straps end 1.08 um from their edges, and R15's NoC wires,
-# dropping from M7 in the S1 and S2 channel, shorted to them there.
+# dropping from M7 in the S1 and S2 channel, shorted to them there. The bands
+# hold no slice shapes, so they go on across each channel. Closed there too,
+# they left a NoC wire that moved sideways in a band no way past the channel
+# but a drop at its edge (R37's shorts of noc_tdata[215] and [318]).
 foreach channel [slice_channels] {
-  foreach layer {M1 M2 M3 M4 M5 M6} {
+  foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$channel
   }
-}
-
-# Keep the strip between the north row and the die's north edge free below M7
-# The NoC pins stand on M7 in that strip, 1.08 um high. R37's router moved
-# NoC wires sideways along it, on M4 to M6, to columns other than their pins',
-# and six of them then found their columns taken further down and jogged on
-# M6 outside the bands or dropped at the S1 and S2 channel's edges (16
-# overflowing gcells, all on those nets, and 36 violations after the detailed
-# route). Closed below M7, the strip leaves each wire its own pin's column down
-# to the spine, where it turns to its first buffer.
-set die [$block getDieArea]
-set north_top [$die yMin]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dhe_slice" && [$inst getOrient] eq "R0"} {
-    set north_top [expr {max($north_top, [[$inst getBBox] yMax])}]
+  lassign $channel x_min y_min x_max y_max
+  set height [expr {($y_max - $y_min) / double($dbu)}]
+  set free {}
+  foreach band $bands {
+    lassign $band low high
+    if {$y_min < [[$block getDieArea] yMax] / 2} {
+      lappend free [list [expr {$height - $high}] [expr {$height - $low}]]
+    } else {
+      lappend free [list $low $high]
+    }
+  }
+  set y 0.0
+  foreach interval [concat [lsort -real -index 0 $free] [list [list $height $height]]] {
+    lassign $interval low high
+    if {$low > $y} {
+      odb::dbObstruction_create $block $m6 $x_min [expr {$y_min + round($y * $dbu)}] \
+        $x_max [expr {$y_min + round($low * $dbu)}]
+    }
+    set y $high
   }
 }
-foreach layer {M1 M2 M3 M4 M5 M6} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [$die xMin] $north_top [$die xMax] [$die yMax]
-}
-puts [format "Closed the north strip from y %.2f um below M7" [expr {$north_top / double($dbu)}]]
 
 # Find the M7 columns beyond the supply straps' ends
 # pdngen ends each M7 strap at its last via to M8, up to 5.5 um short of the

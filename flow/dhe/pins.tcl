@@ -67,27 +67,38 @@ foreach port $chain_ports offset {-0.64 0.64} {
 # Its wires come down to the spine on M7, over the north row. Packed one track
 # apart, the pins took nearly every M7 track over 44 um, more than M7 over the
 # slice takes down after derating and the supply straps, and the spine's own
-# overflow could not reach the M6 bands there. The global router counts only
-# four of the nine M7 tracks in a gcell over a slice, and with a pin on every
-# third track five NoC wires met in such gcells (R20: 47 of its 81 overflowing
-# gcells, on M7 at x 460 to 528 um), so the wires took M6 bands sideways and
-# the detailed router left 73 violations there. A pin on every fourth track
-# leaves about two wires a gcell. The controls come first, west of the data
-# bits.
+# overflow could not reach the M6 bands there. With a pin on every fourth
+# track, six NoC wires still found no column of their own on the global
+# routes (R37: 16 overflowing gcells, all on those wires, and their shorts in
+# the detailed route), and with every sixth none did in trial global routes on
+# R37's tree. The controls come first, west of the data bits, and the run of
+# pins, strap gaps included, is centred on the channel.
 set noc_ports [lmap port [get_ports {noc_clk noc_rst_n noc_tvalid noc_tready noc_tlast}] {get_full_name $port}]
 for {set bit 511} {$bit >= 0} {incr bit -1} {
   lappend noc_ports noc_tdata\[$bit\]
 }
-set pitch [expr {4 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
-set x [expr {$channel_middle - 1.2 * $pitch * ([llength $noc_ports] + 6) / 2.0}]
-foreach port $noc_ports {
-  if {abs($x - $channel_middle) < 1.0} {
-    set x [expr {$x + 2.0}]
+set pitch [expr {6 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+proc noc_pin_columns {start} {
+  global noc_ports pitch channel_middle
+  set x $start
+  set columns {}
+  foreach port $noc_ports {
+    if {abs($x - $channel_middle) < 1.0} {
+      set x [expr {$x + 2.0}]
+    }
+    set x [clear_of_straps $x]
+    lappend columns $x
+    set x [expr {$x + $pitch}]
   }
-  set x [clear_of_straps $x]
-  place_pin -pin_name $port -layer M7 -location [list $x $die_top] -pin_size {0.032 0.2} -force_to_die_boundary
-  set x [expr {$x + $pitch}]
+  return $columns
 }
+set columns [noc_pin_columns $channel_middle]
+set span [expr {[lindex $columns end] - [lindex $columns 0]}]
+set columns [noc_pin_columns [expr {$channel_middle - $span / 2.0}]]
+foreach port $noc_ports x $columns {
+  place_pin -pin_name $port -layer M7 -location [list $x $die_top] -pin_size {0.032 0.2} -force_to_die_boundary
+}
+puts [format "NoC pins from x %.2f to %.2f um" [lindex $columns 0] [lindex $columns end]]
 
 # Put every other port on the east edge beside the spine
 set east_ports {}
