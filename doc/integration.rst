@@ -53,17 +53,17 @@ S4 to S7   the same                1.080        MX
 Pins
 ----
 
-The top has 1,054 signal pins (R23 layout). The NoC port and the ports of scan chain 4 are on the
+The top has 1,054 signal pins (R40 layout). The NoC port and the ports of scan chain 4 are on the
 north edge over the channel between S1 and S2, and every other signal pin is on the east edge
-beside the spine. The NoC pins stand on every fourth M7 track, clear of the M7 supply straps,
+beside the spine. The NoC pins stand on every sixth M7 track, clear of the M7 supply straps,
 with the clock, reset and controls west of the data bits.
 
 ==================  ========================================  =====  =====  ==================================
 Group               Ports                                     Pins   Edge   Layer and place (um)
 ==================  ========================================  =====  =====  ==================================
-NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 415.824 to 581.840, 0.256
+NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 381.008 to 614.736, 0.384
                     ``noc_tdata[511:0]``, ``noc_tlast``                     apart between the M7 straps
-NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 415.312 and 415.568
+NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 379.344 and 379.728
 scan chain 4        ``scan_in[4]``, ``scan_out[4]``           2      north  M7, x = 494.992 and 496.272
 core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 178.524
 ingress             ``ing_valid``, ``ing_ready``,             260    east   154 on M4 and 106 on M6,
