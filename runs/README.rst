@@ -100,6 +100,10 @@ R39  route repair        dhe        --        --        --           --        5
                                                                                         stopped; not used
 R39  GDS                 dhe        -53.5     -0.287    -24.5 (FF)   --        31       ECO 1 on R37's top: its wires routed
                                                                                         again on R39's ECO 1 abstract
+R40  global route        dhe        --        --        --           243       not run  strip north of the slices closed
+                                                                                        below M7; stopped, dropped
+R40  GDS                 dhe        -265.5    -0.982    -18.1 (FF)   6 +       3        989.3 x 361.8 core, 105,202 cells,
+                                                                                        NoC pins on every sixth M7 track
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's
@@ -112,7 +116,8 @@ R31's figures are those of its first global route, before the hold repair in whi
 R37's top overflowed in 16 gcells before its hold repair. R37's second slice row is ECO 1's slice,
 whose sign-off marked far more than the route's 5 violations, since the timing ECO stage wrote
 its database after the extraction had rewritten the wires (R38's record). R39's rows have no
-global route of their own: the repair routes globally only the nets that it clears.
+global route of their own: the repair routes globally only the nets that it clears. R40's first
+row counts overflowing gcells; its top overflowed in 2 gcells before its hold repair.
 
 ``signoff.csv`` holds the figures that ``signoff run ... --record`` wrote (ECO 1's slice, R39),
 against which sign-off's ``record`` check compares later runs.
