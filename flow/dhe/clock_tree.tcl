@@ -463,6 +463,7 @@ proc split_gate {iterm unit_list {clock_net ""}} {
 }
 set wide 0
 set copies 0
+set split_gates {}
 foreach iterm $gates {
   set registers [input_sinks [gate_output [$iterm getInst]]]
   set indices [dict keys [register_leaves $registers]]
@@ -470,6 +471,7 @@ foreach iterm $gates {
     hang_gate $iterm [lindex $leaves [leaf_of [lindex [register_centre $registers] 0]] 0] units
   } else {
     set count [split_gate $iterm units]
+    lappend split_gates [[$iterm getInst] getName]
     puts "Split [[$iterm getInst] getName] into $count copies, one a leaf"
     incr copies $count
     incr wide
@@ -790,6 +792,38 @@ foreach inst [$block getInsts] {
 }
 puts "Joined $joined open inputs of the tree builder's clones to their originals' nets"
 detailed_placement
+estimate_parasitics -placement
+
+# Take the buffers off the split clock gates' enables
+# Each copy of a split gate stands at its registers' centre, but the buffers
+# on the shared enable were placed and sized for the one gate that global
+# placement saw. R40's reduction tree gate stood at x 777 um after detailed
+# placement, 335 um east of its enable's driver, and its copies from x 465
+# to 782 um; its enable ran east through three buffers to x 777 um and back
+# west through three more to the first copy, and missed setup by 352 ps when
+# the tree was built and by 224.4 ps in the flow's final report. The buffers
+# between each split gate's enable pin and the logic that drives it come out
+# here, so that the repair below buffers the net to the copies where they
+# stand.
+set enable_buffers 0
+foreach name $split_gates {
+  set net [[[$block findInst $name] findITerm ENA] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    unbuffer $driver
+    incr enable_buffers
+  }
+}
+puts "Took $enable_buffers buffers off the enables of [llength $split_gates] split clock gates"
 estimate_parasitics -placement
 
 # Repair slew and capacitance
@@ -1158,8 +1192,13 @@ report_clock_skew
 # Repair setup, then hold at both corners
 # A 10 ps hold margin covers the routed parasitics and the error of the
 # slices' estimated insertion delay.
+# Buffer removal is left out: on R40's tree it took the buffers off the NoC
+# FIFO's scan link from g_entry[2].even_word[291] at x 62 um to
+# g_entry[0].even_word[193] at x 813 um, and the repair ended at -973.2 ps
+# at SS, where the tree had left -352.0 ps (1.676 ns of slew on that link at
+# sign-off). The scan link into u_slice3 fell the same way, to -519.6 ps.
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -max_iterations 800 -verbose
+repair_timing -setup -max_iterations 800 -skip_buffer_removal -verbose
 report_corners $report "setup repaired"
 set cells_setup [llength [$block getInsts]]
 

@@ -290,3 +290,21 @@ proc trim_late_units {channel corner clocks} {
   }
   return $removed
 }
+
+# Route globally and count the overflowing gcells
+# The router writes its congestion report only when some gcell overflows, so
+# a missing report counts none. The parasitics are estimated on the routes.
+proc route_and_count {name {iterations 3}} {
+  global build
+  file delete $build/reports/$name.rpt
+  global_route -allow_congestion -congestion_iterations $iterations -critical_nets_percentage 0 \
+    -congestion_report_file $build/reports/$name.rpt -verbose
+  set count 0
+  if {[file exists $build/reports/$name.rpt]} {
+    set congestion [open $build/reports/$name.rpt]
+    set count [regexp -all {violation type} [read $congestion]]
+    close $congestion
+  }
+  estimate_parasitics -global_routing
+  return $count
+}

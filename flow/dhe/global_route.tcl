@@ -244,23 +244,26 @@ report_corners $report "routed globally"
 # timer's parasitics stale.
 set trimmed [trim_late_units $report slow noc_clk]
 puts $report "chain buffers removed $trimmed"
-proc route_and_count {name} {
-  global build
-  file delete $build/reports/$name.rpt
-  global_route -allow_congestion -congestion_iterations 3 -critical_nets_percentage 0 \
-    -congestion_report_file $build/reports/$name.rpt -verbose
-  set count 0
-  if {[file exists $build/reports/$name.rpt]} {
-    set congestion [open $build/reports/$name.rpt]
-    set count [regexp -all {violation type} [read $congestion]]
-    close $congestion
-  }
-  estimate_parasitics -global_routing
-  return $count
-}
 set overflows [route_and_count congestion_trimmed]
 puts $report "overflowing gcells  $overflows after the trim"
 puts "Overflowing gcells after the trim: $overflows"
+
+# Stop before the detailed route on any overflow
+# A wire that overflows here ends as a short or a spacing violation in the
+# detailed route: R40's one overflowing NoC wire, noc_tdata[472], came out of
+# a 90-minute detailed route shorted to VDD. Thirty rounds of rip-up took
+# R37's tree from 11 overflowing gcells to 3 in trials; if the overflow stays,
+# the stage stops, with its database written for the congestion map.
+if {$overflows > 0} {
+  set overflows [route_and_count congestion_rerouted 30]
+  puts $report "overflowing gcells  $overflows after 30 rounds"
+  puts "Overflowing gcells after 30 rounds: $overflows"
+  if {$overflows > 0} {
+    close $report
+    write_db $build/10_global_route_overflow.odb
+    error "$overflows gcells overflow on the global routes (see $build/reports/congestion_rerouted.rpt)"
+  }
+}
 report_corners $report "chains trimmed"
 
 # Leave setup repair to the eco stage

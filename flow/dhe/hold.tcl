@@ -16,8 +16,15 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
-global_route -allow_congestion -congestion_iterations 3 -critical_nets_percentage 0 -verbose
-estimate_parasitics -global_routing
+# The detailed route follows these routes, so they stop the stage on any
+# overflow, as the global route stage's do.
+set overflows [route_and_count congestion_hold_start]
+if {$overflows > 0} {
+  set overflows [route_and_count congestion_hold_start 30]
+  if {$overflows > 0} {
+    error "$overflows gcells overflow on the global routes before hold repair"
+  }
+}
 
 # Read the constraints again on the global routes
 # The port budgets count from the register nearest the clock's mean, chosen
@@ -54,6 +61,15 @@ if {[file exists $build/reports/congestion_hold.rpt]} {
   set congestion [open $build/reports/congestion_hold.rpt]
   set overflows [regexp -all {violation type} [read $congestion]]
   close $congestion
+}
+if {$overflows > 0} {
+  puts $report "overflowing gcells  $overflows after hold repair, before 30 rounds"
+  set overflows [route_and_count congestion_hold_rerouted 30]
+  if {$overflows > 0} {
+    close $report
+    write_db $build/10_global_route_overflow.odb
+    error "$overflows gcells overflow on the global routes after hold repair"
+  }
 }
 estimate_parasitics -global_routing
 puts $report "hold buffers        $hold_buffers"

@@ -70,14 +70,17 @@ foreach port $chain_ports offset {-0.64 0.64} {
 # overflow could not reach the M6 bands there. With a pin on every fourth
 # track, six NoC wires still found no column of their own on the global
 # routes (R37: 16 overflowing gcells, all on those wires, and their shorts in
-# the detailed route), and with every sixth none did in trial global routes on
-# R37's tree. The controls come first, west of the data bits, and the run of
-# pins, strap gaps included, is centred on the channel.
+# the detailed route). With every sixth, none did in trial global routes on
+# R37's tree, but R40's own placement left three wires in one gcell column
+# over slice 1, and noc_tdata[472] shorted to VDD there. With every eighth,
+# the trials on R37's tree overflowed nowhere either. The controls come
+# first, west of the data bits, and the run of pins, strap gaps included, is
+# centred on the channel.
 set noc_ports [lmap port [get_ports {noc_clk noc_rst_n noc_tvalid noc_tready noc_tlast}] {get_full_name $port}]
 for {set bit 511} {$bit >= 0} {incr bit -1} {
   lappend noc_ports noc_tdata\[$bit\]
 }
-set pitch [expr {6 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
+set pitch [expr {8 * [[[ord::get_db_tech] findLayer M7] getPitch] / double($dbu)}]
 proc noc_pin_columns {start} {
   global noc_ports pitch channel_middle
   set x $start
