@@ -91,7 +91,7 @@ STAGE_INPUTS_dhe_report = flow/scripts/report.tcl
 
 # The top's clock tree and route read the slice's fast model and its bands.
 STAGE_INPUTS_dhe_clock_tree = flow/dhe/common.tcl build/dhe_slice/views/dhe_slice_fast.lib
-STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl flow/dhe/hold.tcl constraints/dhe.func.sdc build/dhe_slice/views/dhe_slice_fast.lib build/dhe_slice/dhe_slice_bands.txt
+STAGE_INPUTS_dhe_global_route = flow/dhe/common.tcl flow/dhe/hold.tcl flow/dhe/overflow.tcl constraints/dhe.func.sdc build/dhe_slice/views/dhe_slice_fast.lib build/dhe_slice/dhe_slice_bands.txt
 
 # The top's global route keeps off the slice's M6 outside the bands that the
 # slice's abstract stage lists.

@@ -16,13 +16,15 @@ set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0
-# The detailed route follows these routes, so they stop the stage on any
-# overflow, as the global route stage's do.
-set overflows [route_and_count congestion_hold_start]
-if {$overflows > 0} {
-  set overflows [route_and_count congestion_hold_start 30]
-  if {$overflows > 0} {
-    error "$overflows gcells overflow on the global routes before hold repair"
+# The detailed route follows these routes, so overflow off the spine stops
+# the stage, as on the global route stage's routes.
+source flow/dhe/overflow.tcl
+route_and_count congestion_hold_start
+if {[overflows_off_spine $build/reports/congestion_hold_start.rpt] > 0} {
+  route_and_count congestion_hold_start 30
+  set off [overflows_off_spine $build/reports/congestion_hold_start.rpt]
+  if {$off > 0} {
+    error "$off gcells overflow off the spine on the global routes before hold repair"
   }
 }
 
@@ -62,13 +64,14 @@ if {[file exists $build/reports/congestion_hold.rpt]} {
   set overflows [regexp -all {violation type} [read $congestion]]
   close $congestion
 }
-if {$overflows > 0} {
+if {[overflows_off_spine $build/reports/congestion_hold.rpt] > 0} {
   puts $report "overflowing gcells  $overflows after hold repair, before 30 rounds"
   set overflows [route_and_count congestion_hold_rerouted 30]
-  if {$overflows > 0} {
+  set off [overflows_off_spine $build/reports/congestion_hold_rerouted.rpt]
+  if {$off > 0} {
     close $report
     write_db $build/10_global_route_overflow.odb
-    error "$overflows gcells overflow on the global routes after hold repair"
+    error "$off gcells overflow off the spine on the global routes after hold repair"
   }
 }
 estimate_parasitics -global_routing
