@@ -166,10 +166,16 @@ proc unit_location {unit} {
 set chains [dict create]
 dict for {root flops} $domains {
 
-  # Reserve each chain's ends beside its ports
+  # Reserve each chain's ends beside its ports and its first slice
   # The registers on the scan port paths are the flops nearest the pins among
   # those that the clock port drives without a gate, so that they sit on the
-  # tree's main branch like the other port registers.
+  # tree's main branch like the other port registers. A chain that goes on
+  # into the slices ends on the free flop nearest its first slice's scan
+  # input: the scan ports and that slice are on the east side, and R41's
+  # first clock stage took chains 0 and 1 west through their strips and back
+  # from x 50 and 104 um to u_slice3's scan inputs at x 986 um, a link that
+  # the slice's clock model made miss setup by 186.3 ps on the global routes.
+  # The long link now joins two top flops, on one tree.
   set free {}
   foreach inst $flops {
     set name [$inst getName]
@@ -185,6 +191,8 @@ dict for {root flops} $domains {
     set ends [list heads [port_location scan_in\[$chain\]]]
     if {![dict exists $slice_lengths $chain]} {
       lappend ends tails [port_location scan_out\[$chain\]]
+    } else {
+      lappend ends tails [pin_location [lindex $slices 0] scan_in\[$chain\]]
     }
     foreach {kind pin} $ends {
       set best ""
