@@ -54,26 +54,27 @@ S4 to S7   the same                1.080        MX
 Pins
 ----
 
-The top has 1,054 signal pins (R40 layout). The NoC port and the ports of scan chain 4 are on the
+The top has 1,054 signal pins (R41 layout). The NoC port and the ports of scan chain 4 are on the
 north edge over the channel between S1 and S2, and every other signal pin is on the east edge
-beside the spine. The NoC pins stand on every sixth M7 track, clear of the M7 supply straps,
+beside the spine. The NoC pins stand on every eighth M7 track, clear of the M7 supply straps,
 with the clock, reset and controls west of the data bits.
 
 ==================  ========================================  =====  =====  ==================================
 Group               Ports                                     Pins   Edge   Layer and place (um)
 ==================  ========================================  =====  =====  ==================================
-NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 381.008 to 614.736, 0.384
+NoC stream          ``noc_tvalid``, ``noc_tready``,           515    north  M7, x = 341.648 to 653.072, 0.512
                     ``noc_tdata[511:0]``, ``noc_tlast``                     apart between the M7 straps
-NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 379.344 and 379.728
+NoC clock, reset    ``noc_clk``, ``noc_rst_n``                2      north  M7, x = 340.624 and 341.136
 scan chain 4        ``scan_in[4]``, ``scan_out[4]``           2      north  M7, x = 494.992 and 496.272
-core clock, reset   ``clk``, ``rst_n``                        2      east   M4, y = 151.932 and 178.524
-ingress             ``ing_valid``, ``ing_ready``,             260    east   154 on M4 and 106 on M6,
-                    ``ing_data[255:0]``, ``ing_first``,                     y = 176.0 to 204.5
+core clock, reset   ``clk``, ``rst_n``                        2      east   ``clk`` on M4 at y = 151.932,
+                                                                            ``rst_n`` on M6 at y = 196.112
+ingress             ``ing_valid``, ``ing_ready``,             260    east   152 on M4 and 108 on M6,
+                    ``ing_data[255:0]``, ``ing_first``,                     y = 171.6 to 207.8
                     ``ing_last``
-egress              ``egr_valid``, ``egr_ready``,             260    east   183 on M4 and 77 on M6,
-                    ``egr_data[255:0]``, ``egr_first``,                     y = 178.6 to 202.1
+egress              ``egr_valid``, ``egr_ready``,             260    east   181 on M4 and 79 on M6,
+                    ``egr_data[255:0]``, ``egr_first``,                     y = 179.5 to 203.8
                     ``egr_last``
-status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M4, y = 203.3 to 204.5
+status              ``stat_issue``, ``stat_pass[2:0]``        4      east   M6, y = 207.0 to 207.8
 scan chains 0 to 3  ``scan_en``, ``scan_in[3:0]``,            9      east   M4, the inputs at the spine's
                     ``scan_out[3:0]``                                       north edge, ``scan_en`` and the
                                                                             outputs at its south edge
