@@ -104,6 +104,10 @@ R40  global route        dhe        --        --        --           243       n
                                                                                         below M7; stopped, dropped
 R40  GDS                 dhe        -265.5    -0.982    -18.1 (FF)   6 +       3        989.3 x 361.8 core, 105,202 cells,
                                                                                         NoC pins on every sixth M7 track
+R41  global route        dhe        -186.3    -8.994    -4.1 (FF)    1         not run  first stitch: chains 0 and 1 linked
+                                                                                        from x 50 um to u_slice3; stopped
+R41  GDS                 dhe        -59.0     -0.225    -19.5 (FF)   1         0        989.3 x 361.8 core, 104,877 cells,
+                                                                                        NoC pins on every eighth M7 track
 ===  ==================  =========  ========  ========  ===========  ========  =======  ========================================
 
 The overflow marked * comes from a global route of the placement without a clock tree. R17's

@@ -1,5 +1,5 @@
 R41: the top rebuilt with NoC pins on every eighth M7 track, routed without violations
-=====================================================================================
+======================================================================================
 
 R41 rebuilds the base top from its pin stage on R37's synthesis, scan netlist, floorplan and
 macros, with R37's slice, to take away R40's short of ``noc_tdata[472]`` and the setup paths
