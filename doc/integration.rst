@@ -11,10 +11,10 @@ are handed over with their layouts, netlists and parasitics, for timing and chec
 level by level (section *Hand-off views*).
 
 The base revision is not signed off, and neither ECO revision is. Every figure below names the
-run that it comes from. The base revision is R37's slice under R40's top, both laid out on the
-repaired RTL, the top rebuilt in R40 from its pin stage on R37's synthesis. Its open misses are
-given for R37 and R40 (section *Open misses of the base revision*). Its clocks, timing models and
-hand-off were measured on R22's slice and R32's top and not again on R37 or R40, and those sections name
+run that it comes from. The base revision is R37's slice under R41's top, both laid out on the
+repaired RTL, the top rebuilt in R41 from its pin stage on R37's synthesis. Its open misses are
+given for R37 and R41 (section *Open misses of the base revision*). Its clocks, timing models and
+hand-off were measured on R22's slice and R32's top and not again on R37, R40 or R41, and those sections name
 R22 and R32. ECO 1's slice is R38's, on R37's slice, with its route repaired in R39, and its top
 is R37's top whose wires were routed in detail again on that slice's abstract in R39. ECO 2's top
 is R37's top with the ECO, routed to GDS in R38.
@@ -571,8 +571,8 @@ views are the base slice's, and ECO 1's top views are written again on the ECO 1
 ==========  ===========================  ===========================  ==========================
 Revision    Slice                        Top                          Sign-off run
 ==========  ===========================  ===========================  ==========================
-base        R37, routed to GDS           R40 on R37's slice, routed   slice whole (R37), top in
-                                         to GDS                       groups but ``drc`` (R40)
+base        R37, routed to GDS           R41 on R37's slice, routed   slice whole (R37), top in
+                                         to GDS                       groups but ``drc`` (R41)
 ECO 1       R38 on R37's slice, route    R37's top, its wires routed  slice whole (R39), top in
             repaired, to GDS (R39)       again on R39's ECO 1         groups, some not run
                                          abstract, to GDS (R39)       (R39)
@@ -583,11 +583,11 @@ ECO 2       the base slice               R38 on R37's top, routed to  top in gro
 Open misses of the base revision
 --------------------------------
 
-The base revision is R37's slice under R40's top, both built from the repaired RTL. Each miss
+The base revision is R37's slice under R41's top, both built from the repaired RTL. Each miss
 stands in ``signoff/pending`` with its figure. ``make signoff`` has not been run from a clean
 checkout. R37's slice had a whole sign-off run, which ends SIGNOFF FAIL with 22 checks passed.
-R40's top had its checks run in groups, all but ``drc``; its function checks ran on R37, whose
-RTL and synthesized netlist R40 reuses.
+R41's top had its checks run in groups, all but ``drc``; its function checks ran on R37, whose
+RTL and synthesized netlist R40 and R41 reuse.
 
 =====  ==================  ======================================================================  ====
 Level  Check               Figure                                                                  Run
@@ -603,26 +603,22 @@ slice  routing             one M4 spacing at the WT1 macro; the router's 6 M3 sp
 slice  electrical          10 pins over the slew limit at SS, worst 0.3244 ns against 0.32 ns      R37
 top    size                82,700 cells by the size check's count against 54,000, 1.5 times the    R37
                            specification's 36,000
-top    setup               -265.5 ps at SS after extraction (20 endpoints, 0.99 ns): a scan link   R40
-                           inside the NoC FIFO whose wire reaches 1.676 ns of slew, the
-                           reduction tree's clock gate enable (-224.4 ps in the flow's report)
-                           and the scan link into ``u_slice3/scan_in[0]`` (-135.6 ps)
-top    hold                -11.2 ps at SS (6 endpoints), -13.3 ps at TT (9) and -18.1 ps at FF     R40
-                           (124), ``scan_in[4]`` into the FIFO's write word and the slices'
-                           result outputs into edge result lanes
-top    routing, lvs        the router's 3 violations, all at one M6 jog of ``noc_tdata[472]``      R40
-                           over slice 1, where ``lvs`` traces one short of VDD to it
-top    drc                 no result on R40, R37, R32, R29 or R23. R15's deck found 1,704 markers  R15
+top    setup               -59.0 ps at SS after extraction (34 endpoints, 0.402 ns), worst the     R41
+                           ingress's configuration gate copy ``icg_leaf_7``
+top    hold                -32.6 ps at SS (12 endpoints), -25.0 ps at TT (10) and -19.1 ps at FF   R41
+                           (118), worst ``scan_in[4]`` into the FIFO's write word
+top    drc                 not run on R41; a run on R40 was stopped after 429 of its 740 windows   R40
+                           in about three hours, with no verdict. R15's deck found 1,704 markers
                            in 10 rules on 740 of the die's 3,700 windows
-top    electrical          73 pins over the slew limit at SS (13 at TT, 5 at FF), worst 1.676 ns   R40
-                           against 0.32 ns at a FIFO scan input
-top    ir                  sign-off 4.398% on VDD and 4.652% on VSS against 1.5%, with each        R40
+top    electrical          39 pins over the slew limit at SS (12 at TT, 1 at FF), worst 0.4286 ns  R41
+                           against 0.32 ns
+top    ir                  sign-off 4.397% on VDD and 4.652% on VSS against 1.5%, with each        R41
                            slice's current drawn at the middle of each of its pin straps (a
-                           ``tool:`` row); ``checks/ir_spread.py`` reads 0.651% and 0.594% with
+                           ``tool:`` row); ``checks/ir_spread.py`` reads 0.564% and 0.649% with
                            it spread along them
-both   flat timing         func at SS setup -265.5 ps and hold -38.4 ps, at FF hold -32.8 ps out   R40
-                           of the slices into an edge result lane (+10.9 ps into them), shift
-                           hold -15.2 ps at SS and -13.8 ps at FF
+both   flat timing         func at SS setup -59.0 ps and hold -44.3 ps out of the slices into an   R41
+                           edge result lane; the FF and shift sessions have no result on R41
+                           (R40 at FF: hold -32.8 ps out of the slices, shift -13.8 ps)
 both   levels, record      open until each level has a signed-off run of its own                   R37
 =====  ==================  ======================================================================  ====
 

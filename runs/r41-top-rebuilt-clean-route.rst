@@ -43,6 +43,11 @@ slice's scan input (``ba9d394``)           inputs at x 986 um: -186.3 ps at SS o
                                            top flops on one tree
 =========================================  ============================================================
 
+The overflow gate was tried in a scratch session on R41's clock stage database: on R40's
+congestion report after the trim it finds ``noc_tdata[472]``'s gcell at (398.43, 253.65) um off
+the spine and on R41's first report none, and a missing report counts none, since the router
+writes one only when some gcell overflows. No committed test runs it.
+
 The first form's run
 --------------------
 
@@ -108,3 +113,99 @@ The routed picture (``build/dhe/dhe_routed.png``) shows the NoC wires coming str
 slices 1 and 2, from x 340 to 653 um, to the spine.
 
 .. image:: ../doc/images/dhe_routed_r41.png
+
+Sign-off
+--------
+
+The checks of ``signoff/dhe.toml`` ran in groups from 00:35, each in its own folder under
+``build/signoff/``: ``lvs`` (``r41_top_lvs``, 912 s), ``structure,slack,electrical,parasitics,
+corners`` (``r41_top_a``), ``routing,antenna`` (``r41_top_routing``), ``equiv,rtl,gatesim,
+crossings,frozen`` (``r41_top_c``), ``clocks`` (``r41_top_b``), ``sdc,constrained,exceptions``
+(``r41_top_s``) and ``grid,placement,macros,power,ir,levels,bench,goals`` (``r41_top_d``). About
+twenty minutes in, the disk filled (the groups' copies of the layout beside the folders of
+earlier runs and of R40's stopped ``drc``), and every check still running ended in an error or a
+killed process. Old sign-off folders were deleted, and the groups whose checks had not ended
+ran again: ``slack,electrical,parasitics,corners`` (``r41_top_a2``), ``clocks``
+(``r41_top_b2``), ``sdc,constrained,exceptions`` (``r41_top_s2``), ``routing`` (``r41_top_routing2``),
+``rtl,gatesim`` (``r41_top_c2``) and ``ir,levels,goals,placement,bench`` (``r41_top_d2``). The
+function checks (``lock``, ``design``, ``size``, ``coverage``, ``mutants``) judge the RTL and the
+synthesized netlist, which R41 takes from R37 unchanged, and were not run again. ``drc`` was not
+run. Shortened from their reports:
+
+================  ============================================  ==================================
+Check             R41                                           R40
+================  ============================================  ==================================
+``structure``,    pass                                          pass
+``parasitics``,
+``corners``,
+``equiv``,
+``crossings``,
+``placement``,
+``grid``,
+``macros``,
+``power``,
+``bench``
+``goals``         pass: 3 of 3 items                            error of the grouping
+``lvs``           all items pass; the run fails only on the     open: one short, VDD to
+                  pending row set for R40's short, which is     ``noc_tdata[472]``
+                  removed
+``slack``         open: setup -59.0 ps at SS (34 endpoints,     open: setup -265.5 ps, hold -18.1
+                  0.402 ns), ``u_ingress/stage_hidden[0]`` to   ps at FF
+                  ``u_config_gate/icg_leaf_7/ENA``; hold -32.6
+                  ps at SS (12), -25.0 ps at TT (10) and -19.1
+                  ps at FF (118), worst ``scan_in[4]`` into
+                  ``u_noc_port/write_word[260]``'s scan input
+``electrical``    open: 39 slew pins at SS (12 at TT, 1 at      open: 73 pins, worst 1.676 ns
+                  FF), worst ``place12696/A`` 0.4286 ns
+``ir``            open under the ``tool:`` row: 4.3973% and     the same class, 4.398% and
+                  4.6517%                                       4.6523%
+``levels``        open: no slice run has judged the slice's     open
+                  GDS as streamed again in R38
+``clocks``,       no result: running again at the landing       ``clocks`` 16 of 16 items,
+``sdc``,                                                        ``sdc`` group pass, ``routing``
+``constrained``,                                                open (3 markers), ``rtl`` and
+``exceptions``,                                                 ``gatesim`` pass
+``routing``,
+``rtl``,
+``gatesim``
+================  ============================================  ==================================
+
+``ir`` was tried again on R40 with signoff 1.6d before R41 finished (``r40_top_ir2``, 2,120 s):
+4.398% and 4.6523%, as before, so its ``tool:`` row stays. A ``drc`` run on R40 with two jobs
+had checked 429 of its 740 windows after about three hours and was stopped, with no verdict, to
+free its cores for R41's groups.
+
+``checks/scan_shift.py dhe --database build/dhe/final/final.odb`` passes (5 chains, 121,783
+stages, its bad input caught). ``checks/sync_stages.sh`` passes on the clock stage's database and
+on the final database: every one of the 17 synchronizer bits has both stages on one leaf, the
+second at most 0.1 ps ahead at slow, fast and typical. ``checks/ir_spread.py`` with the instance
+powers of ``r41_top_d`` reads 0.564% on VDD (at the clock trunk's head) and 0.649% on VSS (at a
+noc_clk tree buffer). ``checks/ir_sum.sh`` was not run on R41.
+
+Flat timing on R41
+------------------
+
+``checks/flat_timing.sh`` (``LOGS=build/flat_timing/r41_base``) ran its ``func`` session at SS
+beside the sign-off groups; with 5 GB of memory left it was stopped in its FF session, so its FF
+and ``shift`` sessions have no result. From its output::
+
+    flat_timing: func SS: setup WNS -59.0 ps, TNS -293.8 ps
+    flat_timing: func SS: hold WNS -44.3 ps, TNS -2686.5 ps
+    flat_timing: func SS: worst setup path into the slices -7.0 ps, to u_slice6/u_attention/u_softmax_weight/lane_factors[50]$_DFFE_PP_/SI
+    flat_timing: func SS: worst hold path into the slices 106.0 ps, to u_slice3/command_step$_SDFF_PN0_/D
+    flat_timing: func SS: worst hold path out of the slices -44.3 ps, to g_lane[0].u_edge_result/out_data[54]$_DFF_P_/D
+    FAIL flat_timing: func SS: setup WNS -59.0 ps, hold WNS -44.3 ps
+
+Setup into the slices is -7.0 ps (R40: -161.7 ps on the scan link into ``u_slice3``). Hold out
+of the slices into the edge result lanes is -44.3 ps at SS (R40: -38.4 ps).
+
+What is open
+------------
+
+- Setup -59.0 ps at SS at the ingress's configuration gate copy, R37's class, and the step
+  control's state register; hold at ``scan_in[4]`` into the FIFO's write word (-32.6 ps at SS)
+  and out of the slices into the edge result lanes (-44.3 ps at SS in flat timing). The timing
+  ECO stage swaps threshold voltages alone and adds no hold buffer.
+- 39 slew pins at SS; ``ir`` under its ``tool:`` row; ``levels``; ``drc`` not run.
+- ECO 1's top (R39) and ECO 2's top (R38) stand on R37's top with its NoC shorts. Built again
+  from this commit, both would start from R41's top; neither was.
