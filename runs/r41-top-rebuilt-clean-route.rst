@@ -127,7 +127,7 @@ earlier runs and of R40's stopped ``drc``), and every check still running ended 
 killed process. Old sign-off folders were deleted, and the groups whose checks had not ended
 ran again: ``slack,electrical,parasitics,corners`` (``r41_top_a2``), ``clocks``
 (``r41_top_b2``), ``sdc,constrained,exceptions`` (``r41_top_s2``), ``routing`` (``r41_top_routing2``),
-``rtl,gatesim`` (``r41_top_c2``) and ``ir,levels,goals,placement,bench`` (``r41_top_d2``). The
+``rtl,gatesim`` (``r41_top_c2``, 2,525 s) and ``ir,levels,goals,placement,bench`` (``r41_top_d2``). The
 function checks (``lock``, ``design``, ``size``, ``coverage``, ``mutants``) judge the RTL and the
 synthesized netlist, which R41 takes from R37 unchanged, and were not run again. ``drc`` was not
 run. Shortened from their reports:
@@ -144,7 +144,10 @@ Check             R41                                           R40
 ``grid``,
 ``macros``,
 ``power``,
-``bench``
+``bench``,
+``rtl``,
+``gatesim``
+(16 of 16)
 ``goals``         pass: 3 of 3 items                            error of the grouping
 ``lvs``           all items pass; the run fails only on the     open: one short, VDD to
                   pending row set for R40's short, which is     ``noc_tdata[472]``
@@ -163,11 +166,9 @@ Check             R41                                           R40
                   GDS as streamed again in R38
 ``clocks``,       no result: running again at the landing       ``clocks`` 16 of 16 items,
 ``sdc``,                                                        ``sdc`` group pass, ``routing``
-``constrained``,                                                open (3 markers), ``rtl`` and
-``exceptions``,                                                 ``gatesim`` pass
-``routing``,
-``rtl``,
-``gatesim``
+``constrained``,                                                open (3 markers)
+``exceptions``,
+``routing``
 ================  ============================================  ==================================
 
 ``ir`` was tried again on R40 with signoff 1.6d before R41 finished (``r40_top_ir2``, 2,120 s):
