@@ -171,11 +171,10 @@ dict for {root flops} $domains {
   # those that the clock port drives without a gate, so that they sit on the
   # tree's main branch like the other port registers. A chain that goes on
   # into the slices ends on the free flop nearest its first slice's scan
-  # input: the scan ports and that slice are on the east side, and R41's
-  # first clock stage took chains 0 and 1 west through their strips and back
-  # from x 50 and 104 um to u_slice3's scan inputs at x 986 um, a link that
-  # the slice's clock model made miss setup by 186.3 ps on the global routes.
-  # The long link now joins two top flops, on one tree.
+  # input. A chain ending far from that slice would cross the die into it, a
+  # link that the slice's clock model times against the top's tree and can
+  # miss setup on; ending beside the slice puts any long link between two
+  # top flops, on one tree.
   set free {}
   foreach inst $flops {
     set name [$inst getName]
