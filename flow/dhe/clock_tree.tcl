@@ -308,7 +308,7 @@ for {set index 0} {$index < [llength $leaves]} {incr index} {
 # their centre and drives them itself. A wider gate of the NoC clock, which
 # has no register tree, drives a line along the spine with a buffer at the
 # centre of its registers under each leaf, because the tree builder's
-# clusters for a gate across the spine joined registers 300 um apart. Each
+# clusters for a gate across the spine join registers 300 um apart. Each
 # part is a unit of the balance. Wide gates of clk are split below.
 set part_count 0
 proc register_leaves {registers} {
@@ -356,19 +356,17 @@ proc hang_gate {iterm input unit_list} {
 # Split each wide gate of clk into a copy for each leaf
 # A wide gate hung high in the tree stands as far ahead of its registers as
 # the tree below that node and its line along the spine take, while the
-# register that launches its enable sits at a leaf. In R19 the reduction's
-# tree gate was clocked 550 ps ahead of that register, so its enable missed
-# setup by 355 ps at global route. Each copy takes the gate's enable and test
-# enable, hangs on the leaf of its registers at their centre and drives only
-# them, so that it stands where a narrow gate does. The NoC clock's gates
-# keep their lines, since that clock has no register tree.
-# A NoC gate's copy also gets a copy of the gate that drives its enable.
-# R23's skid gate copies shared one AND2x6 across the pin slice, whose enable
-# net reached the farthest copy at a 0.293 ns slew, 97 ps after the gate's
-# output, and missed setup by 91.9 ps after extraction. Each copy's own
-# enable gate stands beside it, so that the long wires are the enable gate's
-# inputs, which repair buffers. A register or a multi-output cell that drives
-# an enable is not copied.
+# register that launches its enable sits at a leaf, so the enable misses
+# setup. Each copy takes the gate's enable and test enable, hangs on the leaf
+# of its registers at their centre and drives only them, so that it stands
+# where a narrow gate does. The NoC clock's gates keep their lines, since that
+# clock has no register tree.
+# A NoC gate's copy also gets a copy of the gate that drives its enable. One
+# enable gate shared by the copies across the pin slice reaches the farthest
+# copy late and with a slow slew, and misses setup. Each copy's own enable
+# gate stands beside it, so that the long wires are the enable gate's inputs,
+# which repair buffers. A register or a multi-output cell that drives an
+# enable is not copied.
 proc enable_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -495,13 +493,11 @@ foreach iterm [input_sinks $noc_net] {
 }
 # Split the NoC gates of up to six leaves into a copy for each
 # The NoC register slice's two gates clock 513 registers each under the pins
-# across 166 um. Hung with a line, the skid gate was clocked at 154 ps at SS
-# against a mean of 567 ps for the NoC registers, and the enables, from the
-# slice's valid flag and the FIFO's room, missed by 289.8 ps at global route
-# (R21's first clock stage). Each copy hangs on
-# the NoC clock at the centre of its registers, as a narrow gate does. The
-# FIFO entries' gates span the spine and keep their lines, since split copies
-# took their enables 600 um (R20's second form, -247.5 ps).
+# across 166 um. Hung with a line, such a gate is clocked far ahead of the NoC
+# registers' mean, and its enables, from the slice's valid flag and the FIFO's
+# room, miss setup. Each copy hangs on the NoC clock at the centre of its
+# registers, as a narrow gate does. The FIFO entries' gates span the spine
+# and keep their lines, since split copies would take their enables 600 um.
 set noc_units {}
 set noc_split 0
 foreach iterm $noc_gates {
@@ -517,12 +513,11 @@ foreach iterm $noc_gates {
 }
 puts "Hung [llength $noc_gates] NoC clock gates, $noc_split of them split, with $enable_copies enable gate copies"
 # Move each flop that only enables a gate to that gate
-# The FIFO's entry enables are registered, but the placer put their flops by
-# the write pointers at x 184 um, up to 300 um from their gates, which stand
-# ahead of their registers by their lines, and the enables missed by 97.5 ps
-# (R21's second clock stage). The flop and the inverters and buffers between
-# it and the gate move beside the gate, so that the long wire is on the
-# flop's input, which has the whole period.
+# The FIFO's entry enables are registered, but the placer puts their flops by
+# the write pointers, far from their gates, which stand ahead of their
+# registers by their lines, so the enables miss setup. The flop and the
+# inverters and buffers between it and the gate move beside the gate, so that
+# the long wire is on the flop's input, which has the whole period.
 proc enable_chain {net} {
   set chain {}
   while {1} {
@@ -572,9 +567,9 @@ puts "Moved the enable flops of $moved_enables NoC clock gates beside them"
 # Move the NoC reset synchronizer beside the FIFO's write counts
 # Its output opens the register slice and the FIFO's take through a gate
 # beside the write counts, and the take goes back to the register slice's
-# clock gates. Placement put the synchronizer by the register slice, 226 um
-# east of that gate, and on R29 the round trip made the skid gate's enable
-# miss setup by 64.3 ps, the worst path of noc_clk.
+# clock gates. Placement puts the synchronizer by the register slice, far
+# east of that gate, and the round trip makes the skid gate's enable miss
+# setup.
 set counts {}
 set synchronizer {}
 foreach inst [$block getInsts] {
@@ -604,12 +599,12 @@ puts "Moved [llength $synchronizer] cells of the NoC reset synchronizer to the w
 
 # Find the free NoC registers that launch a gate's enable
 # The register slice's gates take their enables from the FIFO's take, which
-# its reset and pointer synchronizers launch. Balanced with the gates'
-# registers (R28), the skid gate's enable missed setup by 138.2 ps after the
-# clock stage's repair, since a gate is clocked ahead of its registers by its
-# own delay and the tree below it. These registers are clocked 100 ps ahead
-# of the NoC registers' mean. A register on a port's path keeps the mean, for
-# the port budgets, and so does a gated one.
+# its reset and pointer synchronizers launch. A gate is clocked ahead of its
+# registers by its own delay and the tree below it, so with these registers
+# balanced with the gates' registers the skid gate's enable misses setup.
+# These registers are clocked 100 ps ahead of the NoC registers' mean. A
+# register on a port's path keeps the mean, for the port budgets, and so does
+# a gated one.
 proc cone_registers {iterm direction depth} {
   set found {}
   set seen {}
@@ -683,13 +678,12 @@ foreach unit [dict keys $noc_units] {
 }
 
 # Lead each such synchronizer whole
-# R29 to R36 led the reset, drain and read pointer synchronizers' second
-# stages alone, about 100 ps ahead of their first stages, so that each bit had
-# 614 ps instead of 714 ps to resolve. A first stage now joins its second in
-# the lead. Its input is a crossing or a reset, bounded by set_max_delay
-# -ignore_clock_latency and held to no port budget, so the lead moves no
-# bound. It only lengthens the time from the read pointer's first stage to the
-# FIFO's entry write by the lead.
+# A second stage led alone would be clocked 100 ps ahead of its first stage,
+# which leaves each bit 614 ps of the 714 ps period to resolve. A first stage
+# therefore joins its second in the lead. Its input is a crossing or a reset,
+# bounded by set_max_delay -ignore_clock_latency and held to no port budget,
+# so the lead moves no bound. It only lengthens the time from the read
+# pointer's first stage to the FIFO's entry write by the lead.
 foreach pair $synchronizers {
   set names [lmap inst $pair {$inst getName}]
   if {![dict exists $lead_names [lindex $names 0]] && ![dict exists $lead_names [lindex $names 1]]} {
@@ -713,9 +707,9 @@ puts "Clocking [llength $noc_lead] free NoC registers that launch gate enables a
 
 # Hang noc_clk's free registers on lines along the spine
 # Each leaf's share gets a buffer at its centre, as a wide gate's registers
-# do. R26 hung the 557 free NoC registers on one buffer, the tree builder's
-# leaf clusters of the FIFO's write words spread up to 70 um, and their clock
-# pins saw up to 150.9 ps of slew at TT, against 60 ps.
+# do. With all free NoC registers on one buffer, the tree builder's leaf
+# clusters of the FIFO's write words spread too far, and their clock pins
+# exceed the 60 ps slew limit at TT.
 set noc_leads {}
 foreach {kind registers lead} [list free $noc_free 0.0 lead $noc_lead 100.0] {
   if {[llength $registers] == 0} {
@@ -758,10 +752,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # Join the inputs of the builder's clones
-# The builder splits a driver with many sinks into clones named clone_N_NAME.
-# In R20 it cloned noc_clock_free_buffer and left the clone's input open, so
-# six NoC registers had no clock in the GDS (sign-off's equiv check found
-# them). Each open input of a clone takes its original's net; any other open
+# The builder splits a driver with many sinks into clones named clone_N_NAME,
+# and can leave a clone's input open, so that its registers get no clock.
+# Each open input of a clone takes its original's net, and any other open
 # input of a clock cell stops the stage. The clones are noted by original,
 # so that the balance below delays a clone with its original.
 set joined 0
@@ -797,14 +790,10 @@ estimate_parasitics -placement
 # Take the buffers off the split clock gates' enables
 # Each copy of a split gate stands at its registers' centre, but the buffers
 # on the shared enable were placed and sized for the one gate that global
-# placement saw. R40's reduction tree gate stood at x 777 um after detailed
-# placement, 335 um east of its enable's driver, and its copies from x 465
-# to 782 um; its enable ran east through three buffers to x 777 um and back
-# west through three more to the first copy, and missed setup by 352 ps when
-# the tree was built and by 224.4 ps in the flow's final report. The buffers
-# between each split gate's enable pin and the logic that drives it come out
-# here, so that the repair below buffers the net to the copies where they
-# stand.
+# placement saw. The enable can then run out to that gate's place and back to
+# the copies, and miss setup. The buffers between each split gate's enable
+# pin and the logic that drives it come out here, so that the repair below
+# buffers the net to the copies where they stand.
 set enable_buffers 0
 foreach name $split_gates {
   set net [[[$block findInst $name] findITerm ENA] getNet]
@@ -828,12 +817,12 @@ estimate_parasitics -placement
 
 # Repair slew and capacitance
 # The tree builder clones clock gates to split their sinks, and each clone's
-# enable then runs unbuffered to it, at up to 880 ps of slew. Buffers that
-# the repair adds on the trees are measured by the balance below. The split
-# gates' copies join their test enables to the scan enable's nets, which the
-# functional SDC holds at 0, so the repair sees no slew there: in R20 one
-# BUFx2 drove 35 test enables over 717 um, 2.629 ns at SS in sign-off. The
-# case analysis is lifted for this repair.
+# enable then runs unbuffered to it. Buffers that the repair adds on the
+# trees are measured by the balance below. The split gates' copies join their
+# test enables to the scan enable's nets, which the functional SDC holds at
+# 0, so the repair would see no slew there and leave a small buffer driving
+# dozens of test enables across the spine. The case analysis is lifted for
+# this repair.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -903,18 +892,16 @@ proc pin_arrival {name corner} {
 set trim_cell BUFx2_ASAP7_75t_L
 set trim_delay 17.0
 set trim_count 0
-# A clone of the pin's cell takes the same delay: with the clone of the NoC
-# free registers' buffer left ahead of the chain, six of them were clocked at
-# 352 ps against up to 771 ps for the other NoC registers at SS, placement
-# estimate (R20's second clock stage run). Each clone gets a chain of its own
-# beside it, since one chain at the original drove the distant clone's input
-# at 0.685 ns of slew (the run on a1ab987).
+# A clone of the pin's cell takes the same delay, since a clone left ahead of
+# the chain clocks its registers early. Each clone gets a chain of its own
+# beside it, since one chain at the original drives a distant clone's input
+# with a slow slew.
 # A chain for a pin near the spine's edge goes 8 um from its middle, on the
-# pin's side. R26's chains in the NoC register slice's rows along the north
-# edge were legalized apart, up to 50 ps a buffer where the stage counted 17,
-# and its units stood 22 to 94 ps behind the NoC registers' mean after
-# extraction (sign-off's port skew limit is 35.7 ps). The chains of the FIFO
-# entries, inside the spine, stayed within 24 ps a buffer.
+# pin's side. Chains in the crowded rows along the spine's edges are
+# legalized apart, and their buffers come out much slower than the stage
+# counts, which puts their units behind the registers' mean by more than
+# sign-off's port skew limit. Inside the spine the chains keep close to the
+# stage's count.
 proc add_delay {pin count} {
   global block dbu trim_cell trim_count clones spine_bottom spine_top spine_middle
   set inst [file dirname $pin]
@@ -1092,10 +1079,10 @@ for {set round 1} {$round <= 3} {incr round} {
 balance noc_clk $noc_units $noc_leads
 
 # Hold the clock network as built
-# Setup repair otherwise swaps clock buffers to SLVT: it took the registers'
-# delay ahead of the head 70 ps faster, and the slices' clock pins then
-# stood 20 to 35 ps late against the registers' mean. Every buffer and
-# inverter between the clock pins and the registers becomes dont_touch.
+# Setup repair otherwise swaps clock buffers to SLVT, which speeds up the
+# registers' delay ahead of the head and leaves the slices' clock pins late
+# against the registers' mean. Every buffer and inverter between the clock
+# pins and the registers becomes dont_touch.
 set nets [list $port_net $noc_net]
 set held 0
 while {[llength $nets] > 0} {
@@ -1192,11 +1179,9 @@ report_clock_skew
 # Repair setup, then hold at both corners
 # A 10 ps hold margin covers the routed parasitics and the error of the
 # slices' estimated insertion delay.
-# Buffer removal is left out: on R40's tree it took the buffers off the NoC
-# FIFO's scan link from g_entry[2].even_word[291] at x 62 um to
-# g_entry[0].even_word[193] at x 813 um, and the repair ended at -973.2 ps
-# at SS, where the tree had left -352.0 ps (1.676 ns of slew on that link at
-# sign-off). The scan link into u_slice3 fell the same way, to -519.6 ps.
+# Buffer removal is left out, because it takes the buffers off long scan
+# links, such as the NoC FIFO's across the spine and the one into u_slice3,
+# and leaves their slew and setup far worse than the tree left them.
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -max_iterations 800 -skip_buffer_removal -verbose
 report_corners $report "setup repaired"
@@ -1204,11 +1189,11 @@ set cells_setup [llength [$block getInsts]]
 
 # Clock the late input ports' capturing registers later
 # Sign-off times an input from the register nearest the clock's mean, with
-# both clock paths derated in full. On R29, egr_ready reached the step
-# control's state 40 ps ahead of that mean, and missed setup by 62.7 ps. A
-# register that captures a failing input of clk takes up to two delay buffers
-# on its clock pin, as far as its own launch paths' setup slack and its
-# input's hold slack allow with 10 ps to spare.
+# both clock paths derated in full, so an input that reaches a register
+# clocked ahead of that mean (egr_ready at the step control's state) misses
+# setup. A register that captures a failing input of clk takes up to two
+# delay buffers on its clock pin, as far as its own launch paths' setup slack
+# and its input's hold slack allow with 10 ps to spare.
 set lag_ends {}
 foreach path [find_timing_paths -from [get_ports {egr_ready ing_*}] -path_delay max \
     -group_path_count 1000 -endpoint_path_count 1 -slack_max 0 -corner slow] {

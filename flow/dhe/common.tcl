@@ -224,14 +224,14 @@ proc unbuffer {inst} {
 }
 
 # Shorten the delay chains of late units
-# The clock stage balances on placement estimates. On the global routes the
-# chains of the NoC register slice's copies came out up to 60 ps a buffer,
-# where the stage counted 17, since their buffers were legalized apart in the
-# slice's crowded rows: one copy's registers stood 151 ps behind the NoC
-# clock's median unit (R21), and its inputs missed hold by 72 ps. A unit more
-# than 20 ps behind its clock's median loses the chain buffers that its delay
-# per buffer gives, as far as its chain reaches. A clock whose register tree
-# nests chains would lose a late unit's delay twice, once at its node.
+# The clock stage balances on placement estimates. Chain buffers in crowded
+# rows, such as those of the NoC register slice's copies, are legalized apart
+# and come out slower on the global routes than the stage counted, which puts
+# their registers behind the clock's other units and their inputs short of
+# hold. A unit more than 20 ps behind its clock's median loses the chain
+# buffers that its delay per buffer gives, as far as its chain reaches. A
+# clock whose register tree nests chains would lose a late unit's delay
+# twice, once at its node.
 proc trim_late_units {channel corner clocks} {
   set chains [delay_chains]
   set removed 0

@@ -65,11 +65,11 @@ foreach inst [$block getInsts] {
 puts "Blocked M6 over the slices outside [llength $bands] bands in $blocked pieces"
 
 # Keep the channels between the slices free below M7, but for the M6 bands
-# The slices' M6 straps end 1.08 um from their edges, and R15's NoC wires,
-# dropping from M7 in the S1 and S2 channel, shorted to them there. The bands
-# hold no slice shapes, so they go on across each channel. Closed there too,
-# they left a NoC wire that moved sideways in a band no way past the channel
-# but a drop at its edge (R37's shorts of noc_tdata[215] and [318]).
+# The slices' M6 straps end 1.08 um from their edges, and a NoC wire dropping
+# from M7 in the S1 and S2 channel would short to them there. The bands hold
+# no slice shapes and go on across each channel, because a NoC wire that moves
+# sideways in a band has no other way past the channel than a drop at its
+# edge, where it shorts.
 foreach channel [slice_channels] {
   foreach layer {M1 M2 M3 M4 M5} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$channel
@@ -138,8 +138,8 @@ proc strap_end_columns {} {
 }
 
 # Keep M7 off the columns beyond the supply straps' ends
-# Over slice 1, R29's NoC wires came down M7 in a VDD strap's column above its
-# end at y 357.3 um, which leaves no way on but M6, and shorted to VDD there.
+# A NoC wire that comes down M7 in a strap's column past the strap's end has
+# no way on but M6 there, and shorts to the strap.
 set columns [strap_end_columns]
 foreach column $columns {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M7] {*}$column
@@ -147,12 +147,12 @@ foreach column $columns {
 puts "Blocked M7 beyond the supply straps' ends in [llength $columns] columns"
 
 # Buffer the clock leaves that reach far
-# The tree builder's lower levels drive some registers from far off. On R29,
-# the fill lanes' high bits, the requantizer's first stage and the ingress
-# headers were driven from 60 to 110 um away, and their clock pins saw up to
-# 93 ps of slew at TT against 60 ps. The registers more than 45 um from their
-# clock net's driver get a buffer of their own at their middle. Clock gates
-# are left out, since each one sets its registers' arrival.
+# The tree builder's lower levels drive some registers, such as the fill
+# lanes' high bits, the requantizer's first stage and the ingress headers,
+# from far off, and their clock pins exceed the 60 ps slew limit at TT. The
+# registers more than 45 um from their clock net's driver get a buffer of
+# their own at their middle. Clock gates are left out, since each one sets
+# its registers' arrival.
 set reach [expr {45 * $dbu}]
 set far_sinks {}
 foreach inst [$block getInsts] {
@@ -197,27 +197,24 @@ detailed_placement
 # M8 and M9 carry only power. Over a slice, the top crosses on the free M6
 # bands and on M7, which the slices leave empty. Clocks stay on M4 and above.
 # The global router copies a block's obstructions on the layer below its top
-# routing layer onto that top layer, which left M7 without a track over the
-# slices' M6 straps (R15's 3,657 overflowing gcells, all on those rows). The
-# range therefore ends on M8, which gets no capacity, and the detailed router
-# keeps to M7.
+# routing layer onto that top layer, which would leave M7 without a track over
+# the slices' M6 straps. The range therefore ends on M8, which gets no
+# capacity, and the detailed router keeps to M7.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M8 1.0
 
 # Derate M6 and M7 less
-# Over a slice they are the top's only layers. With 0.25 on them, the NoC
-# wires and the spine's overflow met in 14,402 overflowing gcells, and 0.05
-# left 11,374. M7 takes none, since the router still halves it over the
-# slices' M6 obstructions, where the NoC wires cross. On the same tree, 0.05
-# on M7 left 882 overflowing gcells there and none left 104.
+# Over a slice they are the top's only layers, and the NoC wires and the
+# spine's overflow meet there. M7 takes no derating, since the router already
+# halves it over the slices' M6 obstructions, where the NoC wires cross.
 set_global_routing_layer_adjustment M6 0.05
 set_global_routing_layer_adjustment M7 0.0
 
 # Route for congestion alone
 # Timing-driven routing recomputes each long scan enable branch in every maze
-# pass. Three rounds of rip-up show where the top overflows: 21 rounds took
-# 35 minutes, up to 4.5 minutes each, without clearing it.
+# pass. Three rounds of rip-up are enough to show where the top overflows,
+# and each round takes minutes on this design.
 file delete $build/reports/congestion.rpt
 global_route -allow_congestion -congestion_iterations 3 -critical_nets_percentage 0 \
   -congestion_report_file $build/reports/congestion.rpt -verbose
@@ -238,8 +235,8 @@ estimate_parasitics -global_routing
 report_corners $report "routed globally"
 
 # Shorten the NoC clock's late delay chains
-# The register tree of clk nests chains, and its units stood within 13 ps of
-# its median on R21's global routes.
+# Only noc_clk is trimmed, because the register tree of clk nests chains,
+# where a trim would take a late unit's delay off twice.
 # After the trim every net is routed again, since odb's changes leave the
 # timer's parasitics stale.
 set trimmed [trim_late_units $report slow noc_clk]
@@ -249,9 +246,9 @@ puts $report "overflowing gcells  $overflows after the trim"
 puts "Overflowing gcells after the trim: $overflows"
 
 # Stop before the detailed route on overflow off the spine
-# Thirty rounds of rip-up took R37's tree from 11 overflowing gcells to 3 in
-# trials. If overflow off the spine stays after them, the stage stops, with
-# its database written for the congestion map (see flow/dhe/overflow.tcl).
+# Overflow off the spine gets thirty more rounds of rip-up. If any stays
+# after them, the stage stops, with its database written for the congestion
+# map (see flow/dhe/overflow.tcl).
 source flow/dhe/overflow.tcl
 if {[overflows_off_spine $build/reports/congestion_trimmed.rpt] > 0} {
   set overflows [route_and_count congestion_rerouted 30]
@@ -267,11 +264,9 @@ if {[overflows_off_spine $build/reports/congestion_trimmed.rpt] > 0} {
 report_corners $report "chains trimmed"
 
 # Leave setup repair to the eco stage
-# A repair on the global routes, with the changes routed incrementally, took
-# clk from -99.6 to -51.9 ps, but among its 704 hold buffers the register
-# slice's delay chains were pushed apart, and hold on the NoC inputs went from
-# -73.0 to -137.8 ps at SS (R21's fifth form). Hold alone is repaired below,
-# in a session of its own.
+# Setup repair on the global routes also inserts hold buffers, which push the
+# register slice's delay chains apart and break hold on the NoC inputs. Hold
+# alone is repaired below, in a session of its own.
 close $report
 report_checks -path_delay max -group_path_count 20 -format end >> $build/reports/global_route.rpt
 report_checks -path_delay min -group_path_count 20 -format end >> $build/reports/global_route.rpt
@@ -280,5 +275,5 @@ write_db $build/10_global_route.odb
 
 # Repair hold in a session of its own
 # After the trim, odb's changes leave this session's parasitics stale, and
-# repair stopped on EST-0104 (R21).
+# repair in it stops on EST-0104.
 exec openroad -exit -no_init -threads $::env(THREADS) flow/dhe/hold.tcl >@ stdout 2>@ stderr

@@ -36,16 +36,13 @@ set report [open $build/reports/global_route.rpt a]
 report_corners $report "before hold repair"
 
 # Repair hold to a margin
-# The routed layout cannot take hold buffers: on R23's routed top, 44 of them
-# mended 510 endpoints, but the incremental detailed route after them stood
-# at 288,104 violations 10% into its first pass, where a fresh route of the
-# top had 1,379, and was stopped. Hold is therefore repaired here with a
-# margin for the drift to extraction. R23's worst hold at SS went from -24.1
-# ps on the global routes to -48.6 ps, on the NoC inputs, so noc_clk gets 12
-# ps more while repair runs, and clk, whose lanes missed by up to 6.7 ps at
-# FF on R29's routed top, 4 ps more. A margin of 25 ps everywhere took 27,680
-# endpoints, and repair inserted nothing; 5 ps with 10 ps more on noc_clk
-# took 1,524 and 35 minutes. With 2 ps it takes about 600.
+# The routed top cannot take hold buffers, because an incremental detailed
+# route after them does not converge. Hold is therefore repaired here with a
+# margin for the drift to extraction. The drift is largest on the NoC inputs,
+# so noc_clk gets 12 ps more hold uncertainty while repair runs, and clk,
+# whose lanes lose hold at FF after routing, 4 ps more. The margin on every
+# endpoint is only 2 ps, since a wider one brings thousands of endpoints into
+# the repair.
 global_route -start_incremental -allow_congestion
 set cells_before [llength [[ord::get_db_block] getInsts]]
 set_clock_uncertainty -hold 20 [get_clocks noc_clk]

@@ -1,12 +1,11 @@
 # Overflow that stops the top's global route
 # The detailed route follows the global routes. An overflowing gcell over a
 # slice, in a channel between slices or north or south of the rows lies where
-# the top has only the M6 bands and M7, and there R40's one overflowing NoC
-# wire, noc_tdata[472], came out of the detailed route shorted to VDD. In the
-# spine every layer is the top's: R37's and R40's one overflowing gcell there
-# each, at the SiLU gate, routed clean in detail. Overflow in the spine is
-# therefore reported and left to the detailed router, and any other stops
-# the stage.
+# the top has only the M6 bands and M7, and an overflowing wire there can come
+# out of the detailed route shorted to a supply strap. In the spine every
+# layer is the top's, and the detailed router clears a few overflowing gcells
+# there. Overflow in the spine is therefore reported and left to the detailed
+# router, and any other stops the stage.
 
 # Return the spine's span in um, from the south row's top to the north row's
 # bottom

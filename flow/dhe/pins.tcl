@@ -29,14 +29,14 @@ set spine_top [expr {$north_bottom / double($dbu)}]
 puts [format "Spine %.2f to %.2f um, S1 and S2 channel at x %.2f um" $spine_bottom $spine_top $channel_middle]
 
 # Spread the cells once to see where each port's logic sits
-# The spread takes a target of 0.6, because at 0.5 it diverged once the
-# 232 um slice left 44% of the space beside the slices to the top's cells.
+# The spread takes a target of 0.6, because the 232 um slice leaves 44% of
+# the space beside the slices to the top's cells, and 0.5 diverges there.
 global_placement -skip_io -density 0.6
 
 # Keep pins clear of the M7 supply straps
 # The straps are pairs 0.768 um wide at a 5.4 um pitch from 1.0 um past the
-# core's west edge. A pin under a strap left its gcell no M7 track, which made
-# 4,240 of the 4,703 overflowing gcells of a first route.
+# core's west edge. A pin under a strap leaves its gcell no M7 track, and the
+# gcell overflows.
 proc clear_of_straps {x} {
   global block dbu
   set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -65,17 +65,14 @@ foreach port $chain_ports offset {-0.64 0.64} {
 
 # Spread the NoC port on the north edge around the S1 and S2 channel
 # Its wires come down to the spine on M7, over the north row. Packed one track
-# apart, the pins took nearly every M7 track over 44 um, more than M7 over the
-# slice takes down after derating and the supply straps, and the spine's own
-# overflow could not reach the M6 bands there. With a pin on every fourth
-# track, six NoC wires still found no column of their own on the global
-# routes (R37: 16 overflowing gcells, all on those wires, and their shorts in
-# the detailed route). With every sixth, none did in trial global routes on
-# R37's tree, but R40's own placement left three wires in one gcell column
-# over slice 1, and noc_tdata[472] shorted to VDD there. With every eighth,
-# the trials on R37's tree overflowed nowhere either. The controls come
-# first, west of the data bits, and the run of pins, strap gaps included, is
-# centred on the channel.
+# apart, the pins would take nearly every M7 track over 44 um, more than M7
+# over the slice takes down after derating and the supply straps, and the
+# spine's own overflow cannot reach the M6 bands there. At a pitch of four or
+# six tracks, placement can still leave several NoC wires in one gcell column
+# over a slice, where they overflow and short in the detailed route. The pins
+# therefore go on every eighth track. The controls come first, west of the
+# data bits, and the run of pins, strap gaps included, is centred on the
+# channel.
 set noc_ports [lmap port [get_ports {noc_clk noc_rst_n noc_tvalid noc_tready noc_tlast}] {get_full_name $port}]
 for {set bit 511} {$bit >= 0} {incr bit -1} {
   lappend noc_ports noc_tdata\[$bit\]

@@ -4,11 +4,11 @@ source flow/scripts/stitch.tcl
 
 # Buffer the slices' scan pins
 # A slice's scan output is a weak pin of its timing model, and repair leaves a
-# net that it drives alone, so one link 900 um long reached a 3.4 ns slew.
-# The model's scan input has no slew limit either, so repair left 491 ps at
-# the inputs that a long wire reached. Each scan input gets a buffer just
-# outside its pin, and so does each scan output that feeds another slice.
-# Repair then buffers the wires between them.
+# net that it drives alone, however long. The model's scan input has no slew
+# limit either, so repair ignores the slew at an input that a long wire
+# reaches. Each scan input gets a buffer just outside its pin, and so does
+# each scan output that feeds another slice. Repair then buffers the wires
+# between them.
 proc buffer_pin {chain slice pin name} {
   global block db
   set iterm [[$block findInst $slice] findITerm $pin\[$chain\]]
@@ -68,11 +68,10 @@ dict for {chain flops} $chains {
 }
 
 # Buffer each scan input port that reaches a register
-# A chain that starts with the top's own flops took its port's net straight
-# to the first scan input, so repair, which buffers ports only before the
-# stitch, left R21's scan_in[4] unbuffered (hold -76.1 ps at SS and a port
-# without a buffer). The buffer stands at the port, and repair buffers the
-# wire beyond it.
+# A chain that starts with the top's own flops takes its port's net straight
+# to the first scan input, and repair, which buffers ports only before the
+# stitch, would leave that port unbuffered and short of hold. The buffer
+# stands at the port, and repair buffers the wire beyond it.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
@@ -109,16 +108,13 @@ puts "Placed $port_buffers buffers at scan input ports that reached a register"
 
 # Put the far loads of the reduction's control behind a buffer of their own
 # The gathered control registers also feed the output pipeline by the
-# requantizer, 330 um east. Repair buffered each such net as one tree, and
-# R23's pass[1] reached the pop decision beside it only at the end of a
-# chain that ran to x 734 um and back (four buffers, 0.45 ns from the flop's
-# QN), so the pop lane missed setup by 51.8 ps after extraction. Each net of
+# requantizer, 330 um east. Repair buffers each such net as one tree, so a
+# near load such as the pop decision can sit at the end of a chain that runs
+# east to the far loads and back, and the pop lane misses setup. Each net of
 # these registers, and of the inverters on their QN, loses the buffers that
-# timing-driven global placement put on it (R26's first form isolated one of
-# them, which drove near and far loads alike, and repair stood at -312.8 ps
-# on the lane buffers' values). If it then has loads both within 60 um of its
-# driver and beyond 100 um, a buffer beside the driver takes the far loads,
-# so that repair buffers the long wire apart from the near ones.
+# timing-driven global placement put on it. If it then has loads both within
+# 60 um of its driver and beyond 100 um, a buffer beside the driver takes the
+# far loads, so that repair buffers the long wire apart from the near ones.
 source flow/dhe/common.tcl
 set control_registers {pass index lane group owner owner_group drain pop_lane fill read_pointer write_pointer tree_last}
 set prefix u_back_end/u_reduction/

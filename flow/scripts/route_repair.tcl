@@ -1,14 +1,13 @@
 # Route repair on a routed database
-# The detailed router leaves a few violations after its passes, and R37's
-# and R38's routes left shorts, which lvs fails on: NoC data wires over slice
-# 2 on M6 at the top, and a net at the WT1 macro's M4 pins in ECO 1's slice.
-# This stage keeps every other wire. In each round it takes the signal nets
-# named by the last route's violations, drops their wires, routes them again
-# globally (each such net is marked changed for the incremental global
-# route) and then in detail, where the router keeps the wires that stand and
-# starts from them. It stops when no violation is left, when a round leaves
-# no fewer than the one before, or after three rounds; it keeps the round
-# that left the fewest and lists what is left.
+# The detailed router can leave a few violations after its passes, among
+# them shorts, which lvs fails on. This stage keeps every other wire. In each
+# round it takes the signal nets named by the last route's violations, drops
+# their wires, routes them again globally (each such net is marked changed
+# for the incremental global route) and then in detail, where the router
+# keeps the wires that stand and starts from them. It stops when no
+# violation is left, when a round leaves no fewer than the one before, or
+# after three rounds; it keeps the round that left the fewest and lists what
+# is left.
 #
 # Environment: LEVEL, REPAIR_WORK (the level's build folder), REPAIR_INPUT
 # (the routed database), REPAIR_VIOLATIONS (the router's violation report of
@@ -147,9 +146,9 @@ foreach pin [split [string trim [read $channel]] \n] {
 close $channel
 
 # Route, and keep the round that leaves the fewest violations
-# On ECO 1's slice a second round of the same nets left 19 violations where
-# the first had left 7, so each round's database is written, the strip's
-# keep-outs taken off, and the best one is kept.
+# A later round of the same nets can leave more violations than an earlier
+# one, so each round's database is written, the strip's keep-outs taken off,
+# and the best one is kept.
 proc write_round {path} {
   global keep_outs level block dbu
   foreach obstruction $keep_outs {
