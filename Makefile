@@ -59,7 +59,7 @@ $(eval $(call openroad_stage,$(1),report,detail_place,$(call stage_script,$(1),r
 $(eval $(call openroad_stage,$(1),clock_tree,detail_place,$(call stage_script,$(1),clock_tree),flow/scripts/timing.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_clock_tree)))
 $(eval $(call openroad_stage,$(1),global_route,clock_tree,$(call stage_script,$(1),global_route),flow/scripts/timing.tcl flow/scripts/vt_swap.tcl constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_global_route)))
 $(eval $(call openroad_stage,$(1),detail_route,global_route,$(call stage_script,$(1),detail_route)))
-$(eval $(call openroad_stage,$(1),eco,detail_route,$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl constraints/$(1).func.sdc))
+$(eval $(call openroad_stage,$(1),eco,detail_route,$(call stage_script,$(1),eco),flow/scripts/timing.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_hold.tcl constraints/$(1).func.sdc))
 $(eval $(call openroad_stage,$(1),finish,eco,$(call stage_script,$(1),finish),flow/scripts/timing.tcl flow/scripts/stream.py constraints/$(1).func.sdc $(STAGE_INPUTS_$(1)_finish)))
 
 .PHONY: $(1)-image
@@ -186,7 +186,7 @@ $(1)-$(2)-route: $(1)-$(2)-eco
 .PHONY: $(1)-$(2)-swap
 $(1)-$(2)-swap: $(1)-$(2)-$(ECO_ROUTED_$(1)_$(2))
 	@$(STAGE) $(1)/$(2) swap build/$(1)/$(2)/$(ECO_ROUTED_$(1)_$(2)).stamp flow/eco/root.sh flow/scripts/eco.tcl \
-	  flow/scripts/eco_swap.tcl flow/scripts/common.tcl flow/scripts/timing.tcl constraints/$(2).func.sdc \
+	  flow/scripts/eco_swap.tcl flow/scripts/eco_hold.tcl flow/scripts/common.tcl flow/scripts/timing.tcl constraints/$(2).func.sdc \
 	  -- flow/eco/root.sh $(1) $(2) env LEVEL=$(2) DONT_USE_CELLS='$(DONT_USE)' $(OPENROAD) flow/scripts/eco.tcl
 
 .PHONY: $(1)-$(2)-finish
@@ -255,7 +255,7 @@ eco1-dhe-route: eco1-dhe-abstract
 eco1-dhe-swap: eco1-dhe-route
 	@if [ -L build/eco1/dhe/12_eco.odb ]; then rm build/eco1/dhe/12_eco.odb; fi
 	@$(STAGE) eco1/dhe swap build/eco1/dhe/route.stamp flow/eco/root.sh flow/scripts/eco.tcl \
-	  flow/scripts/eco_swap.tcl flow/scripts/common.tcl flow/scripts/timing.tcl constraints/dhe.func.sdc \
+	  flow/scripts/eco_swap.tcl flow/scripts/eco_hold.tcl flow/scripts/common.tcl flow/scripts/timing.tcl constraints/dhe.func.sdc \
 	  -- flow/eco/root.sh eco1 dhe env LEVEL=dhe DONT_USE_CELLS='$(DONT_USE)' $(OPENROAD) flow/scripts/eco.tcl
 
 .PHONY: eco1-dhe-finish

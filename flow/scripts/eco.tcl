@@ -49,6 +49,7 @@ if {!$setup_miss && !$hold_miss} {
   puts $report "no misses, the routed database is copied unchanged"
   close $report
   file copy -force $build/11_detail_route.odb $build/12_eco.odb
+  file delete $build/reports/eco_hold.rpt
   exit
 }
 
@@ -133,21 +134,11 @@ proc write_swapped {report} {
   close $channel
   close $report
   exec openroad -exit -no_init -threads 1 flow/scripts/eco_swap.tcl >@ stdout 2>@ stderr
+  exec openroad -exit -no_init -threads $::env(THREADS) flow/scripts/eco_hold.tcl >@ stdout 2>@ stderr
   exit
 }
 
-# Leave the routed layout's hold misses listed
-# The top's hold is repaired on its global routes. On the routed top, hold
-# buffers need an incremental detailed route that has not converged: R23's,
-# after buffers at 510 endpoints, stood at 1.6 million violations 30% into
-# its first pass on M2 to M8, and a trial on M2 to M7 after 44 buffers stood
-# at 288,104 violations 10% in, where a fresh route of the top had 1,379.
-# The slice's has not ended either: R6 and R14 stopped on connectivity
-# breaks, and R16's, after two hold buffers, stopped with DRT-1231 on an
-# untouched q store scan enable, broke 13,000 nets when run again in the same
-# session and, run once more, was killed at 20 GB.
-if {[catch {sta::endpoint_violation_count min} hold_endpoints]} {
-  set hold_endpoints unknown
-}
-puts $report "hold misses at $hold_endpoints endpoints are left listed: the routed wires stand"
+# Repair hold in a session of its own
+# The swaps are written first, by odb alone. The hold ECO then buffers the
+# endpoints that miss hold and routes the nets that it changed again.
 write_swapped $report
