@@ -36,9 +36,9 @@ set report [open $build/reports/global_route.rpt a]
 report_corners $report "before hold repair"
 
 # Repair hold to a margin
-# The routed top cannot take hold buffers, because an incremental detailed
-# route after them does not converge. Hold is therefore repaired here with a
-# margin for the drift to extraction. The drift is largest on the NoC inputs,
+# Hold is repaired here, on the global routes, with a margin for the drift to
+# extraction. The ECO stage buffers only the endpoints that still miss on the
+# extracted routes, since each of its buffers reroutes nets in a routed top. The drift is largest on the NoC inputs,
 # so noc_clk gets 12 ps more hold uncertainty while repair runs, and clk,
 # whose lanes lose hold at FF after routing, 4 ps more. The margin on every
 # endpoint is only 2 ps, since a wider one brings thousands of endpoints into
