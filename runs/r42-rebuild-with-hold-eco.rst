@@ -52,6 +52,8 @@ route repair                               does and why. Only comment lines chan
 Slice
 -----
 
+.. image:: ../doc/images/dhe_slice_routed_r42.png
+
 The slice synthesized to 72,688 cells, as R37's. Its global route stage read setup -98.1 ps at SS
 on the global routes and -20.3 ps after repair, and fast-corner hold -25.3 ps after its hold
 repair had read 12.0 ps on its own estimates (1,265 hold buffers). The detailed route took 2,545 s
@@ -101,15 +103,72 @@ wrote its 15 figures to ``runs/signoff.csv`` (``--record``).
 Top
 ---
 
-TOP_RESULTS
+The top synthesized at ``4557819`` in 210 s. Its stages took: pins 87 s, global placement 1,043 s,
+detailed placement 1,329 s, clock stage 840 s and global route stage 1,608 s, at 11 threads; the
+detailed route started at 18:29 and was in its second pass at 19:19, slowed by a dry run of
+continuous integration beside it, and was ended by the landing. The ECO stage, with its hold ECO,
+finish and views have not run on R42's top. From ``build/dhe/reports/clock_tree.rpt`` and
+``global_route.rpt``::
+
+    tree built           slow setup WNS   -423.0 ps  TNS    -24301.4 ps  hold WNS  -120.5 ps  TNS  -30116.6 ps
+    setup repaired       slow setup WNS   -298.5 ps  TNS    -11868.2 ps  hold WNS  -120.5 ps  TNS  -30105.5 ps
+    hold repaired        slow setup WNS   -298.5 ps  TNS    -11871.8 ps  hold WNS    10.2 ps  TNS       0.0 ps
+    hold buffers        6476
+    overflowing gcells  1
+    routed globally      slow setup WNS   -163.6 ps  TNS    -14182.2 ps  hold WNS   -18.5 ps  TNS    -281.0 ps
+    chains trimmed       slow setup WNS   -172.3 ps  TNS    -14674.8 ps  hold WNS   -18.5 ps  TNS    -318.4 ps
+    hold buffers        971
+    overflowing gcells  0 after hold repair
+    hold repaired        slow setup WNS   -172.3 ps  TNS    -14530.8 ps  hold WNS     1.7 ps  TNS       0.0 ps
+    hold repaired        fast setup WNS     93.7 ps  TNS         0.0 ps  hold WNS    -1.7 ps  TNS      -1.7 ps
+
+R41's clock stage had repaired setup to -40.9 ps and its global route read -57.8 ps. On R42 the
+worst class at both stages is the reduction's tree gate: ``u_back_end/u_reduction/u_tree_gate/
+icg_leaf_12/ENA`` (-172.3 ps on the global routes), then the reduction's ``group`` and
+``owner_group`` registers and ``tree_valid``, ``icg_leaf_11/ENA`` (-94.6 ps) and
+``u_noc_port/u_even_beat_gate/icg_leaf_12/ENA`` (-111.1 ps). The clock stage split the tree gate
+into four copies (``Split u_back_end/u_reduction/u_tree_gate/icg into 4 copies, one a leaf``);
+R41's placement had not split it. A scratch query of ``10_global_route.odb``
+(``/var/cache/probe42/redgate.tcl``, not committed) reads the copies at x 470.0 um (the original),
+545.6, 691.0 and 783.6 um, y 166.9 to 183.9 um, and the enables of ``icg_leaf_11`` and
+``icg_leaf_12`` driven from one repair buffer, ``wire20943``, at x 642.4 um; ``tree_valid`` sits at
+x 780.6 um beside ``icg_leaf_12``. That is R40's class (its tree gate 335 um east of its enable's
+driver). The clock stage gives each NoC gate's copy a copy of its enable gate, but not the copies
+of a split clk gate, so one enable net runs up to 330 um east to them. Mending it in the clock
+stage needs a run of the top from its clock stage; none was made in this session.
 
 ECO 1's slice
 -------------
 
-ECO1_RESULTS
+ECO 1's patch applied to R42's slice as before: 30 gates and 7 flip-flops on seven spare
+flip-flops, 1 reconnected input (``build/eco1/dhe_slice/reports/eco_apply.rpt``). The ECO route
+cleared 85,562 nets and routed the slice again in 4,688 s at 4 threads, leaving 5 violations; the
+route repair's first round cleared 3 nets and left 4, its second 8, and the first was kept (3,138
+s). The 4 left are M3 spacings at the pin edge strip (y 0.24 um) on ``fill_data[55]`` and
+``bus_data[98]``. On the repaired route the ECO stage read setup +2.2 ps at SS and hold +3.4 ps at
+FF, so it swapped nothing and ran no hold ECO::
+
+    routed                   slow     setup WNS      2.2 ps  TNS        0.0 ps  hold WNS    22.0 ps  TNS      0.0 ps
+    routed                   fast     setup WNS    323.5 ps  TNS        0.0 ps  hold WNS     3.4 ps  TNS      0.0 ps
+    no misses, the routed database is copied unchanged
+
+Sign-off's ``lvs``, ``slack``, ``routing`` and ``electrical`` on it (``signoff run
+signoff/eco1_dhe_slice.toml --only lvs,slack,routing,electrical --out
+build/signoff/r42_eco1_slice``, 532 s) pass every item; ``routing`` and ``electrical`` failed only
+on their pending rows (R39's 3 M4 markers and 5 slew pins), under which nothing failed any more,
+and both rows were removed. The rest of its whole run was not made on R42.
 
 Not run
 -------
 
 ECO 1's top and ECO 2's top were not laid out on R42's base: each needs the finished base top,
-and ECO 2's full route took about three hours in R38.
+and ECO 2's full route took about three hours in R38. R42's top has no sign-off run, no flat
+timing and no own check; R41's open sign-off groups (``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``routing``, ``drc``) and its flat timing at FF and in ``shift`` were not run
+again, since R41's databases were not on this machine.
+
+Continuous integration
+----------------------
+
+A dry run of ``.ci/run`` on a clean clone of ``2efbf86`` with an empty ``HOME`` passed its 19
+steps in 1,689 s, beside the top's detailed route and ECO 1's slice.
