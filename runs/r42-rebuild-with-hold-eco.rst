@@ -105,7 +105,7 @@ Top
 
 The top synthesized at ``4557819`` in 210 s. Its stages took: pins 87 s, global placement 1,043 s,
 detailed placement 1,329 s, clock stage 840 s and global route stage 1,608 s, at 11 threads; the
-detailed route started at 18:29 and was in its second pass at 19:19, slowed by a dry run of
+detailed route started at 18:29 and had ended two passes (39,018 and 7,391 violations) at 19:40, slowed by a dry run of
 continuous integration beside it, and was ended by the landing. The ECO stage, with its hold ECO,
 finish and views have not run on R42's top. From ``build/dhe/reports/clock_tree.rpt`` and
 ``global_route.rpt``::
