@@ -383,30 +383,48 @@ eco2-cases: eco2-tree
 # The base and both revisions are rebuilt to GDS from the committed files and
 # judged at both levels by the sign-off command and the project's own checks.
 # ECO 2 leaves the slice as the base's, so the base slice's run serves it.
-# Every step runs even when one before it fails, and the target fails if any did.
-.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff: dhe_slice-views dhe-finish eco1-dhe_slice-views eco1-dhe-finish eco2-dhe-finish
+# Each level's sign-off follows its own build, in one make run with -k: a
+# level whose build fails is not signed off, and neither is one that builds on
+# it, while every other level is built and signed off. The target fails if any
+# build or run did.
+SIGNOFF_LEVELS = dhe_slice dhe eco1_dhe_slice eco1_dhe eco2_dhe
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2 $(addprefix signoff-level-,$(SIGNOFF_LEVELS))
+signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
+	$(MAKE) --no-print-directory -k $(addprefix signoff-level-,$(SIGNOFF_LEVELS)) || status=1; \
 	checks/run.sh || status=1; \
 	exit $$status
 
+# One level's sign-off run on its build
+# $(1) level, as signoff/LEVEL.toml names it
+signoff_run = signoff run signoff/$(1).toml -j $(THREADS) --out build/signoff/$(1)
+
+signoff-level-dhe_slice: dhe_slice-views
+	$(call signoff_run,dhe_slice)
+signoff-level-dhe: dhe-finish
+	$(call signoff_run,dhe)
+signoff-level-eco1_dhe_slice: eco1-dhe_slice-views
+	$(call signoff_run,eco1_dhe_slice)
+signoff-level-eco1_dhe: eco1-dhe-finish
+	$(call signoff_run,eco1_dhe)
+signoff-level-eco2_dhe: eco2-dhe-finish
+	$(call signoff_run,eco2_dhe)
+
+# The sign-off runs of one revision on its built databases, without building
 signoff-base:
 	@status=0; \
-	signoff run signoff/dhe_slice.toml -j $(THREADS) --out build/signoff/dhe_slice || status=1; \
-	signoff run signoff/dhe.toml -j $(THREADS) --out build/signoff/dhe || status=1; \
+	$(call signoff_run,dhe_slice) || status=1; \
+	$(call signoff_run,dhe) || status=1; \
 	exit $$status
 
 signoff-eco1:
 	@status=0; \
-	signoff run signoff/eco1_dhe_slice.toml -j $(THREADS) --out build/signoff/eco1_dhe_slice || status=1; \
-	signoff run signoff/eco1_dhe.toml -j $(THREADS) --out build/signoff/eco1_dhe || status=1; \
+	$(call signoff_run,eco1_dhe_slice) || status=1; \
+	$(call signoff_run,eco1_dhe) || status=1; \
 	exit $$status
 
 signoff-eco2:
-	signoff run signoff/eco2_dhe.toml -j $(THREADS) --out build/signoff/eco2_dhe
+	$(call signoff_run,eco2_dhe)
 
 # Integration checks, as CI runs them
 .PHONY: ci

@@ -134,8 +134,53 @@ proc write_swapped {report} {
   close $channel
   close $report
   exec openroad -exit -no_init -threads 1 flow/scripts/eco_swap.tcl >@ stdout 2>@ stderr
-  exec openroad -exit -no_init -threads $::env(THREADS) flow/scripts/eco_hold.tcl >@ stdout 2>@ stderr
+  hold_eco
   exit
+}
+
+# Run the hold ECO, again after each pin without an access point
+# The detailed router stops at a pin whose standing wire lands where the pin
+# has no access point in the ECO's session (DRT-1231). Each attempt adds that
+# pin to the ones whose nets the next attempt routes again
+# ($build/eco_hold_pins.txt), up to four attempts. When the route cannot be
+# completed, the database stands as the swaps left it and the hold misses are
+# listed with their slack ($build/reports/eco_hold.rpt). Any other failure
+# fails the stage.
+proc hold_eco {} {
+  global build
+  set pins $build/eco_hold_pins.txt
+  close [open $pins w]
+  set command [list openroad -exit -no_init -threads $::env(THREADS) flow/scripts/eco_hold.tcl]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    set log $build/logs/eco_hold_$attempt.log
+    puts "Hold ECO attempt $attempt, log in $log"
+    if {![catch {exec env ECO_HOLD_PINS=$pins {*}$command >& $log}]} {
+      puts "Hold ECO attempt $attempt: done"
+      return
+    }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      puts [join [lrange [split $text \n] end-20 end] \n]
+      error "hold ECO attempt $attempt failed without a pin to clear"
+    }
+    puts "Hold ECO attempt $attempt: the router stopped at pin $pin, which has no access point"
+    set channel [open $pins a]
+    puts $channel $pin
+    close $channel
+  }
+  puts "Hold ECO: the route stopped at a pin without access in each of 4 attempts; the hold misses are listed"
+  set log $build/logs/eco_hold_list.log
+  exec env ECO_HOLD_LIST=1 {*}$command >& $log
+  set channel [open $build/reports/eco_hold.rpt a]
+  puts $channel "route attempts      4, each stopped at a pin without an access point:"
+  set pins_channel [open $pins]
+  foreach pin [split [string trim [read $pins_channel]] \n] {
+    puts $channel "                    $pin"
+  }
+  close $pins_channel
+  close $channel
 }
 
 # Repair hold in a session of its own

@@ -5,7 +5,14 @@
 # buffers are legalized with every other cell fixed, the wires of the nets
 # whose pins changed are dropped, and only those nets are routed again, in
 # the global router's incremental mode and by the detailed router. Clock nets
-# and the clock tree are not touched.
+# and the clock tree get no buffers.
+#
+# Environment, set by the ECO stage (flow/scripts/eco.tcl):
+#   ECO_HOLD_PINS  a file of pins at which an earlier attempt's detailed route
+#                  stopped without an access point (DRT-1231); their nets'
+#                  wires are dropped and routed again with the ECO's nets
+#   ECO_HOLD_LIST  1 to list the hold misses alone and write no database, when
+#                  the ECO's route could not be completed
 
 source flow/scripts/common.tcl
 source flow/scripts/timing.tcl
@@ -68,6 +75,19 @@ if {[llength $misses] == 0} {
   exit
 }
 
+# List the misses alone when the ECO's route could not be completed
+# The database stands as the swaps left it, and each miss is listed with its
+# hold and setup slack.
+if {[info exists ::env(ECO_HOLD_LIST)] && $::env(ECO_HOLD_LIST) eq "1"} {
+  puts $report "hold buffers        none: the ECO's detailed route could not be completed"
+  foreach pin $misses {
+    puts $report [format "left                %s: hold %.1f ps, setup %.1f ps, not buffered" \
+      [get_full_name $pin] [pin_slack $pin min] [pin_slack $pin max]]
+  }
+  close $report
+  exit
+}
+
 # Start the incremental global route before any change
 # The layers and margins are those of the level's global route stage.
 if {$level eq "dhe_slice"} {
@@ -87,12 +107,38 @@ if {$level eq "dhe_slice"} {
 }
 global_route -start_incremental -allow_congestion
 
+# Clear the nets of the pins at which an earlier attempt stopped
+# The detailed router takes every standing wire as its start and stops at a
+# pin whose wire lands where the pin has no access point in this session
+# (DRT-1231); at the top these have been scan enable pins of untouched nets.
+# Such a net's wire is dropped and the net routed again with the ECO's nets.
+# Disconnecting and connecting the pin marks the net changed in the
+# incremental global route, which gives it new guides.
+set touched [dict create]
+if {[info exists ::env(ECO_HOLD_PINS)] && [file exists $::env(ECO_HOLD_PINS)]} {
+  set channel [open $::env(ECO_HOLD_PINS)]
+  foreach name_of_pin [split [string trim [read $channel]] \n] {
+    if {$name_of_pin eq ""} {
+      continue
+    }
+    set iterm [$block findITerm $name_of_pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no net on pin $name_of_pin, which an earlier attempt found without access"
+    }
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    dict set touched [$net getName] 1
+    puts $report "pin without access  $name_of_pin, net [$net getName] cleared"
+  }
+  close $channel
+}
+
 # Insert the buffers, one at a time, each timed before the next
 # A buffer goes between the endpoint's net and its load pin, at the pin. An
 # endpoint that is not a cell's pin (an output port) and one whose setup
 # slack has no room for a buffer are left listed.
 set inserted {}
-set touched [dict create]
 set left {}
 set count 0
 foreach pin $misses {
