@@ -197,8 +197,10 @@ $(1)-$(2)-finish: $(1)-$(2)-swap
 endef
 
 # Routes of the revisions
-# Both revisions' levels are routed again in full (flow/eco/route.tcl says
-# why). ECO 1's slice route is then repaired in place
+# ECO 1's slice and ECO 2's top are routed again in full (flow/eco/route.tcl
+# says why), ECO 2's top with the base global route stage's settings and its
+# stop on overflow off the spine (flow/eco/top_reroute.tcl). ECO 1's slice
+# route is then repaired in place
 # (flow/scripts/route_repair.tcl): R38's route of it left a short of a net to
 # VDD at the WT1 macro's pins, which lvs failed on.
 REPAIR_INPUTS = flow/scripts/route_repair.sh flow/scripts/route_repair.tcl flow/scripts/common.tcl
@@ -207,9 +209,9 @@ ECO_ROUTE_eco1_dhe_slice = flow/eco/route.tcl flow/eco/route.sh \
   flow/scripts/common.tcl \
   -- flow/eco/route.sh eco1 dhe_slice env LEVEL=dhe_slice REVISION=eco1 $(OPENROAD) flow/eco/route.tcl
 ECO_ROUTED_eco1_dhe_slice = route_repair
-ECO_ROUTE_eco2_dhe = flow/eco/route.tcl flow/eco/route.sh \
-  flow/scripts/common.tcl \
-  -- flow/eco/route.sh eco2 dhe env LEVEL=dhe REVISION=eco2 $(OPENROAD) flow/eco/route.tcl
+ECO_ROUTE_eco2_dhe = flow/eco/top_reroute.tcl flow/eco/route.sh \
+  flow/scripts/common.tcl flow/dhe/overflow.tcl \
+  -- flow/eco/route.sh eco2 dhe env LEVEL=dhe REVISION=eco2 $(OPENROAD) flow/eco/top_reroute.tcl
 ECO_ROUTED_eco2_dhe = route
 
 $(eval $(call eco_level,eco1,dhe_slice))
