@@ -181,9 +181,233 @@ if {[llength [trunk_registers]] > 0} {
   error "[llength [trunk_registers]] registers are still on trunk nets"
 }
 
+# Bring the port registers near the mean clock arrival
+# The slice's port budgets and its timing model count from the mean clock
+# arrival of its registers, and sign-off holds each register on a port path
+# within 5% of the period of that mean (44.45 ps at 889 ps). The tree builder
+# balances its leaves only coarsely, so a port register on a late or early
+# leaf can lie outside that window. Each port register more than 30 ps from
+# the mean at the slow
+# corner, the rest being left for the routed wires, goes to the leaf within
+# 40 um whose arrival lies nearest the mean, under the same clock gate or
+# none, if that leaf has fewer than 20 sinks and brings it within 30 ps.
+set ::clock_tree_built 1
+read_sdc constraints/$level.func.sdc
+estimate_parasitics -placement
+set port_limit 30e-12
+set port_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+
+# Return the slow corner's clock arrival of a pin in seconds, or "" if clk
+# does not reach it
+proc slow_arrival {pin} {
+  # The timer brings its arrivals up to date on a slack query.
+  sta::worst_slack_cmd max
+  set clocks [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $clocks clk slow]} {
+    return ""
+  }
+  return [dict get $clocks clk slow]
+}
+
+# Return the first cell above a clock net that is not a buffer: a clock gate,
+# or "" for the clock port
+proc gating_cell {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Return the registers on port paths: the endpoints of paths from the inputs,
+# as the timer finds them under the functional mode's case analysis, and the
+# startpoints in the fan-in of the outputs
+proc port_registers {} {
+  set pins {}
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    lappend pins [get_property $path endpoint]
+  }
+  lappend pins {*}[get_fanin -to [all_outputs] -flat -startpoints_only]
+  set registers {}
+  foreach pin $pins {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+        [$inst getName] ni $registers} {
+      lappend registers [$inst getName]
+    }
+  }
+  return $registers
+}
+
+# Return the clock leaves: nets driven by a buffer whose sinks are all
+# registers, with each net's driver, gating cell and sink count
+proc clock_leaves {} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set sinks 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      incr sinks
+    }
+    if {$leaf} {
+      dict set leaves [$net getName] [list [$driver getInst] [gating_cell $net] $sinks]
+    }
+  }
+  return $leaves
+}
+
+lassign [::clock_arrival::measure clk] name pins means
+set mean [dict get $means slow]
+set registers [port_registers]
+set leaves [clock_leaves]
+set worst 0.0
+set port_moves 0
+set port_left [dict create]
+foreach register $registers {
+  set inst [$block findInst $register]
+  set clock_pin [$inst findITerm CLK]
+  set arrival [slow_arrival [sta::find_pin $register/CLK]]
+  if {$arrival ne "" && abs($arrival - $mean) > abs($worst)} {
+    set worst [expr {$arrival - $mean}]
+  }
+  if {$arrival eq "" || abs($arrival - $mean) <= $port_limit} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set gate [gating_cell $net]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_offset [expr {abs($arrival - $mean)}]
+  dict for {leaf entry} $leaves {
+    lassign $entry driver leaf_gate sinks
+    if {$leaf eq [$net getName] || $leaf_gate ne $gate || $sinks >= 20} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_reach} {
+      continue
+    }
+    set leaf_arrival [slow_arrival [sta::find_pin [$driver getName]/Y]]
+    if {$leaf_arrival ne "" && abs($leaf_arrival - $mean) < $best_offset} {
+      set best $leaf
+      set best_offset [expr {abs($leaf_arrival - $mean)}]
+    }
+  }
+  if {$best eq "" || $best_offset > $port_limit} {
+    dict lappend port_left [$net getName] $register
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect [$block findNet $best]
+  dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [expr {[lindex [dict get $leaves $best] 2] + 1}]]
+  puts [format "%s: clock from %s (%+.1f ps from the mean) to %s (%+.1f ps at its driver)" $register \
+    [$net getName] [expr {($arrival - $mean) * 1e12}] $best \
+    [expr {([slow_arrival [sta::find_pin [[lindex [dict get $leaves $best] 0] getName]/Y]] - $mean) * 1e12}]]
+  incr port_moves
+}
+puts [format "Moved %d of %d port registers to leaves nearer the mean clock arrival, the farthest %+.1f ps from it before" \
+  $port_moves [llength $registers] [expr {$worst * 1e12}]]
+
+# Give the port registers that no leaf serves a buffer of their own
+# Where every leaf within reach is as late, as under a branch whose long wire
+# to the macros' clock buffers makes all its leaves late, the port registers
+# of one leaf take a copy of the branch's driver, fed beside it from the same
+# net, so that they take the branch's arrival at its start and skip its long
+# wire and their leaf's stage. The registers still more than 30 ps from the
+# mean on the legalized tree are listed.
+proc farthest_offset {members mean} {
+  set far 0.0
+  foreach register $members {
+    set arrival [slow_arrival [sta::find_pin $register/CLK]]
+    if {abs($arrival - $mean) > abs($far)} {
+      set far [expr {$arrival - $mean}]
+    }
+  }
+  return $far
+}
+set port_buffers 0
+set port_unmet {}
+set port_buffered {}
+dict for {leaf_name members} $port_left {
+  set leaf [$block findNet $leaf_name]
+  set before [farthest_offset $members $mean]
+  set driver [$leaf getFirstOutput]
+  set branch [[[$driver getInst] findITerm A] getNet]
+  set branch_driver [$branch getFirstOutput]
+  if {$branch_driver eq "NULL" || [gating_cell $branch] ne [gating_cell $leaf] ||
+      ![string match BUF* [[[$branch_driver getInst] getMaster] getName]]} {
+    foreach register $members {
+      lappend port_unmet [format "%s %+.1f ps, no buffered branch above its leaf" $register [expr {$before * 1e12}]]
+    }
+    continue
+  }
+  # The buffer is made in odb, since the resizer's insert_buffer stops on
+  # the parasitics that the measure above estimated (EST-0104).
+  set feed [[[$branch_driver getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [[$branch_driver getInst] getMaster] port_clock_buffer_$port_buffers]
+  set output [odb::dbNet_create $block port_clock_$port_buffers]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $output
+  foreach register $members {
+    set iterm [[$block findInst $register] findITerm CLK]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}[[$branch_driver getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  puts [format "%s: clock from %s (%+.1f ps from the mean) to a copy of %s's driver" [join $members ", "] \
+    $leaf_name [expr {$before * 1e12}] [$branch getName]]
+  lappend port_buffered $members
+  incr port_buffers
+}
+puts "Gave $port_buffers groups of port registers a clock buffer of their own"
+
 # Legalize the tree
+# The port registers' arrivals are read again on the legalized tree; the
+# timer's parasitics cannot be estimated again between odb's changes
+# (EST-0104).
 detailed_placement
 estimate_parasitics -placement
+foreach members $port_buffered {
+  set after [farthest_offset $members $mean]
+  puts [format "%s: %+.1f ps from the mean on its own buffer" [join $members ", "] [expr {$after * 1e12}]]
+  if {abs($after) > $port_limit} {
+    foreach register $members {
+      lappend port_unmet [format "%s %+.1f ps on its own buffer" $register [expr {$after * 1e12}]]
+    }
+  }
+}
+foreach entry $port_unmet {
+  puts "Port register left more than 30 ps from the mean: $entry"
+}
 
 # Count port budgets from the built tree
 set ::clock_tree_built 1
